@@ -285,7 +285,8 @@ whose active entry or enabled shadow entry names g is handled:
 A member that moves from group A to group B therefore leaves A at A's commit and joins B at B's
 commit. A commit of B is deferred while a member entering B is still enabled in another group:
 the request stays pending, COMMIT_REFUSED[B] is set, and the commit is tried again at B's next
-boundary, or, if B is stopped, after the next commit of another group. The host removes such a
+boundary, or, if B is stopped, after the next commit of another group or the next host write
+to a shadow entry. The host removes such a
 member through its old group's commit first. Two members that swap groups block each other, so
 the host splits such a change into a removal and an addition.
 

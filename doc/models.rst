@@ -226,7 +226,7 @@ it. T rows come from the table switch and P rows from the read pipeline.
        request cannot be set again, so group 1 never commits.
      - A refused stopped group is also tried again after any SHADOW write and any new good
        packet.
-     - not yet stated
+     - interface and RTL for the SHADOW write; a new packet does not yet count
    * - P1
      - Member 0 locks a frame after the others and member 1 is a frame behind. The group aligns
        on member 1's frame, which member 0 never wrote, and reads an unwritten address.

@@ -561,8 +561,10 @@ a member entering g is still active in another group. A member enters g when its
 the LCAS load will leave it, is enabled in g and its active entry is not. A refused commit pulses
 COMMIT_REFUSED[g], changes nothing and leaves the request pending. A running group then reads on
 at once and tries again at its next boundary. A stopped group tries again when the next commit of
-another group completes, because only that commit can disable the member that blocked it. It
-must not hold the engine meanwhile, so that the other group's commit can run.
+another group completes or the host writes a shadow entry, because only those can release the
+member that blocked it. It must not hold the engine meanwhile, so that the other group's commit
+can run. A new good packet does not yet count as a release, so an LCAS group that waits on a
+packet waits for the next commit or write.
 
 The walk handles one member a cycle, in this order:
 

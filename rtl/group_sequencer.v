@@ -788,8 +788,8 @@ module group_sequencer #(
     // The engine makes one commit at a time, lowest group first. A commit that leaves a valid member
     // set is followed by its list build, also for a stopped group, so that the group can start
     // without the engine. A refused stopped group is not asked again until another group's commit
-    // has finished, because only that can release its member, and asking at once would hold the
-    // engine for ever.
+    // has finished or the host has written a shadow entry, because only those can release its
+    // member, and asking at once would hold the engine for ever.
     wire [15:0] commit_due;
     wire [4:0]  commit_pick;
 
@@ -1413,7 +1413,7 @@ module group_sequencer #(
             reg [2:0] landed;              // rows landed, counted like pos_row
             reg [11:0] frame;
             reg       moved;               // frame written at the last edge
-            reg       refused;             // refused, waits for another group's commit
+            reg       refused;             // refused, waits for another commit or a shadow write
 
             wire job_here;
             wire scan_here;
@@ -1816,6 +1816,8 @@ module group_sequencer #(
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
+                    refused <= 1'b0;
+                else if (tbl_wr)
                     refused <= 1'b0;
                 else if (engine_refuse && job_here)
                     refused <= 1'b1;
