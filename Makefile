@@ -23,7 +23,7 @@ TIMED = /usr/bin/time -f "$@: %e s"
 OPENROAD = $(TIMED) openroad -no_init -exit
 SIGNOFF := signoff run signoff/$(TOP).toml
 
-.PHONY: ci bench-ci all synth floorplan scan pdn global-place place ci-flow ci-checks early check-floorplan \
+.PHONY: ci bench-ci all synth floorplan scan pdn global-place stitch place cts global-route route views gds ci-flow ci-checks early check-floorplan \
 	check-floorplan-negative \
 	cell-count model bench picture clean-flow FORCE
 
@@ -86,31 +86,70 @@ $(BUILD)/place/global.odb: $(BUILD)/global/inputs.sha
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/place/global.log
 global-place: $(BUILD)/place/global.odb
 
-$(eval $(call stamp,detail,$(BUILD)/place/global.odb flow/detail_place.tcl $(SETTINGS) $(SDC)))
+# SCAN CHAINS
+# Stitched by location once the flops have their places.
+$(eval $(call stamp,stitch,$(BUILD)/place/global.odb flow/stitch.tcl $(SETTINGS)))
+$(BUILD)/stitch/stitched.odb: $(BUILD)/stitch/inputs.sha
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(BUILD)/stitch/stitch.log
+stitch: $(BUILD)/stitch/stitched.odb
+
+$(eval $(call stamp,detail,$(BUILD)/stitch/stitched.odb flow/detail_place.tcl $(SETTINGS) $(SDC)))
 $(BUILD)/place/placed.odb: $(BUILD)/detail/inputs.sha
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/place/detail.log
 place: $(BUILD)/place/placed.odb
 
+# CLOCK TREE
+$(eval $(call stamp,cts,$(BUILD)/place/placed.odb flow/cts.tcl $(SETTINGS) $(SDC)))
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
+cts: $(BUILD)/cts/cts.odb
+
+# ROUTING
+$(eval $(call stamp,groute,$(BUILD)/cts/cts.odb flow/global_route.tcl $(SETTINGS) $(SDC)))
+$(BUILD)/route/global.odb: $(BUILD)/groute/inputs.sha
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/route/global_route.log
+global-route: $(BUILD)/route/global.odb
+
+$(eval $(call stamp,droute,$(BUILD)/route/global.odb flow/detail_route.tcl $(SETTINGS)))
+$(BUILD)/route/routed.odb: $(BUILD)/droute/inputs.sha
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/route/detail_route.log
+route: $(BUILD)/route/routed.odb
+
+# FINAL DATABASE AND VIEWS
+$(eval $(call stamp,final,$(BUILD)/route/routed.odb flow/finish.tcl $(SETTINGS)))
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/final/finish.log
+$(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP).v: $(BUILD)/final/$(TOP).odb
+
+$(BUILD)/final/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl
+	FLOW_VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/final/views_$*.log
+views: $(BUILD)/final/$(TOP)_slow.lib $(BUILD)/final/$(TOP)_fast.lib
+
+include mk/gds.mk
+include mk/scripts.mk
+
 # CI
-# CI stops at the legalized global placement. Timing repair is in 'make place'.
-ci-checks: $(BUILD)/place/global.odb
-	FLOW_CHECK_DB=$(BUILD)/place/global.odb FLOW_GRID_CELLS=$(GRID_CELLS) \
+# CI stops at the scan chains stitched on the legalized global placement.
+# Timing repair is in 'make place'.
+ci-checks: $(BUILD)/stitch/stitched.odb
+	FLOW_CHECK_DB=$(BUILD)/stitch/stitched.odb FLOW_GRID_CELLS=$(GRID_CELLS) \
 		$(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(BUILD)/place/ci_checks.log
 
 ci-flow: ci-checks
 
-early: $(BUILD)/place/global.odb
-	$(SIGNOFF) --early $(BUILD)/place/global.odb --out build/signoff-early
+early: $(BUILD)/stitch/stitched.odb
+	$(SIGNOFF) --early $(BUILD)/stitch/stitched.odb --out build/signoff-early
 
-check-floorplan: $(BUILD)/place/global.odb
-	FLOW_CHECK_DB=$(BUILD)/place/global.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+check-floorplan: $(BUILD)/stitch/stitched.odb
+	FLOW_CHECK_DB=$(BUILD)/stitch/stitched.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 		| tee $(BUILD)/place/check_floorplan.log
 
 # The floorplan check must fail on a copy of the placed design with one bank
 # turned the wrong way.
-check-floorplan-negative: $(BUILD)/place/global.odb
+check-floorplan-negative: $(BUILD)/stitch/stitched.odb
 	@mkdir -p $(BUILD)/negative
-	FLOW_CHECK_DB=$(BUILD)/place/global.odb FLOW_BAD_DB=$(BUILD)/negative/rotated.odb \
+	FLOW_CHECK_DB=$(BUILD)/stitch/stitched.odb FLOW_BAD_DB=$(BUILD)/negative/rotated.odb \
 		$(OPENROAD) flow/rotate_bank.tcl > $(BUILD)/negative/rotate.log 2>&1
 	! FLOW_CHECK_DB=$(BUILD)/negative/rotated.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 		| tee $(BUILD)/negative/check_floorplan.log
@@ -127,7 +166,8 @@ picture: $(BUILD)/place/placed.odb
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
-		$(BUILD)/global $(BUILD)/detail $(BUILD)/count_0 $(BUILD)/count_1
+		$(BUILD)/global $(BUILD)/stitch $(BUILD)/detail $(BUILD)/cts \
+		$(BUILD)/groute $(BUILD)/droute $(BUILD)/route $(BUILD)/final $(BUILD)/count_0 $(BUILD)/count_1
 
 # CI
 # The test command: the bench with its mutants through sign-off beside the flow
@@ -135,7 +175,7 @@ clean-flow:
 # floorplan check on the placed database.
 ci:
 	$(MAKE) -j2 bench-ci ci-flow
-	$(MAKE) early check-floorplan
+	$(MAKE) early check-floorplan check-scan
 
 bench-ci:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci

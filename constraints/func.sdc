@@ -34,6 +34,13 @@ set_input_transition 1.0 [all_inputs]
 set_input_delay -clock LCLK -max 5.8 [get_ports {LD[*] LSPE LJ1}]
 set_input_delay -clock LCLK -min 1.0 [get_ports {LD[*] LSPE LJ1}]
 
+# Scan data pins keep their checks with SCAN_EN low, and the head of each
+# chain takes LD[n] in whatever clock the chain runs on. That crossing is
+# unused in functional mode, so it gets one CLK period without clock latency.
+set_max_delay 11.428 -ignore_clock_latency -from [get_ports {LD[*]}] -to [get_pins */SCD]
+# Unused scan input crossing: no hold relation.
+set_false_path -hold -from [get_ports {LD[*]}] -to [get_pins */SCD]
+
 # SYSTEM BUS
 # The board loads every system bus pin and SCLKO with 10 pF.
 set_load 10.0 [get_ports {SD[*] SGRP[*] SVAL SCLKO}]

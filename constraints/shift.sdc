@@ -41,6 +41,13 @@ set_input_delay -clock LCLK -min 2.0 [get_ports {LD[*] LSPE LJ1}]
 set_input_delay -clock SCK -max 20.0 [get_ports {SCSN SMOSI}]
 set_input_delay -clock SCK -min 2.0 [get_ports {SCSN SMOSI}]
 
+# Chain n runs on CLK, LCLK or SCK, which the tester drives in phase, so
+# LD[n] is timed against each of them.
+set_input_delay -clock CLK -max 20.0 -add_delay [get_ports {LD[*]}]
+set_input_delay -clock CLK -min 2.0 -add_delay [get_ports {LD[*]}]
+set_input_delay -clock SCK -max 20.0 -add_delay [get_ports {LD[*]}]
+set_input_delay -clock SCK -min 2.0 -add_delay [get_ports {LD[*]}]
+
 # SCAN OUTPUTS
 # The board loads every system bus pin and SCLKO with 10 pF.
 set_load 10.0 [get_ports {SD[*] SGRP[*] SVAL SCLKO}]

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 
 read_libraries
-read_db $build/place/global.odb
+read_db $build/stitch/stitched.odb
 read_constraints
 set_parasitics
 set_dont_use $dont_use

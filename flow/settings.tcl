@@ -16,6 +16,22 @@ proc read_libraries {} {
     }
 }
 
+# From the clock tree on, hold is repaired at the fast corner as well.
+proc read_corner_libraries {} {
+    global kit macros
+    define_corners slow fast
+    foreach {corner cells pads memories} {
+        slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+        fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
+    } {
+        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cells}.lib
+        read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_${pads}.lib
+        foreach macro $macros {
+            read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_${memories}.lib
+        }
+    }
+}
+
 proc read_physical {} {
     global kit macros
     read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -54,10 +70,14 @@ set clock_layers Metal2-Metal5
 
 # TIMING
 # The SDC carries the clocks, budgets and OCV derates. The flow runs before the
-# clock tree, so clock_tree_built is 0 and the clocks stay ideal.
-proc read_constraints {} {
-    set ::clock_tree_built 0
+# clock tree, so clock_tree_built is 0 and the clocks stay ideal. Once the
+# tree is built the SDC is read again with clock_tree_built at 1.
+proc read_constraints {{tree_built 0}} {
+    set ::clock_tree_built $tree_built
     read_sdc $::env(FLOW_SDC)
+    if {$tree_built} {
+        return
+    }
 
     # Before the tree SCLKO is an ideal clock, which leaves out its own pad.
     # The flow gives it the delay of a system bus pad, the same cell into the

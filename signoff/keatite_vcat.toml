@@ -60,3 +60,12 @@ load_ff = 10000
 name = "SCLKO"
 modes = ["shift"]
 load_ff = 10000
+
+# SCAN
+# Chains are stitched after placement. In test mode SD[n] shows the end of
+# chain n through a mux that the flow adds in front of the pad.
+[[inserted]]
+hold = { TEST = 0, SCAN_EN = 0 }
+ports = []
+stage = "layout"
+reason = "scan chains and the SD test muxes are added by the flow after placement"

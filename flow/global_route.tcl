@@ -1,0 +1,93 @@
+source $::env(FLOW_DIR)/settings.tcl
+
+read_corner_libraries
+read_db $build/cts/cts.odb
+read_constraints 1
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports SCAN_EN]
+set_parasitics
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_touch [get_cells -hier -filter "ref_name =~ sg13g2_dlygate*"]
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# DIODES AT THE MACROS
+# The SRAM LEFs carry no antenna values, so the router cannot see the gates
+# behind their input pins, nor the drains on the nets they drive. A diode
+# goes beside each macro input and beside each gate that a macro output
+# drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+    global block diode_master diodes
+    set diode [odb::dbInst_create $block $diode_master macro_diode_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diodes
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {[$iterm isInputSignal]} {
+            if {[$net isSpecial]} {
+                continue
+            }
+            add_diode $net [$box xMin] [$box yMin]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lassign [[$load getInst] getLocation] x y
+                    add_diode $net $x $y
+                }
+            }
+        }
+    }
+}
+puts "macro diodes: $diodes"
+global_connect
+detailed_placement
+check_placement
+
+# GLOBAL ROUTE
+# Metal2 is kept less full than the layers above so that the detailed router
+# has room for pin access between the rails.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set reports $build/route
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_antennas -report_file $reports/antenna_global.txt
+
+# FILL
+# Plain fill only: the decap cells break Metal1 spacing next to some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# REPORTS
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+    > $reports/global_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+    > $reports/global_hold.txt
+report_worst_slack -max > $reports/global_summary.txt
+report_worst_slack -min >> $reports/global_summary.txt
+report_tns >> $reports/global_summary.txt
+report_design_area >> $reports/global_summary.txt
+puts [exec cat $reports/global_summary.txt]
+
+write_db $build/route/global.odb

@@ -1,0 +1,35 @@
+source $::env(FLOW_DIR)/settings.tcl
+
+# One corner to a session: with several loaded, a fast view would take the
+# slow corner's clock-to-output.
+set view $::env(FLOW_VIEW)
+switch $view {
+    slow {set corner slow_1p08V_125C; set pads slow_1p08V_3p0V_125C; set memories slow_1p08V_125C}
+    fast {set corner fast_1p32V_m40C; set pads fast_1p32V_3p6V_m40C; set memories fast_1p32V_m55C}
+    default {error "unknown view $view"}
+}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_${pads}.lib
+foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_${memories}.lib
+}
+set final $build/final
+read_db $final/$top.odb
+read_constraints 1
+set_propagated_clock [all_clocks]
+read_spef $final/$top.spef
+
+# REPORTS
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+    > $final/setup_$view.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+    > $final/hold_$view.txt
+report_worst_slack -max > $final/summary_$view.txt
+report_worst_slack -min >> $final/summary_$view.txt
+report_tns >> $final/summary_$view.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $final/summary_$view.txt
+puts [exec cat $final/summary_$view.txt]
+
+# TIMING VIEW
+write_timing_model -library_name ${top}_$view $final/${top}_$view.lib
+write_sdc $final/$top.sdc
