@@ -23,7 +23,7 @@ TIMED = /usr/bin/time -f "$@: %e s"
 OPENROAD = $(TIMED) openroad -no_init -exit
 SIGNOFF := signoff run signoff/$(TOP).toml
 
-.PHONY: ci bench-ci all synth floorplan scan pdn global-place stitch place cts global-route route views gds ci-flow ci-checks early check-floorplan \
+.PHONY: ci bench-ci all synth floorplan scan pdn global-place stitch place cts global-route route views gds signoff ci-flow ci-checks early check-floorplan \
 	check-floorplan-negative \
 	cell-count model bench picture clean-flow FORCE
 
@@ -43,7 +43,9 @@ endef
 SETTINGS := flow/settings.tcl
 
 # SYNTHESIS
-$(eval $(call stamp,synth,$(RTL) flow/synth.tcl flow/abc.script design.json,$(PARAMS)))
+# The RTL list is hashed through the file names, so the rest of design.json
+# (the bench) does not start a new synthesis.
+$(eval $(call stamp,synth,$(RTL) flow/synth.tcl flow/abc.script,$(PARAMS)))
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	FLOW_TOP=$(TOP) FLOW_OUT=$(BUILD)/synth FLOW_PARAMS="$(PARAMS)" FLOW_RTL="$(RTL)" FLOW_CLOCK_PS=11428 \
 		$(TIMED) yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
@@ -128,6 +130,14 @@ views: $(BUILD)/final/$(TOP)_slow.lib $(BUILD)/final/$(TOP)_fast.lib
 
 include mk/gds.mk
 include mk/scripts.mk
+
+# SIGN-OFF
+# The whole chip from the checkout to GDS, the sign-off command on it, then
+# the project's own checks, which read its parasitics and currents.
+signoff: $(BUILD)/final/$(TOP).gds views
+	$(SIGNOFF) --out build/signoff/$(TOP); verdict=$$?; \
+		$(MAKE) -k own-checks; own=$$?; \
+		test $$verdict -eq 0 -a $$own -eq 0
 
 # CI
 # CI stops at the scan chains stitched on the legalized global placement.

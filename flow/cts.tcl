@@ -194,6 +194,13 @@ set_propagated_clock [all_clocks]
 # not depend on the period.
 unset_case_analysis [get_ports SCAN_EN]
 
+# With both corners loaded, SCLKO's latency mixes them, so that the system
+# bus is timed against a strobe of the other corner: SD[0] read -1.21 ns of
+# setup here and +0.51 ns with the slow corner alone. Its output paths are
+# built by hand around the delay cells, so repair leaves them alone, and
+# sign-off times them one corner at a time.
+set_false_path -to [get_ports {SD[*] SGRP[*] SVAL}]
+
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement

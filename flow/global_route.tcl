@@ -5,6 +5,8 @@ read_db $build/cts/cts.odb
 read_constraints 1
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports SCAN_EN]
+# Timed one corner at a time by sign-off, as in the clock tree stage.
+set_false_path -to [get_ports {SD[*] SGRP[*] SVAL}]
 set_parasitics
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -12,6 +14,23 @@ set_dont_touch [get_cells -hier -filter "ref_name =~ sg13g2_dlygate*"]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+
+# CONSTANT NETS
+# Each tie cell drove every constant pin of its unit (6,145 reset pins in the
+# reassembly buffer on one cell), so each load gets a tie cell of its own.
+# SCAN_EN and TEST are held by case analysis in both modes, which kept the
+# repair before the tree off their nets (22,499 pins on the scan enable):
+# they are buffered here with the case analysis lifted.
+foreach tie {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
+    set library [get_name [get_property [lindex [get_lib_cells [file dirname $tie]] 0] library]]
+    repair_tie_fanout -separation 2 $library/$tie
+}
+unset_case_analysis [get_ports TEST]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports TEST]
+detailed_placement
+check_placement
 
 # DIODES AT THE MACROS
 # The SRAM LEFs carry no antenna values, so the router cannot see the gates

@@ -10,3 +10,6 @@ r08_setup_repair,2026-12-21,f2051a0,detailed placement with setup repair,-0.76,-
 r09_placed,2026-12-21,9ec4d0c,detailed placement with setup repair,-0.66,-60.78,,0.0987,,6231142
 r10_placed,2026-12-21,a72a1bd,detailed placement with setup repair,-1.40,-997.98,,0.0991,,6289517
 r11_placed,2026-12-21,bbbd977,detailed placement with setup repair,-1.23,-686.49,,0.0991,,6298620
+r12_grid_spine,2026-12-21,01ebe69,power grid (check_power_grid on both nets),,,,,,
+r13_stitched,2026-12-21,9ac05e5,detailed placement with stitched scan chains and setup repair,-0.82,-348.80,,,,6295472
+r14_clock_tree,2026-12-21,9ac05e5,clock tree with setup and hold repair (both corners in one session),-0.47,-49.41,0.10,,,6603341
