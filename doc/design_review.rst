@@ -113,8 +113,10 @@ every bench run.
      - low
      - The east-edge register is removed. The capture registers drive the return bus, and the
        latency is 4 cycles.
-     - the RTL assertion that a fill follows every read request three edges later
-     - Fixed. The assertion holds in every run at commit f37dc98.
+     - the RTL assertion that a fill follows every read request four edges later
+     - Fixed at f37dc98, then taken back: the bank return merge is now registered once in the
+       reassembly buffer to meet the clock (run r15), so the latency is 5 cycles, exactly the
+       limit, with no margin left. The assertion holds in every run.
    * - R11
      - Arrival is 0.8294 words a cycle, below 5/6. Once the backlog of 96 x D words drains, N/M
        falls towards arrival and 6N - 5M turns negative after about 24,700 x D cycles for any
@@ -180,9 +182,12 @@ every bench run.
      - A word counts as written only from the commit event, sent in the cycle the write goes to
        the bank, before any read that it enables.
      - ``make model`` (read_pipeline.m), the byte comparison of every run, test=groups16 at
-       D = 1 where reads follow the writer by one word
-     - Rule in the RTL. Open: no directed test or assertion yet forces a read onto a word whose
-       write still waits in its queue.
+       D = 1 where reads follow the writer by one word, the RTL assertion ``read_after_commit``
+       in the deskew writer (a bank read never targets a word whose write waits in a queue
+       without its commit event)
+     - Rule in the RTL, held by the assertion in every run. The assertion was seen to fail on a
+       copy of the writer that sent the event when the word was queued. No bench run can force a
+       read onto a queued write from the pins.
 
 The flow stops at placement, so no sign-off timing exists yet for R4 and R8. doc/models.rst gives
 the model runs.

@@ -283,12 +283,13 @@ whose active entry or enabled shadow entry names g is handled:
 * if its shadow group is g, its shadow entry is copied to the active entry.
 
 A member that moves from group A to group B therefore leaves A at A's commit and joins B at B's
-commit. A commit of B is deferred while a member entering B is still enabled in another group:
-the request stays pending, COMMIT_REFUSED[B] is set, and the commit is tried again at B's next
-boundary, or, if B is stopped, after the next commit of another group or the next host write
-to a shadow entry. The host removes such a
-member through its old group's commit first. Two members that swap groups block each other, so
-the host splits such a change into a removal and an addition.
+commit. A commit of B is deferred while a member entering B is still enabled in another group: the
+request stays pending, COMMIT_REFUSED[B] is set, and the commit is tried again at B's next
+boundary. If B is stopped, it is tried again after the next change that can release the member: a
+commit of another group, a write to a SHADOW entry, or a new good packet that changes the enable an
+LCAS load would give a member, which is taken into account within 48 cycles of its arrival. The
+host removes such a member through its old group's commit first. Two members that swap groups block
+each other, so the host splits such a change into a removal and an addition.
 
 After the commit, a running group checks every member that joined at this boundary. It keeps
 running only if each such member is locked and still holds the start of the frame that the group
@@ -486,10 +487,17 @@ Requests that meet
    * - Write pointer and read of the same word
      - A word counts as written when its write has been issued to the bank, one cycle before any
        read that it enables. A read never returns an older word from that address.
+   * - Host write to a shadow entry, or a new good packet, while a stopped group's commit is
+       refused
+     - The commit is tried again. A write or packet in the cycles of the refusal check counts as
+       coming after it, so the refusal is never final while such a change is outstanding.
    * - Host write to a shadow entry while a commit walks the table
      - A write that lands before the walk reaches the member counts at this commit, a later one
        at the next. A member that a write makes conflict during the walk is left unchanged,
-       without COMMIT_REFUSED.
+       without COMMIT_REFUSED. This concerns the walk of the committing group only. A write that
+       lands while commits are queued is part of the shadow table of every group whose commit
+       begins after it, so a member renamed from A to B leaves A at A's commit even if B's
+       commit, refused until then, comes first in the queue.
    * - SPI write during LINE_RESET or GROUP_RESET
      - Taken normally.
    * - SPI access while RSTN is low

@@ -226,7 +226,7 @@ it. T rows come from the table switch and P rows from the read pipeline.
        request cannot be set again, so group 1 never commits.
      - A refused stopped group is also tried again after any SHADOW write and any new good
        packet.
-     - interface and RTL for the SHADOW write; a new packet does not yet count
+     - interface, plan
    * - P1
      - Member 0 locks a frame after the others and member 1 is a frame behind. The group aligns
        on member 1's frame, which member 0 never wrote, and reads an unwritten address.
@@ -279,7 +279,9 @@ doc/interface.rst and doc/plan.rst.
 * The refusal check uses the entries after the LCAS load (T7).
 * The end of a commit does not restart a group that stopped during it (T4).
 * A refused stopped group is tried again after any change of the tables: a commit of another
-  group, a SHADOW write or a new good packet (T5, T8).
+  group, a SHADOW write or a new good packet (T5, T8). The chip counts a packet once the scanner
+  has taken it into the refusal check, and only if it changes a member's load enable, since no
+  other packet can change the outcome.
 * The host splits a swap of members between groups into a removal and an addition (T6).
 * A member's buffer is not loaded while a read of it is on its way (P2).
 * The bench does not compare a group's words in the cycles before its OVR is reported (P3).

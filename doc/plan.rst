@@ -356,12 +356,13 @@ steps after member 47, instead of 48 pointers, which saves about 2,000 cells. Ea
 goes into the queue of bank m mod 8 at address (m div 8) x 341 + pointer.
 
 Each bank has its own queue of four words, so reads that hold one bank never stop words bound for
-the others. The corner turn stalls only when the target bank's queue is full. At most one write
-a cycle is sent, chosen round robin among the banks whose head word is not blocked by a read in
-that cycle. The commit event (member, region pointer, first-word flag, lock and MFI) goes to the
-sequencer in the same cycle. Lock and MFI are read from the tracker when the frame's first word
-leaves its queue, which is within a few cycles of its arrival and never across an H4 or frame
-start of that member.
+the others. The corner turn stalls only when the target bank's queue is full. At most one write a
+cycle is sent, chosen round robin among the banks whose head word is not blocked by a read in that
+cycle. The commit event (member, region pointer, first-word flag, lock and MFI) is formed in the
+same cycle and registered in the writer, so that it leaves for the sequencer on the edge on which
+the bank registers the write (see Write path and the commit event). Lock and MFI are read from the
+tracker when the frame's first word leaves its queue, which is within a few cycles of its arrival
+and never across an H4 or frame start of that member.
 
 Deskew banks
 ~~~~~~~~~~~~
@@ -369,8 +370,8 @@ Deskew banks
 Each bank wrapper has address, enable and data-in registers at the macro pins and a capture
 register on DOUT. A read that addresses the bank takes it. ``wr_accept`` is low in that cycle and
 the queued write waits. The capture register is loaded every cycle and has no reset, so the
-9.0 ns clock-to-DOUT path has no multiplexer, and it drives the return bus to the east strip with
-no further register. The macro's clock arrives early (see Clock tree). BIST inputs are tied off,
+9.0 ns clock-to-DOUT path has no multiplexer. It drives the return bus to the merge register in
+the east strip. The macro's clock arrives early (see Clock tree). BIST inputs are tied off,
 A_DLY is tied high and all byte masks are on.
 
 Group sequencer
@@ -415,8 +416,8 @@ One engine does all the work that walks the members, one job at a time:
      - Steps
    * - commit
      - first, lowest group first
-     - pick, refusal check, walk of 48 cycles, finish, and a list build of N + 2 cycles for a
-       running group
+     - pick, refusal check and its decision (2 cycles), walk of 48 cycles, finish, and a list
+       build of N + 2 cycles for a running group
    * - start
      - next, lowest group first
      - pick, check, walk, finish, list build
@@ -510,9 +511,14 @@ member, read in sequence order, and row r goes to buffer slot r mod (1 + PREFETC
 cursor may issue a read when the group is running and not draining for a commit, the row has a
 free slot (fewer rows ahead of the output row than slots, or as many when the output is at the
 last byte of its row and has passed the cursor's member), and the cursor's member has data. One
-read is sent a cycle, round robin among the groups. A group's readiness is registered to keep the
-cursor lookup off the arbiter path, so a group reads at most every second cycle, and a one-member
-group every third. A group of 48 at full output needs exactly one read every second cycle.
+read is sent a cycle, round robin among the groups. A group's readiness is registered, so that only
+flops feed the arbiter, and a group reads at most every second cycle, a one-member group every
+third. A group of 48 at full output needs exactly one read every second cycle.
+
+The cursor's row, slot and sequence advance on the edge after the pick. Its member is looked up in
+the successor list from the issue stage and written a cycle later, which keeps the 48-way lookup
+off the pick. The group cannot be picked in that cycle, and its readiness for the next one is
+judged on the looked-up member.
 
 Output scheduling
 ^^^^^^^^^^^^^^^^^
@@ -546,7 +552,7 @@ A running group reaches its boundary in two steps:
        output words.
    * - commit
      - When the output reaches byte 0 of the frame with MFI1 = 8 and every read has landed, the
-       engine takes the commit. The walk and the list build take about 52 + N + 2 cycles, and
+       engine takes the commit. The walk and the list build take about 53 + N + 2 cycles, and
        ACTIVE changes during the walk while the group's output waits at the boundary.
    * - restart
      - The position and the cursor restart at byte 0 of the boundary frame, and the first row is
@@ -556,15 +562,24 @@ A request written after the sample point is taken at the next boundary. A runnin
 nothing to commit passes its boundary without a pause. LCAS groups pause like this at every
 multiframe boundary.
 
-The refusal check looks at all 48 members at once before the walk. The commit of g is refused when
-a member entering g is still active in another group. A member enters g when its shadow entry, as
-the LCAS load will leave it, is enabled in g and its active entry is not. A refused commit pulses
-COMMIT_REFUSED[g], changes nothing and leaves the request pending. A running group then reads on
-at once and tries again at its next boundary. A stopped group tries again when the next commit of
-another group completes or the host writes a shadow entry, because only those can release the
-member that blocked it. It must not hold the engine meanwhile, so that the other group's commit
-can run. A new good packet does not yet count as a release, so an LCAS group that waits on a
-packet waits for the next commit or write.
+The refusal check looks at all 48 members at once before the walk. Its result is registered and
+acted on in the next cycle. The commit of g is refused when a member entering g is still active in
+another group. A member enters g when its shadow entry, as the LCAS load will leave it, is enabled
+in g and its active entry is not. A refused commit pulses COMMIT_REFUSED[g], changes nothing and
+leaves the request pending. A running group then reads on at once and tries again at its next
+boundary.
+
+A refused stopped group must not hold the engine, so that other commits can run, and it is tried
+again only after a change that can release the member that blocked it:
+
+* the commit of another group completes
+* the host writes a SHADOW entry
+* a new good packet changes the enable that the LCAS load would give a member. The scanner takes
+  the packet into the check at its next visit to the member, within 48 cycles.
+
+A change in the two cycles of the check itself also counts, since the check may not have seen
+it. A packet that leaves every load enable as it was cannot change the outcome, so it causes no
+retry.
 
 The walk handles one member a cycle, in this order:
 
@@ -579,8 +594,8 @@ The active entry is written as the walk passes it. At the finish N is set. A run
 members, sequence numbers 0 to N - 1 and no failed join builds its lists and runs on. Otherwise the
 group stops, as in the table above.
 
-A stopped group's request is taken as soon as the engine is free, and its commit is done 52
-cycles after the request reaches the sequencer. A commit of a stopped group ahead of it adds 51
+A stopped group's request is taken as soon as the engine is free, and its commit is done 53
+cycles after the request reaches the sequencer. A commit of a stopped group ahead of it adds 52
 cycles. The specification allows 64 cycles for the first and 56 for each commit ahead, and a list
 build in progress must fit inside those bounds too. A pending commit of a group in GROUP_RESET is
 taken after release.
@@ -605,15 +620,16 @@ Rules of the commit engine that doc/interface.rst leaves open:
 Reassembly buffer
 ~~~~~~~~~~~~~~~~~
 
-The buffer holds, per member, 1 + PREFETCH_WORDS words of 64 bits (planned PREFETCH_WORDS = 1),
-a slot pointer and a byte pointer. Each word has its own clock gate, since it is written once and
+The buffer holds, per member, 1 + PREFETCH_WORDS words of 64 bits (planned PREFETCH_WORDS = 1), a
+slot pointer and a byte pointer. Each word has its own clock gate, since it is written once and
 then read for up to 96 cycles, and no reset, since a word is read only after its whole row has
-landed. Words are written at t + 4 of the read pipeline through the bank merge, an OR of the eight
-capture registers selected by the bank of the read. Each member presents a window of four bytes
-from its byte pointer to the crossbar. Every list build clears the pointers of the group's
-members. With PREFETCH_WORDS = 0 the design still builds and every output is correct, but a
-group waits for each row to be emptied before reading the next, and one group of 48 reaches only
-0.34 words a cycle (see Throughput).
+landed. The bank merge, an OR of the eight capture registers selected by the bank of the read, is
+registered at t + 4 of the read pipeline, and the word is written from that register at t + 5. The
+merge register is there because the return wire from the far bank column and the fanout to 96 words
+do not fit in one cycle together. Each member presents a window of four bytes from its byte pointer
+to the crossbar. Every list build clears the pointers of the group's members. With PREFETCH_WORDS =
+0 the design still builds and every output is correct, but a group waits for each row to be emptied
+before reading the next, and one group of 48 reaches only 0.34 words a cycle (see Throughput).
 
 Crossbar and output stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -641,10 +657,11 @@ After the 16th rising edge a read toggles ``rd_toggle``, and after the 40th a wr
 The host registers bring each toggle into CLK through ``sync_bit`` and act on its edge. A write
 lands about 5 CLK edges after the 40th SCK edge, inside the 8 cycles allowed. A read captures its
 value 3 cycles after the selects change, which covers the group status (2 cycles) as well as the
-table and member ports (same cycle). The value is ready 6 CLK edges after the 16th SCK edge and is
-loaded into the shift register on the falling edge after the 24th rising edge, about 700 ns later
-than needed. SCSN must fall at least about 30 ns before the first rising edge of SCK, which is
-the recovery time of the frame reset. INTN is driven from a register.
+member port (same cycle) and the table port (2 cycles, select and entry registered at the tables).
+The value is ready 6 CLK edges after the 16th SCK edge and is loaded into the shift register on the
+falling edge after the 24th rising edge, about 700 ns later than needed. SCSN must fall at least
+about 30 ns before the first rising edge of SCK, which is the recovery time of the frame reset.
+INTN is driven from a register.
 
 Register details that doc/interface.rst leaves open:
 
@@ -671,7 +688,8 @@ the request through a delay line in the sequencer.
      - refill pick registered (group, member, slot)
      - east strip
    * - t
-     - ``rd_valid``, ``rd_bank``, ``rd_addr`` registered and sent to all banks
+     - ``rd_valid``, ``rd_bank``, ``rd_addr`` registered and sent to all banks, the cursor's next
+       member written back
      - east strip
    * - t+1
      - address and read enable registered at the macro pins
@@ -680,16 +698,21 @@ the request through a delay line in the sequencer.
      - macro clocked (its clock about 1 ns early), DOUT valid 9.0 ns later at slow
      - bank
    * - t+3
-     - capture register takes DOUT and drives the return bus and bank merge, fill member, slot and
-       bank registered in the sequencer
-     - channel
+     - capture register takes DOUT and drives the return bus, bank select registered in the
+       sequencer
+     - channel, east strip
    * - t+4
-     - word written into the reassembly buffer
+     - bank merge registered, fill member and slot registered in the sequencer
+     - east strip
+   * - t+5
+     - word written into the reassembly buffer, the row counted as landed
      - east strip
 
-The read latency is 4 cycles against the specification's limit of 5. The RTL asserts that a fill
-follows every read request three edges later, so the word is in the buffer at t + 4. No register
-may be added on this path without changing this table.
+The read latency is 5 cycles, which is the specification's limit. The RTL asserts that a fill
+follows every read request four edges later, so the word is in the buffer at t + 5. No register
+can be added on this path. The merge register costs the cycle that the plan first kept in hand,
+because the 2.5 mm return wire from the west column, the merge and the fanout to 96 words missed
+timing at placement in one cycle.
 
 Crossbar pipeline
 ~~~~~~~~~~~~~~~~~
@@ -750,12 +773,12 @@ Write path and the commit event
      - member word enters its bank's queue
      -
    * - c
-     - queue head offered, bank not taken by a read, chosen by round robin. ``wr_valid[b]`` and
-       the commit event are high.
-     - event arrives
+     - queue head offered, bank not taken by a read, chosen by round robin. ``wr_valid[b]`` is
+       high and the commit event is formed.
+     -
    * - c+1 (edge)
-     - bank registers address, data and write enable
-     - event registered
+     - bank registers address, data and write enable, the writer registers the event
+     - event arrives
    * - c+2 (edge)
      - macro writes the word
      - mirror updated, word counts as written
@@ -767,11 +790,17 @@ Write path and the commit event
      - request registered (c+5), at the pins (c+6), macro reads (c+7)
 
 A word counts as written only from the commit event, so the earliest read of it reaches the macro
-five edges after the write. A read can never overtake a queued write of the same word. The event
-path (read broadcast from the east strip, bank choice in the west strip, event back to the east)
-crosses the die twice in one cycle, about 7.3 ns at slow by our estimate. If it fails timing, the
-event may be registered once more and arrive one cycle later, which keeps the ordering. It may
-never arrive before the write is sent.
+five edges after the write. A read can never overtake a queued write of the same word, and the
+writer asserts that no read addresses a word still in its bank's queue. Only a region that
+overruns can break that, because the writer then queues a word for an address that the reader
+has not yet read.
+
+The event path runs from the read broadcast in the east strip to the bank choice in the west strip
+and back. It crossed the die twice in one cycle and missed timing at placement, so the event is
+registered in the writer, at the west end, in place of the register that the sequencer had at the
+east end. It still arrives at c+1. If the writer's half fails timing, the event may be registered
+once more and arrive a cycle later, which keeps the ordering. It may never arrive before the
+write is sent.
 
 Memories and address maps
 -------------------------
@@ -814,7 +843,7 @@ difference, and the least-delayed member is then 3 frames ahead of F. At the sta
 
 A member receives a word about every 116 cycles (96 payload words at 0.8294 a cycle), so the
 spare covers about 2,800 cycles of read delay. The longest planned pause is 16 commits at one
-boundary. They take 16 x 52 cycles of walk and at most 48 + 32 cycles of list build, about 910
+boundary. They take 16 x 53 cycles of walk and at most 48 + 32 cycles of list build, about 930
 cycles, and the last group then reads its first row again, about 1,000 cycles in all.
 
 Throughput
@@ -1205,9 +1234,9 @@ Main sizes and margins
      - at most the 2,800 cycles of spare
      - about 1,800 cycles
    * - read latency
-     - 4 cycles
+     - 5 cycles
      - at most 5
-     - 1 cycle
+     - none
    * - crossbar latency
      - 3 cycles
      - at most 4
@@ -1225,9 +1254,9 @@ Main sizes and margins
      - 0.42 a cycle at 5 of 6 (group of 48)
      - 20%
    * - stopped group's commit
-     - 52 cycles
+     - 53 cycles
      - at most 64
-     - 12 cycles
+     - 11 cycles
    * - SRAM DOUT to capture (slow)
      - 11.428 + 0.8 ns
      - 9.45 + 0.35 + 0.3 + 0.1 ns

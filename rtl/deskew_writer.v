@@ -14,12 +14,15 @@ module deskew_writer (
     output [87:0]  wr_addr,
     output [511:0] wr_data,
     input  [7:0]   wr_accept,
-    output         ev_valid,
-    output [5:0]   ev_member,
-    output [8:0]   ev_addr,
-    output         ev_first,
-    output         ev_mfi_valid,
-    output [11:0]  ev_mfi
+    input          rd_valid,              // bank reads, seen only by the ordering check
+    input  [2:0]   rd_bank,
+    input  [10:0]  rd_addr,
+    output reg         ev_valid,
+    output reg [5:0]   ev_member,
+    output reg [8:0]   ev_addr,
+    output reg         ev_first,
+    output reg         ev_mfi_valid,
+    output reg [11:0]  ev_mfi
 );
 
     // WRITE POINTER
@@ -115,6 +118,29 @@ module deskew_writer (
             end
 
             assign head_event[bank*26 +: 26] = {head_tag, bank_record[head_slot*13 +: 13]};
+
+            // CHECKS
+            // A read must never address a word that still waits here, because the bank would
+            // return the older word. The sequencer counts a word from its commit event, which
+            // leaves with the write, so only an overrun region can break this.
+            wire read_here;
+
+            assign read_here = rd_valid & (rd_bank == BANK_CODE);
+
+            genvar place;
+            for (place = 0; place < 4; place = place + 1) begin : g_check
+                localparam [1:0] PLACE = place;
+
+                wire [1:0]  age;
+                wire [12:0] tag;
+                wire [10:0] address;
+
+                assign age = PLACE - head;
+                assign tag = entry_tag[place];
+                assign address = tag[12:10] * 11'd341 + {2'd0, tag[9:1]};
+
+                read_after_commit: assert property (@(posedge clk) disable iff (!rst_n) !(read_here && ({1'b0, age} < count) && (address == rd_addr)));
+            end
         end
     endgenerate
 
@@ -139,7 +165,9 @@ module deskew_writer (
     assign wr_valid = grant;
 
     // COMMIT EVENT
-    // Sent in the cycle the write is issued to its bank.
+    // Formed in the cycle the write is issued to its bank and registered here, so that the edge on
+    // which the bank registers the write also sends the event towards the sequencer. Registering
+    // it at this end keeps the bank choice and the trip across the die in separate cycles.
     reg [25:0] event_fields;
     reg [2:0]  event_bank;
     integer    index;
@@ -155,11 +183,22 @@ module deskew_writer (
         end
     end
 
-    assign ev_valid     = (request != 8'd0);
-    assign ev_member    = {event_fields[25:23], event_bank};
-    assign ev_addr      = event_fields[22:14];
-    assign ev_first     = event_fields[13];
-    assign ev_mfi_valid = event_fields[12];
-    assign ev_mfi       = event_fields[11:0];
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ev_valid     <= 1'b0;
+            ev_member    <= 6'd0;
+            ev_addr      <= 9'd0;
+            ev_first     <= 1'b0;
+            ev_mfi_valid <= 1'b0;
+            ev_mfi       <= 12'd0;
+        end else begin
+            ev_valid     <= (request != 8'd0);
+            ev_member    <= {event_fields[25:23], event_bank};
+            ev_addr      <= event_fields[22:14];
+            ev_first     <= event_fields[13];
+            ev_mfi_valid <= event_fields[12];
+            ev_mfi       <= event_fields[11:0];
+        end
+    end
 
 endmodule

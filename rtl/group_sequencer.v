@@ -76,6 +76,7 @@ module group_sequencer #(
     localparam [2:0] E_WALK = 3'd2;
     localparam [2:0] E_FINISH = 3'd3;
     localparam [2:0] E_LIST = 3'd4;
+    localparam [2:0] E_DECIDE = 3'd5;
 
     // (a - b) modulo the 341-word region
     function [8:0] region_sub;
@@ -172,44 +173,26 @@ module group_sequencer #(
     assign depth = (start_depth == 6'd0) ? 6'd1 : ((start_depth > 6'd32) ? 6'd32 : start_depth);
 
     // EVENT INTAKE
-    // The mirror belongs to the write side, so it is also cleared by the line reset.
+    // The writer registers the event, so it is used here as it arrives. The mirror belongs to the
+    // write side and is also cleared by the line reset.
     wire mirror_rst_n;
 
     assign mirror_rst_n = rst_n & line_rst_n;
 
-    reg        ev_valid_q;
-    reg [5:0]  ev_member_q;
-    reg [8:0]  ev_addr_q;
-    reg        ev_first_q;
-    reg        ev_mfi_valid_q;
-    reg [11:0] ev_mfi_q;
-    reg        mirror_live;            // low for one cycle after every mirror reset
+    reg mirror_live;                   // low for one cycle after every mirror reset
 
     always @(posedge clk or negedge mirror_rst_n) begin
-        if (!mirror_rst_n) begin
-            ev_valid_q <= 1'b0;
-            ev_member_q <= 6'd0;
-            ev_addr_q <= 9'd0;
-            ev_first_q <= 1'b0;
-            ev_mfi_valid_q <= 1'b0;
-            ev_mfi_q <= 12'd0;
+        if (!mirror_rst_n)
             mirror_live <= 1'b0;
-        end else begin
-            ev_valid_q <= ev_valid;
-            ev_member_q <= ev_member;
-            ev_addr_q <= ev_addr;
-            ev_first_q <= ev_first;
-            ev_mfi_valid_q <= ev_mfi_valid;
-            ev_mfi_q <= ev_mfi;
+        else
             mirror_live <= 1'b1;
-        end
     end
 
     wire       ev_wrap;
     wire [8:0] ev_next;
 
-    assign ev_wrap = (ev_addr_q == 9'd340);
-    assign ev_next = ev_wrap ? 9'd0 : ev_addr_q + 9'd1;
+    assign ev_wrap = (ev_addr == 9'd340);
+    assign ev_next = ev_wrap ? 9'd0 : ev_addr + 9'd1;
 
     // SHARED CONTROL SIGNALS
     // walk stage
@@ -225,6 +208,12 @@ module group_sequencer #(
     wire [5:0]   walk_seq;
     wire         walk_clear_seen;
     wire         walk_load_enable;
+
+    // read pointer load, a cycle after the walk
+    reg          load_valid;
+    reg  [5:0]   load_member;
+    reg  [8:0]   load_pointer;
+    reg          load_lap;
 
     // list build
     wire         list_next_write;
@@ -276,8 +265,8 @@ module group_sequencer #(
             reg        record_valid;
             reg  [1:0] held;               // older valid frames still in the region, up to 3
 
-            assign write_step = ev_valid_q & (ev_member_q == INDEX);
-            assign record_write = write_step & ev_first_q;
+            assign write_step = ev_valid & (ev_member == INDEX);
+            assign record_write = write_step & ev_first;
 
             // Every gate of a bank with a reset also opens while that reset is asserted, so that the
             // gate latch and the bank leave reset in a known state whatever they powered up in.
@@ -312,10 +301,10 @@ module group_sequencer #(
                     record_valid <= 1'b0;
                     held <= 2'd0;
                 end else begin
-                    record_start <= ev_addr_q;
-                    record_mfi <= ev_mfi_q;
-                    record_valid <= ev_mfi_valid_q;
-                    if (!ev_mfi_valid_q || !record_valid)
+                    record_start <= ev_addr;
+                    record_mfi <= ev_mfi;
+                    record_valid <= ev_mfi_valid;
+                    if (!ev_mfi_valid || !record_valid)
                         held <= 2'd0;
                     else if (held != 2'd3)
                         held <= held + 2'd1;
@@ -330,7 +319,7 @@ module group_sequencer #(
             reg       read_lap;
 
             assign read_step = issue_valid & (issue_member == INDEX);
-            assign read_load = walk_pointer_write & (walk_member == INDEX);
+            assign read_load = load_valid & (load_member == INDEX);
 
             clock_gate u_rp_gate (
                 .clk     (clk),
@@ -344,8 +333,8 @@ module group_sequencer #(
                     read_pointer <= 9'd0;
                     read_lap <= 1'b0;
                 end else if (read_load) begin
-                    read_pointer <= walk_read_pointer;
-                    read_lap <= walk_read_lap;
+                    read_pointer <= load_pointer;
+                    read_lap <= load_lap;
                 end else begin
                     read_pointer <= fill_pointer_next;
                     read_lap <= read_lap ^ fill_pointer_wrap;
@@ -503,19 +492,22 @@ module group_sequencer #(
     endgenerate
 
     // HOST TABLE READ
-    // The entry is registered here, at the tables, because the host's select
-    // and read register sit across the die; the host takes the word three
-    // cycles after its select changes.
+    // The select and the entry are both registered here, at the tables, because the host's select
+    // and read register sit across the die. The host takes the word three cycles after its select
+    // changes.
+    reg [5:0]  host_member;
     reg [10:0] host_shadow;
     reg [10:0] host_active;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            host_member <= 6'd0;
             host_shadow <= 11'd0;
             host_active <= 11'd0;
         end else begin
-            host_shadow <= shadow_all[11*tbl_rd_member +: 11];
-            host_active <= active_all[11*tbl_rd_member +: 11];
+            host_member <= tbl_rd_member;
+            host_shadow <= shadow_all[11*host_member +: 11];
+            host_active <= active_all[11*host_member +: 11];
         end
     end
 
@@ -535,16 +527,12 @@ module group_sequencer #(
     reg  [11:0] walk_record_mfi;
     reg  [8:0]  walk_record_start;
     reg  [8:0]  walk_write_pointer;
-    reg  [8:0]  walk_pos;              // words of the latest frame written
     reg         walk_write_lap;
     reg         walk_overrun;
     wire        scan_host_write;
 
-    wire [8:0]  scan_pos;
-
     assign pkt_member = scan_member;
     assign scan_host_write = tbl_wr & (tbl_wr_member == scan_member);
-    assign scan_pos = region_sub(write_pointer_all[9*scan_member +: 9], record_start_all[9*scan_member +: 9]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -559,7 +547,6 @@ module group_sequencer #(
             walk_record_mfi <= 12'd0;
             walk_record_start <= 9'd0;
             walk_write_pointer <= 9'd0;
-            walk_pos <= 9'd0;
             walk_write_lap <= 1'b0;
             walk_overrun <= 1'b0;
         end else begin
@@ -574,11 +561,21 @@ module group_sequencer #(
             walk_record_mfi <= record_mfi_all[12*scan_member +: 12];
             walk_record_start <= record_start_all[9*scan_member +: 9];
             walk_write_pointer <= write_pointer_all[9*scan_member +: 9];
-            walk_pos <= scan_pos;
             walk_write_lap <= write_lap_all[scan_member];
             walk_overrun <= overrun_all[scan_member];
         end
     end
+
+    // words of the latest frame written
+    // Both differences are formed at once and the borrow picks one, because the scanner's member
+    // lookups leave no room for this in the cycle before.
+    wire [9:0] pos_plain;
+    wire [9:0] pos_wrapped;
+    wire [8:0] walk_pos;
+
+    assign pos_plain = {1'b0, walk_write_pointer} - {1'b0, walk_record_start};
+    assign pos_wrapped = {1'b0, walk_write_pointer} + 10'd341 - {1'b0, walk_record_start};
+    assign walk_pos = pos_plain[9] ? pos_wrapped[8:0] : pos_plain[8:0];
 
     // GROUP RECORD BUSES
     wire [31:0]  state_all;
@@ -763,6 +760,23 @@ module group_sequencer #(
     assign walk_seq = active_new[5:0];
     assign walk_clear_seen = (engine_state == E_CHECK);
 
+    // The pointer is written from registers a cycle after the visit, because the frame lookup and
+    // the start word leave no time to reach all 48 pointers in the visit's own cycle. The member's
+    // group is stopped or paused at a commit then, and a refill step in the same cycle gives way.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_valid <= 1'b0;
+            load_member <= 6'd0;
+            load_pointer <= 9'd0;
+            load_lap <= 1'b0;
+        end else begin
+            load_valid <= walk_pointer_write;
+            load_member <= walk_member;
+            load_pointer <= walk_read_pointer;
+            load_lap <= walk_read_lap;
+        end
+    end
+
     // sequence seen twice
     wire seq_seen;
 
@@ -787,11 +801,28 @@ module group_sequencer #(
     // ENGINE
     // The engine makes one commit at a time, lowest group first. A commit that leaves a valid member
     // set is followed by its list build, also for a stopped group, so that the group can start
-    // without the engine. A refused stopped group is not asked again until another group's commit
-    // has finished or the host has written a shadow entry, because only those can release its
-    // member, and asking at once would hold the engine for ever.
+    // without the engine. The refusal check is registered and acted on a cycle later.
+    //
+    // A refused stopped group is not asked again until the tables change: another group's commit,
+    // a host write to a shadow entry, or a visit that changes a member's load preview after a new
+    // packet. Only those can release its member, and asking at once would hold the engine for
+    // ever. A change in the cycle of the check is remembered, since the check may not have seen
+    // it, and one in the cycle of the decision keeps the refusal from being set.
     wire [15:0] commit_due;
     wire [4:0]  commit_pick;
+    wire        preview_changed;
+    wire        table_changed;
+    reg         check_changed;
+
+    assign preview_changed = walk_load_enable ^ load_enable_all[walk_member];
+    assign table_changed = tbl_wr | preview_changed;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            check_changed <= 1'b0;
+        else
+            check_changed <= (engine_state == E_CHECK) & table_changed;
+    end
 
     assign commit_pick = lowest(commit_due);
 
@@ -805,13 +836,12 @@ module group_sequencer #(
     reg  [5:0] list_size;                 // members in the list being built
 
     wire [1:0]  job_state;
-    wire        job_refused;
+    reg         job_refused;              // refusal check result, used a cycle later
     wire        job_seq_ok;
     wire        job_listed;
     wire        list_last;
 
     assign job_state = state_all[2*job_group +: 2];
-    assign job_refused = |conflict;
     assign job_seq_ok = ~walk_duplicate & ((walk_members == 6'd0) | (walk_max_seq == walk_members - 6'd1));
     assign job_listed = (walk_members != 6'd0) & job_seq_ok;
     assign list_last = (list_step == list_size + 6'd1);
@@ -823,6 +853,7 @@ module group_sequencer #(
             job_running <= 1'b0;
             job_lcas <= 1'b0;
             job_frame <= 12'd0;
+            job_refused <= 1'b0;
             walk_count <= 6'd0;
             list_size <= 6'd0;
         end else begin
@@ -839,6 +870,11 @@ module group_sequencer #(
                     job_running <= (job_state == ST_RUN);
                     job_lcas <= lcas_mode[job_group];
                     job_frame <= frame_all[12*job_group +: 12];
+                    job_refused <= |conflict;
+                    engine_state <= E_DECIDE;
+                end
+
+                E_DECIDE: begin
                     if (job_refused)
                         engine_state <= E_IDLE;
                     else
@@ -937,7 +973,7 @@ module group_sequencer #(
     wire engine_list_done;
 
     assign engine_check_commit = (engine_state == E_CHECK);
-    assign engine_refuse = engine_check_commit & job_refused;
+    assign engine_refuse = (engine_state == E_DECIDE) & job_refused;
     assign engine_finish = (engine_state == E_FINISH);
     assign engine_list_done = list_active & list_last;
 
@@ -1115,6 +1151,7 @@ module group_sequencer #(
     assign adv_tail = (adv_byte[2:0] == 3'd7) | (adv_byte == 10'd755);
     assign adv_start = (adv_byte == 10'd0) & (adv_seq == 6'd0);
     assign adv_cross = row_end_word(adv_byte, adv_seq, word_count);
+
     assign lane2_member = next2_all[6*word_member +: 6];
     assign adv_member = next2_all[6*lane2_member +: 6];
 
@@ -1254,14 +1291,13 @@ module group_sequencer #(
     assign fill_frame_end = cursor_frame_end_all[fill_group];
 
     // cursor after this read, written back to the picked group
-    wire [5:0] fill_next_member;
+    // The member follows a cycle later (see READ ISSUE AND DELAY LINE).
     wire [5:0] fill_next_seq;
     wire [2:0] fill_next_rows;
     wire [1:0] fill_next_slot;
     wire [6:0] fill_next_row;
     wire [3:0] fill_next_mfi1;
 
-    assign fill_next_member = next_all[6*fill_cur +: 6];
     assign fill_next_seq = fill_row_end ? 6'd0 : fill_seq_cur + 6'd1;
     assign fill_next_rows = fill_rows_cur + {2'd0, fill_row_end};
     assign fill_next_slot = (fill_row_end && (fill_slot_cur == SLOT_LAST)) ? 2'd0 : fill_slot_cur + {1'b0, fill_row_end};
@@ -1289,8 +1325,16 @@ module group_sequencer #(
     end
 
     // READ ISSUE AND DELAY LINE
+    // The issued group's next member is looked up here and written back to its cursor a cycle
+    // after the rest, which keeps the successor lookup off the pick. The group cannot be picked
+    // in that cycle anyway, and its readiness is judged on the looked-up member.
+    wire [5:0]  issue_next_member;
+    wire        issue_next_data;
     wire [8:0]  fill_pointer;
     reg  [10:0] region_base;
+
+    assign issue_next_member = next_all[6*issue_member +: 6];
+    assign issue_next_data = has_data[issue_next_member];
 
     assign fill_pointer = read_pointer_all[9*issue_member +: 9];
     assign fill_pointer_wrap = (fill_pointer == 9'd340);
@@ -1307,29 +1351,32 @@ module group_sequencer #(
         endcase
     end
 
-    reg [3:0] pipe_valid;
-    reg [5:0] pipe_member [0:2];
-    reg [1:0] pipe_slot [0:2];
-    reg [3:0] pipe_group [0:3];
-    reg [3:0] pipe_row_end;
+    reg [4:0] pipe_valid;
+    reg [5:0] pipe_member [0:3];
+    reg [1:0] pipe_slot [0:3];
+    reg [3:0] pipe_group [0:4];
+    reg [4:0] pipe_row_end;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rd_valid <= 1'b0;
             rd_bank <= 3'd0;
             rd_addr <= 11'd0;
-            pipe_valid <= 4'd0;
-            pipe_row_end <= 4'd0;
+            pipe_valid <= 5'd0;
+            pipe_row_end <= 5'd0;
             pipe_member[0] <= 6'd0;
             pipe_member[1] <= 6'd0;
             pipe_member[2] <= 6'd0;
+            pipe_member[3] <= 6'd0;
             pipe_slot[0] <= 2'd0;
             pipe_slot[1] <= 2'd0;
             pipe_slot[2] <= 2'd0;
+            pipe_slot[3] <= 2'd0;
             pipe_group[0] <= 4'd0;
             pipe_group[1] <= 4'd0;
             pipe_group[2] <= 4'd0;
             pipe_group[3] <= 4'd0;
+            pipe_group[4] <= 4'd0;
             fill_valid <= 1'b0;
             fill_member <= 6'd0;
             fill_slot <= 2'd0;
@@ -1339,23 +1386,28 @@ module group_sequencer #(
             rd_bank <= issue_member[2:0];
             rd_addr <= region_base + {2'd0, fill_pointer};
 
-            pipe_valid <= {pipe_valid[2:0], issue_valid};
-            pipe_row_end <= {pipe_row_end[2:0], issue_row_end};
+            pipe_valid <= {pipe_valid[3:0], issue_valid};
+            pipe_row_end <= {pipe_row_end[3:0], issue_row_end};
             pipe_member[0] <= issue_member;
             pipe_member[1] <= pipe_member[0];
             pipe_member[2] <= pipe_member[1];
+            pipe_member[3] <= pipe_member[2];
             pipe_slot[0] <= issue_slot;
             pipe_slot[1] <= pipe_slot[0];
             pipe_slot[2] <= pipe_slot[1];
+            pipe_slot[3] <= pipe_slot[2];
             pipe_group[0] <= issue_group;
             pipe_group[1] <= pipe_group[0];
             pipe_group[2] <= pipe_group[1];
             pipe_group[3] <= pipe_group[2];
+            pipe_group[4] <= pipe_group[3];
 
-            fill_valid <= pipe_valid[2];
-            fill_member <= pipe_member[2];
-            fill_slot <= pipe_slot[2];
-            fill_bank <= 8'd1 << pipe_member[2][2:0];
+            // The bank select goes with the capture registers (t + 3), the word's place a cycle
+            // later with the buffer's merge register (t + 4).
+            fill_bank <= {7'd0, pipe_valid[2]} << pipe_member[2][2:0];
+            fill_valid <= pipe_valid[3];
+            fill_member <= pipe_member[3];
+            fill_slot <= pipe_slot[3];
         end
     end
 
@@ -1368,7 +1420,6 @@ module group_sequencer #(
     wire        pos_tail_bus;
     wire        pos_start_bus;
     wire        pos_cross_bus;
-    wire [5:0]  cursor_member_bus;
     wire [5:0]  cursor_seq_bus;
     wire [2:0]  cursor_rows_bus;
     wire [1:0]  cursor_slot_bus;
@@ -1383,7 +1434,6 @@ module group_sequencer #(
     assign pos_tail_bus = ~engine_list_done & adv_tail;
     assign pos_start_bus = engine_list_done | adv_start;
     assign pos_cross_bus = ~engine_list_done & adv_cross;
-    assign cursor_member_bus = engine_list_done ? list_head : fill_next_member;
     assign cursor_seq_bus = engine_list_done ? 6'd0 : fill_next_seq;
     assign cursor_rows_bus = engine_list_done ? 3'd0 : fill_next_rows;
     assign cursor_slot_bus = engine_list_done ? 2'd0 : fill_next_slot;
@@ -1394,8 +1444,8 @@ module group_sequencer #(
     wire       land_row;
     wire [3:0] land_group;
 
-    assign land_row = pipe_valid[3] & pipe_row_end[3];
-    assign land_group = pipe_group[3];
+    assign land_row = pipe_valid[4] & pipe_row_end[4];
+    assign land_group = pipe_group[4];
 
     // GROUP RECORDS
     genvar g;
@@ -1413,7 +1463,7 @@ module group_sequencer #(
             reg [2:0] landed;              // rows landed, counted like pos_row
             reg [11:0] frame;
             reg       moved;               // frame written at the last edge
-            reg       refused;             // refused, waits for another commit or a shadow write
+            reg       refused;             // refused, waits for the tables to change
 
             wire job_here;
             wire scan_here;
@@ -1618,13 +1668,17 @@ module group_sequencer #(
             end
 
             // refill cursor
+            wire      issue_here;
             wire      cursor_clk;
+            wire      member_clk;
             reg [5:0] cursor_member;
             reg [5:0] cursor_seq;
             reg [2:0] cursor_rows;         // rows issued, counted like pos_row
             reg [1:0] cursor_slot;
             reg [6:0] cursor_row;          // row within the frame, 0..94
             reg [3:0] cursor_mfi1;
+
+            assign issue_here = issue_valid & (issue_group == GROUP);
 
             clock_gate u_cur_gate (
                 .clk     (clk),
@@ -1633,23 +1687,38 @@ module group_sequencer #(
                 .gclk    (cursor_clk)
             );
 
+            clock_gate u_member_gate (
+                .clk     (clk),
+                .enable  (issue_here | list_done | head_here | ~rst_n),
+                .scan_en (scan_en),
+                .gclk    (member_clk)
+            );
+
+            always @(posedge member_clk or negedge rst_n) begin
+                if (!rst_n)
+                    cursor_member <= 6'd0;
+                else if (head_here)
+                    cursor_member <= walk_member;
+                else if (list_done)
+                    cursor_member <= list_head;
+                else
+                    cursor_member <= issue_next_member;
+            end
+
             always @(posedge cursor_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    cursor_member <= 6'd0;
                     cursor_seq <= 6'd0;
                     cursor_rows <= 3'd0;
                     cursor_slot <= 2'd0;
                     cursor_row <= 7'd0;
                     cursor_mfi1 <= 4'd0;
                 end else if (head_here) begin
-                    cursor_member <= walk_member;
                     cursor_seq <= 6'd0;
                     cursor_rows <= 3'd0;
                     cursor_slot <= 2'd0;
                     cursor_row <= 7'd0;
                     cursor_mfi1 <= frame[3:0];
                 end else begin
-                    cursor_member <= cursor_member_bus;
                     cursor_seq <= cursor_seq_bus;
                     cursor_rows <= cursor_rows_bus;
                     cursor_slot <= cursor_slot_bus;
@@ -1686,19 +1755,23 @@ module group_sequencer #(
 
             assign ready_out[g] = running & (landed != next_row) & ~group_reset[g];
 
-            // Refill readiness is registered to keep the cursor lookup off the arbiter path. A group
-            // therefore waits a cycle after each read, and a one-member group two cycles, until its read
-            // pointer is written.
-            reg fill_ok;
+            // Refill readiness is registered, with the blocks after a pick folded in, so that only
+            // flops feed the arbiter. A group waits a cycle after each read, and a one-member group
+            // two cycles, until its read pointer is written. In the cycle after a pick the cursor
+            // still names the member just read, so the looked-up successor is judged instead.
+            reg  fill_ok;
+            wire next_data;
+
+            assign next_data = issue_here ? issue_next_data : has_data[cursor_member];
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     fill_ok <= 1'b0;
                 else
-                    fill_ok <= running & ~drain & ~group_reset[g] & mirror_live & room & has_data[cursor_member];
+                    fill_ok <= running & ~drain & ~group_reset[g] & mirror_live & room & next_data & ~fill_here & ~((count == 6'd1) & issue_here);
             end
 
-            assign ready_fill[g] = fill_ok & ~(issue_valid & (issue_group == GROUP)) & ~((count == 6'd1) & pipe_valid[0] & (pipe_group[0] == GROUP));
+            assign ready_fill[g] = fill_ok;
             assign drained[g] = drain & (landed == pos_row) & pos_start & (frame[3:0] == 4'd8) & ~word_here;
 
             // requests to the engine
@@ -1817,11 +1890,9 @@ module group_sequencer #(
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     refused <= 1'b0;
-                else if (tbl_wr)
-                    refused <= 1'b0;
                 else if (engine_refuse && job_here)
-                    refused <= 1'b1;
-                else if (engine_finish)
+                    refused <= ~(table_changed | check_changed);
+                else if (engine_finish | table_changed)
                     refused <= 1'b0;
             end
 
@@ -1853,6 +1924,37 @@ module group_sequencer #(
             assign cursor_frame_end_all[g] = cursor_frame_end;
         end
     endgenerate
+
+    // CHECKS
+    // A member's buffer may be loaded again only after every read of it that was on its way when
+    // the buffer was emptied has landed. Each read in the delay line carries a flag that is set
+    // when its member is cleared under it, and no new read of that member may be issued while a
+    // flagged one is still on its way. The flags exist only for this check.
+    reg  [5:1] flight_stale;           // pipe_member[0..3], fill stage
+    wire [4:0] flight_cleared;         // issue stage, pipe_member[0..3]
+
+    assign flight_cleared[0] = issue_valid & clear_valid & (clear_member == issue_member);
+    assign flight_cleared[1] = pipe_valid[0] & clear_valid & (clear_member == pipe_member[0]);
+    assign flight_cleared[2] = pipe_valid[1] & clear_valid & (clear_member == pipe_member[1]);
+    assign flight_cleared[3] = pipe_valid[2] & clear_valid & (clear_member == pipe_member[2]);
+    assign flight_cleared[4] = pipe_valid[3] & clear_valid & (clear_member == pipe_member[3]);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            flight_stale <= 5'd0;
+        else
+            flight_stale <= {flight_stale[4:1], 1'b0} | flight_cleared;
+    end
+
+    wire stale_ahead;
+
+    assign stale_ahead = (pipe_valid[0] & flight_stale[1] & (pipe_member[0] == issue_member))
+                       | (pipe_valid[1] & flight_stale[2] & (pipe_member[1] == issue_member))
+                       | (pipe_valid[2] & flight_stale[3] & (pipe_member[2] == issue_member))
+                       | (pipe_valid[3] & flight_stale[4] & (pipe_member[3] == issue_member))
+                       | (fill_valid & flight_stale[5] & (fill_member == issue_member));
+
+    reload_after_landing: assert property (@(posedge clk) disable iff (!rst_n) !(issue_valid && stale_ahead));
 
     // HOST STATUS AND EVENTS
     assign commit_pending = pend_all | take_all;

@@ -8,11 +8,12 @@ module reassembly_buffer #(
     input             scan_en,
     input  [511:0]    bank_rd_data,
 
-    // fill from the banks, written on the next edge
+    // fill from the banks: the bank whose capture register holds the word, and a cycle later
+    // the word's place, written on the next edge
+    input  [7:0]      fill_bank,
     input             fill_valid,
     input  [5:0]      fill_member,
     input  [1:0]      fill_slot,
-    input  [7:0]      fill_bank,
 
     // pointer reset when a group starts
     input             clear_valid,
@@ -33,13 +34,31 @@ module reassembly_buffer #(
     localparam [1:0] SLOT_LAST = SLOTS - 1;
 
     // BANK MERGE
+    // The return bus is merged and registered here before it fans out to the 96 words, because
+    // the wire from the far bank column and that fanout do not fit in one cycle together. The
+    // register is loaded only when a bank is selected and has no reset, since a word is written
+    // from it only in the cycle after.
+    reg     [63:0] merged;
     reg     [63:0] fill_word;
     integer        bank;
 
     always @(*) begin
-        fill_word = 64'd0;
+        merged = 64'd0;
         for (bank = 0; bank < 8; bank = bank + 1)
-            fill_word = fill_word | (bank_rd_data[64*bank +: 64] & {64{fill_bank[bank]}});
+            merged = merged | (bank_rd_data[64*bank +: 64] & {64{fill_bank[bank]}});
+    end
+
+    wire merge_clk;
+
+    clock_gate u_merge_gate (
+        .clk     (clk),
+        .enable  (|fill_bank),
+        .scan_en (scan_en),
+        .gclk    (merge_clk)
+    );
+
+    always @(posedge merge_clk) begin
+        fill_word <= merged;
     end
 
     // MEMBER WORDS AND POINTERS

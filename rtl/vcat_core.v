@@ -141,6 +141,9 @@ module vcat_core #(
     wire [87:0]  bank_wr_addr;
     wire [511:0] bank_wr_data;
     wire [7:0]   bank_wr_accept;
+    wire         rd_valid;
+    wire [2:0]   rd_bank;
+    wire [10:0]  rd_addr;
     wire         ev_valid;
     wire [5:0]   ev_member;
     wire [8:0]   ev_addr;
@@ -163,6 +166,9 @@ module vcat_core #(
         .wr_addr      (bank_wr_addr),
         .wr_data      (bank_wr_data),
         .wr_accept    (bank_wr_accept),
+        .rd_valid     (rd_valid),
+        .rd_bank      (rd_bank),
+        .rd_addr      (rd_addr),
         .ev_valid     (ev_valid),
         .ev_member    (ev_member),
         .ev_addr      (ev_addr),
@@ -172,9 +178,6 @@ module vcat_core #(
     );
 
     // DESKEW BANKS
-    wire         rd_valid;
-    wire [2:0]   rd_bank;
-    wire [10:0]  rd_addr;
     wire [511:0] bank_rd_data;
 
     genvar bank;
@@ -389,9 +392,9 @@ module vcat_core #(
     );
 
     // READ SIDE LATENCY
-    // A bank read issued at edge t is written into the buffer at t + 4 (limit 5), and a lane select
+    // A bank read issued at edge t is written into the buffer at t + 5 (limit 5), and a lane select
     // registered at t + 1 reaches the output register at t + 3 (limit 4 from the pick at t).
-    assert property (@(posedge clk) disable iff (!core_rst_n) (!$past(rd_valid, 3) || fill_valid));
+    assert property (@(posedge clk) disable iff (!core_rst_n) (!$past(rd_valid, 4) || fill_valid));
     assert property (@(posedge clk) disable iff (!core_rst_n) (!$past(sel_valid, 2) || sval));
 
 endmodule
