@@ -188,4 +188,4 @@ ci:
 	$(MAKE) early check-floorplan check-scan
 
 bench-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci

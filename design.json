@@ -53,14 +53,17 @@
       "tb/keatite_vcat_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/model_expect.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=groups16",
       "+test=mixed",
       "+test=resets",
-      "+test=spi"
+      "+test=spi",
+      "+test=retry"
     ]
   },
   "spec": "doc/plan.rst",

@@ -30,6 +30,13 @@ with J1 in mid-row each SPE straddles rows and line frames. The first J1 group c
 200, about 100 words after the line reset ends, except where a run places it at the end of a
 reset (see Line reset).
 
+In test=workload, test=groups16 and test=mixed the overhead is cut to 20 words a row and the 16
+words saved are sent as four gaps of 4 LSPE-low words inside the SPE, before SPE words 301, 502,
+663 and 904 of each row. The line FIFO then pauses at all four values of its write pointer
+modulo 4, which exercises every bit of the Gray pointer while the read side waits on it. The
+interface counts the SPE position in LSPE words, so the chip must not see the gaps. The gaps stay
+clear of column 0 in every run, and the word after each gap carries payload.
+
 Each member has its own MFI, the line frame count plus an offset. A member that is k frames
 behind another simply carries an MFI k lower. Runs choose offsets so that every member meets
 MFI1 = 0 and 1 early and locks within three frames. After a line reset or RSTN the bench may
@@ -90,7 +97,8 @@ data field. Writes that act on the bench's model (GROUP_RESET, LINE_RESET) are a
 model 8 CLK cycles after the 40th SCK edge, where the specification says they take effect at the
 latest. A commit of stopped groups is given 64 cycles plus 56 for each commit queued with it
 before the model applies it. Scenarios take the port one frame at a time, in turn. A frame can
-be given a start time, which the timed releases of LINE_RESET use.
+be given a start time, which the timed releases of LINE_RESET and the SHADOW writes of test=retry
+use.
 
 Model
 ~~~~~
@@ -107,7 +115,20 @@ Commits are applied by the rules of the section Table switch and commit. A stopp
 commit is applied once the host write has taken effect. A running group's commit is applied
 when its output reaches a frame with MFI1 = 8, with the LCAS load first, then the refusal test,
 the copy, and the check of every joining member (locked, and holding the start of the frame the
-group reads next).
+group reads next). A member enabled in another group is never touched by the copy, and outside
+LCAS mode a disabled shadow entry names no group. A refused stopped group is tried again after a
+commit of another group, a SHADOW write or a new good packet.
+
+A SHADOW write can be placed while the stopped commits of one COMMIT write are under way. They
+run lowest group first, and the bench takes the sequencer's 51 cycles a commit with the refusal
+check 2 cycles into it, counted between the 40th SCK edges of the two writes, and keeps 16
+cycles clear of either side. The model applies the commits that end before the write with the
+old entry and the others after it. In the walk of the committing group the write counts at
+this commit if it lands before the walk visits the member, and at the next one otherwise, and a
+member that it makes conflict is left unchanged without COMMIT_REFUSED. The walk starts wherever
+the chip's member scanner is, so the visit cannot be placed from the pins. The model therefore
+works out both outcomes and fails the run as a bench error where they differ, and also where
+the write may meet the refusal check of a group that handles the member.
 
 Checker
 ~~~~~~~
@@ -147,12 +168,22 @@ can begin the frame, and added to as the frame goes on:
   out
 
 A group is never counted against its own start. In test=groups16 all 16 groups start on one
-frame, so each has 2,200 cycles. The count was seen to matter on a bad input: with 40 cycles for
-the group itself and 4 for each other group, test=groups16 fails because group 0 begins 103
-cycles after the latest start point with 100 allowed, and with 5 for each other group it passes. The model applies a requested commit of a stopped group once the
+frame, so each has 2,200 cycles. The count was seen to matter on a bad input, in an earlier form
+of test=groups16 with delays of 0 and 1 frame: with 40 cycles for the group itself and 4 for each
+other group, the run fails because group 0 begins 103 cycles after the latest start point with
+100 allowed, and with 5 for each other group it passes. The model applies a requested commit of a
+stopped group once the
 64 + 56 x N cycles of the specification have passed, and a retried one (after GROUP_RESET is
 released or another group commits) at once. Either counts as done 120 cycles later, which covers
 the 64 cycles of a retry and 56 for a running group's commit under way ahead of it.
+
+Two more rules hold at a start. A stopped group never starts while its commit is pending or
+under way, so a first word that comes while the model still holds a pending commit applies that
+commit before the word is checked. A group that was released from GROUP_RESET, or whose commit
+was written, after the latest start point of F must not begin F. The bench takes the 40th SCK
+edge of the write as the earliest moment the group can be aligned. Built to expect the start one
+frame later than the rule gives, test=mixed fails on the late releases of groups 15 and 7 and on
+the late commit of group 14.
 
 From then on every word is compared, frame after frame, and the member set changes exactly where
 the model commits. A stop is expected only where the specification stops the group. GROUP_RESET
@@ -174,10 +205,10 @@ failures, and a watchdog ends it with ``BENCH FAIL`` after a fixed number of fra
 Runs
 ----
 
-The bench has five runs, named by their plusarg. The scenarios of the mixed run use their own
+The bench has six runs, named by their plusarg. The scenarios of the mixed run use their own
 members and groups and run side by side, because the LCAS change and the SQC alarm each need a
 second control packet 16 frames after the first, which holds that run to line frame 17.6, and
-the others fit inside that time.
+the others fit inside that time. Chip time is the simulated time at which the run ends.
 
 .. list-table::
    :header-rows: 1
@@ -186,23 +217,25 @@ the others fit inside that time.
    * - Run
      - What it covers
      - Chip time
-     - Review items
+     - Items
    * - test=workload
      - All 48 members as group 0, D = 32, SQ 0 to 5 on members 0, 8, 16, 24, 32 and 40 (one
-       bank) and so on. Counts SVAL over exactly 10,000 cycles from the first valid word and
-       prints ``FIGURE output_words`` and ``FIGURE output_window_cycles``. GROUP_STATUS,
-       GROUP_FRAME and INT_STATUS are read inside the window.
+       bank) and so on, with SPE gaps. Counts SVAL over exactly 10,000 cycles from the first
+       valid word and prints ``FIGURE output_words`` and ``FIGURE output_window_cycles``.
+       GROUP_STATUS, GROUP_FRAME and INT_STATUS are read inside the window.
      - 0.41 ms
      - R1, R11, S1
    * - test=groups16
-     - 16 groups of 3 with their own MFI numbering, delays of 0 and 1 frame and scrambled SQ,
-       committed together, so that 16 commits queue and 16 groups start on one frame.
-       START_DEPTH written 0, which acts as 1. GROUP_STATUS of every group before the start, of
-       four groups after it, and GROUP_FRAME.
-     - 0.42 ms
-     - R1
+     - 16 groups of 3 with their own MFI numbering and scrambled SQ, committed together, so
+       that 16 commits queue and 16 groups start on one frame, with SPE gaps. START_DEPTH
+       written 0, which acts as 1, so every read follows the writer by one word. GROUP_STATUS
+       of five groups before the start. After it group 0 is held by GROUP_RESET and drops its
+       buffer words while the others run on, then GROUP_STATUS of four groups and GROUP_FRAME.
+     - 0.29 ms
+     - R1, S5
    * - test=mixed
-     - J1 in mid-row (SPE word 3,600). START_DEPTH written 40, which acts as 32. Scenarios:
+     - J1 in mid-row (SPE word 3,600) and SPE gaps. START_DEPTH written 40, which acts as 32.
+       Scenarios:
 
        * bring-up: groups of 1, 2, 3 and 5 members from reset to their first commit, and a
          group with SQ 0 and 2 that must not start and reports LOA
@@ -216,54 +249,275 @@ the others fit inside that time.
          commit is refused (COMMIT_REFUSED, interrupt) until the member has left and group 9
          is stopped
        * join: a member moves into group 14 whose read frame it no longer holds, so group 14
-         stops with LOA, cannot align, and starts again once the host removes the member
-       * LCAS: group 8 in LCAS mode adds a member and drops another with one packet, and the
-         member set must change exactly at the frame with MFI1 = 8
+         stops with LOA, cannot align, and starts again once the host removes the member.
+         Member 8 joins group 11 at its boundary at MFI 248 while three frames ahead of the
+         read frame, and the group runs on with four members.
+       * LCAS: group 8 in LCAS mode adds members 16 and 19 and drops member 43 with one packet,
+         and the member set must change exactly at the frame with MFI1 = 8. SHADOW shows the
+         loaded entries.
+       * restart: group 7 is held by GROUP_RESET and released after its start point in line
+         frame 11 and before it in line frame 13, and must begin line frames 12 and 13
+       * LCAS refusal: group 0 in LCAS mode and without members is committed twice. Member 37,
+         enabled in group 11 and sending IDLE, is left alone. Member 26, enabled in group 11
+         and sending FIXED, makes the commit refused, and group 11 keeps it.
        * alarms: a bad CRC raises CRC, a changed SQ raises SQC, and a group whose members are 4
          frames apart stays in ALIGN
-     - 2.23 ms
-     - R2, R3, R5, R6, R7, S2, S3, S4, S5
+     - 2.24 ms
+     - R2, R3, R5, R6, R7, S2, S3, S4, T3, T7, P2
    * - test=resets
-     - Two groups in traffic. RSTN released so that the SPE word before the first J1 group comes
-       in the first cycle after the line reset, and the groups must start on line frame 2. SCSN
-       rising at bit 30 and a 39-bit frame, each followed by a read. LINE_RESET with LOCK read
-       during it, cleared so that the SPE word before the next J1 group comes in the first cycle
-       after the line reset. The members lock again on the next frame with no LOM, LOA is set
-       and the groups start again on the frame after. RSTN once they run, a read of ID 100 ns
-       after it rises, and reset values.
-     - 0.66 ms
-     - none (interface specification, Resets)
+     - Groups 1 and 7 at START_DEPTH 1, with group 1 and member 24 in bank 0, so that every
+       read follows the writer by one word and meets the writes of its own bank. Group 7 waits
+       for its start point with member 24 alone, and a commit that adds member 43 takes effect
+       half a word before the earliest start point, so the group must start with both. RSTN
+       released so that the SPE word before the first J1 group comes in the first cycle after
+       the line reset. SCSN rising at bit 30 and a 39-bit frame, each followed by a read. LINE_RESET with
+       LOCK read during it, cleared so that the SPE word before the next J1 group comes in the
+       first cycle after the line reset. The members lock again on the next frame with no LOM,
+       LOA is set and the groups start again on the frame after. RSTN once they run, with a
+       commit of group 1 pending for its boundary and falling 24 cycles after the write that
+       commits stopped group 5. After it a read of ID 100 ns after RSTN rises, then COMMIT,
+       ACTIVE, GROUP_STATUS and other reset values.
+     - 0.70 ms
+     - S5, T1
    * - test=spi
      - The line runs until the H4 of line frame 1 and is idle after it, and no member locks.
-       A read while RSTN is low, and RSTN rising in the
-       middle of a write (the write is ignored and the next frame is taken), placed so that the
-       first J1 group comes in the first cycle after the line reset and must be dropped.
-       LINE_RESET set by a write of FFFF and cleared so that the next J1 group is dropped as
-       well. Beside these, reset values, unused addresses, field widths, frames of 20, 39 and
-       44 bits, and commits of stopped groups including a refusal and its retry after another
-       group's commit. A second refusal where the refused group is the lower one: member 20 is
-       active in group 13 and its shadow entry moves to group 8, whose commit is refused. An
-       unrelated commit of group 11 must then complete while group 8 stays refused and pending,
-       and so must the commit of group 13 that releases member 20, after which group 8's retry
-       goes through. RSTN rising in the middle of a write once more.
-     - 0.41 ms
-     - R9
+       A read while RSTN is low, and RSTN rising in the middle of a write (the write is ignored
+       and the next frame is taken), placed so that the first J1 group comes in the first cycle
+       after the line reset and must be dropped. LINE_RESET set by a write of FFFF and cleared
+       so that the next J1 group is dropped as well. Beside these, reset values, unused
+       addresses (member slots 48 to 63 of SHADOW, ACTIVE, MEMBER_MFI and MEMBER_RX too),
+       field widths, frames of 20, 39 and 44 bits, and commits of stopped groups including a
+       refusal and its retry after another group's commit. A second refusal where the refused group is the lower one:
+       member 20 is active in group 13 and its shadow entry moves to group 8, whose commit is
+       refused. An unrelated commit of group 11 must then complete while group 8 stays refused
+       and pending, and so must the commit of group 13 that releases member 20, after which
+       group 8's retry goes through. Two members with SQ 0 in group 7. A disabled shadow entry
+       naming another group, and members 3 and 43 swapping groups 4 and 6, split by the host
+       into a removal and an addition. RSTN rising in the middle of a write once more. The
+       reference model's words are compared with the output rule at time zero.
+     - 0.57 ms
+     - R9, T3, T5, T6
+   * - test=retry
+     - The line is idle. A refused stopped group whose entering member is withdrawn by a SHADOW
+       write must take its pending commit at once. Member 22, enabled in group 11, is moved to
+       group 9 by a SHADOW write in group 7's walk while 16 commits queue. Group 9 is refused,
+       group 11 lets the member go and group 9 then takes it. The member is moved back through
+       a refused commit of group 11 and a commit of group 9. A second move to group 9 lands in
+       group 9's own walk and leaves the member in group 11, and group 9's next commit is
+       refused. COMMIT, COMMIT_REFUSED, ACTIVE, SHADOW and GROUP_STATUS are read at each step.
+     - 0.26 ms
+     - T2, T5, T8
 
-The set simulates about 4.14 ms of chip time. The runs end as soon as their last check is done,
-and register reads are made while traffic runs or while the chip waits for lock. The resets run
-does not bring its groups up again after the last RSTN, since every run does that after its
-first. The mixed run cannot end before the SQC alarm at line frame 17.6.
+The set simulates about 4.47 ms of chip time, 0.33 ms more than before the model cases were
+added. test=groups16 gave back 0.12 ms by dropping its differential delay, so that every group
+starts on line frame 2. The runs end as soon as their last check is done, and register reads are
+made while traffic runs or while the chip waits for lock. The mixed run cannot end before the SQC
+alarm at line frame 17.6.
 
 The time in Verilator depends mostly on the load of the machine. The design runs at 80 to 150 us
-of chip time per second, faster while the line is idle. In sign-off the five runs took 37.5 s
-together (rtl_simulation_s, mixed alone 20.7 s, spi 3.8 s) with the machine at a load of 6 to
-14, and 40.2 s in one run at a load of 20 to 28, against the 40 s allowed. The second refusal
-adds about 0.1 ms of chip time and 0.9 s to test=spi.
+of chip time per second. Sign-off runs the bench in parallel and reports the sum of the runs'
+wall times as rtl_simulation_s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Chip time
+     - rtl_simulation_s
+     - Machine load
+   * - five runs before the model cases
+     - 4.14 ms
+     - 28.0 s
+     - about 1
+   * - the five passing runs of this set
+     - 4.21 ms
+     - 33.4 s
+     - 13 to 21
+   * - all six runs, test=retry failing early
+     - 4.34 ms
+     - 31.6 s and 40.0 s
+     - about 8 and about 11
+   * - all six runs passing
+     - 4.47 ms
+     - 28.2 s, 37.3 s and 39.2 s
+     - 5 to 9
+
+On a quiet machine the set takes about 30 s, and a loaded machine can take it to the 40 s
+allowed. The longest run is test=mixed, which is held to line frame 17.6 by its second
+control packet.
 
 Review items that no run covers are covered elsewhere: R4 and R8 by sign-off timing, R10 by the
 RTL's read-latency assertion and R12 by the floorplan checks. The read-pipeline and table-switch
-models cover R6, R7 and S2 to S5 as well. Seven of the twelve run slots are free for the
-counterexamples of those models.
+models cover R6, R7 and S2 to S5 as well.
+
+Model findings
+~~~~~~~~~~~~~~
+
+Each counterexample of the protocol models is driven at the pins where a run can reach it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Finding
+     - Run
+     - Case and outcome
+   * - T1
+     - test=resets
+     - Group 7 waits for its start point with one member, and a commit adding a second takes
+       effect half a word before the earliest start point. The group must not start while the
+       walk runs and must begin with both members, on F or, if the commit ends after the start
+       point, on F + 1. It began on F with both.
+   * - T2
+     - test=retry
+     - A write that lands before a group's commit begins is part of that group's table. Member
+       22 is enabled in group 11, COMMIT is written with all 16 bits, and SHADOW moves the
+       member to group 9 in group 7's walk, about 380 cycles into the queue. Group 9 is refused
+       (COMMIT_REFUSED[9]), group 11's own commit disables the member, and group 9 is tried
+       again and takes it, so ACTIVE reads 8900. In a second queue of groups 0 to 9 the same
+       move lands about 490 cycles after the COMMIT write, in the first half of group 9's own
+       walk. The member stays in group 11 without COMMIT_REFUSED, and the write counts at the
+       next commit of group 9, which is refused. Whether this write comes before or after the
+       walk visits member 22 is not known at the pins, and both give this outcome. Placed 30
+       cycles earlier, it meets group 9's refusal check and the run fails on COMMIT and
+       COMMIT_REFUSED, which read 0200. The chip's check came between 466 and 468 cycles after
+       the COMMIT write against 461 by the sequencer's figures.
+   * - T3
+     - test=spi, test=mixed
+     - A member enabled in one group has its shadow entry written disabled in another, without
+       LCAS (spi) and with LCAS and an IDLE packet (mixed). The other group commits, and the
+       member keeps its entry and its output.
+   * - T4
+     - none
+     - Lock is lost only at an H4, in row 5, while a running group's boundary commit starts
+       within a few words of the frame start and lasts about 52 cycles. LINE_RESET can land only
+       to within 8 cycles and the boundary is known only to within the write path's latency,
+       so no run can place a lock loss inside the walk.
+   * - T5
+     - test=spi
+     - A refused stopped group is retried after another group's commit, both with the refused
+       group above and below the other.
+   * - T6
+     - test=spi
+     - Members 3 and 43 swap groups 4 and 6 and both commits are refused. The host removes one
+       member from its group, a commit of another group retries both, and the member is added
+       after.
+   * - T7
+     - test=mixed
+     - Member 26 is enabled in group 11, and its shadow entry names LCAS group 0 disabled while
+       its packet sends FIXED. Group 0's commit is refused with COMMIT_REFUSED[0] and group 11
+       keeps the member.
+   * - T8
+     - test=retry
+     - Group 4 is refused because member 3 is still in group 6, and a SHADOW write withdraws
+       the move. The pending commit must be taken without any other commit. The case of a new
+       good packet is not driven, since it needs locked members and a 16-frame packet.
+   * - P1
+     - none
+     - A member gains lock only at MFI1 = 1, so a member ahead of another always locks first
+       unless its lock is disturbed, and its next chance then comes 16 frames later. The
+       checker holds every start to the rule that each member was locked at the J1 of F.
+   * - P2
+     - test=mixed, test=groups16
+     - Group 7 of the mixed run is held by GROUP_RESET and released at once, twice, and its
+       first words after each start are compared. In test=groups16 group 0 drops its buffer
+       words while 15 groups read on.
+   * - P3
+     - none
+     - Members at most 3 frames apart and a start at D = 32 leave the newest writer about 318
+       words ahead of the read pointer, short of the 341 of an overrun, so no run within the
+       specification reaches it. GROUP_OVR is read as zero in every alarm check.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model's case (tests/cases/model_expect.hex) holds the first 400 words of four
+groups of 12 members, 0 to 3 frames apart. Its groups align only at line frame 7, which is more
+than 0.9 ms of chip time, so it is not driven as a run. test=spi instead reads the file with
+``$readmemh`` at time zero and compares each of its 1,600 words with the bench's own output rule
+for the file's member order and start MFI (18). They agree, so the byte interleave the checker
+applies to every run is the model's. The start frame follows the same rule in both: F is the
+oldest current MFI over members locked at the J1 of F and at most 3 frames apart, and a group
+aligned after the start point takes F + 1. The check fails on one altered word and on a missing
+file.
+
+Coverage
+~~~~~~~~
+
+Coverage and mutants are measured over all six runs, with no exclusions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Result
+     - Bar
+   * - Lines
+     - 1,311 of 1,313 (99.85%)
+     - 90%
+   * - Branches
+     - 586 of 591 (99.15%)
+     - 90%
+   * - Mutants over all modules
+     - 28 of 30 (93.3%), one more set aside
+     - 85%
+   * - Mutants in control logic
+     - 17 of 20 (85%)
+     - 70%
+
+The places not reached are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Place
+     - Reason
+   * - line_fifo, the write into a full FIFO (``else if (wr_en & full)`` and the line after it)
+     - The FIFO is sized so that the specified clocks never fill it, and the RTL asserts that it
+       never overflows, so a run that slows CLK to reach it stops on the assertion.
+       FIFO_STATUS reads zero in every alarm check.
+   * - output_stage, the test arm of the SD select
+     - TEST is static low in functional operation. Scan shift is simulated through every chain
+       by the scan script.
+   * - reset_ctrl, the test arms of the LCLK and SPI reset selects
+     - As above.
+   * - reset_sync, the test arm of the reset select
+     - As above.
+
+The SPE gaps catch the line FIFO's Gray pointer bit stuck at 0. The mutant report names
+test=retry as the catching run for seven mutants, among them the sequencer's refusal flag
+(job_refused) and list end (list_last). Five mutants survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - What the runs do against it
+   * - host_regs, commit_set never reset
+     - test=resets writes a COMMIT of group 1, which waits for its boundary, and drops RSTN.
+       COMMIT reads zero afterwards and no commit follows. A request that outlived the reset
+       could only commit empty tables, which shows nothing at the pins.
+   * - group_sequencer, walk_held[1] stuck at 1
+     - test=mixed joins member 8 to group 11 three frames ahead of its read frame. A member
+       locks only at MFI1 = 1 and a boundary is at MFI1 = 8, so every member that can join has
+       been locked for 6 frames or more, and we found no pin sequence that makes the held count
+       smaller than 2.
+   * - group_sequencer, walk_record_valid never reset
+     - test=resets drops RSTN 24 cycles after the write that commits stopped group 5, and the
+       active entry, GROUP_STATUS and COMMIT read as reset. CLK runs while RSTN is low, and we
+       expect a register that follows the walk to be refreshed within the reset.
+   * - group_sequencer, g_group[7].fresh inverted
+     - Group 7 starts behind a queue of 16 commits (groups16), holds its start for a commit
+       that adds a member (resets, T1), restarts after LINE_RESET (resets) and after
+       GROUP_RESET released after and before its start point (mixed), and reports LOA for a
+       repeated SQ (spi). Earlier forms of the mixed run also made it the lock-loss group and
+       the LCAS group. None of these shows the inversion.
+   * - group_sequencer, load_enable of member 43
+     - Member 43 joins by commits of stopped groups (workload, groups16, resets), leaves LCAS
+       group 8 by its packet (mixed) and swaps groups with member 3 (spi). In an earlier form of
+       the mixed run it joined group 8 by its packet instead. None of these shows it.
 
 Readings
 --------
@@ -285,7 +539,264 @@ the specification.
 * The groups that start or commit at the same time as a start point are those listed under
   Checker. A refused commit counts as a commit there, since it takes its turn in the same queue.
 * GROUP_STATUS of a group held by GROUP_RESET is not checked, and neither is LOA of such a group.
+* A commit of a group without members reports no LOA.
+* A refused commit of an LCAS group leaves the shadow table as the host wrote it. The refusal is
+  judged on the entries as the LCAS load would leave them, but the load is written only when the
+  commit goes ahead.
 * SQC is raised when a member's received SQ differs from the one received before it. The first
   reception after a reset is not counted.
 * LOA is not raised while a group waits for its members to lock after reset.
 * Register bits outside the named fields read as zero.
+
+Own checks
+----------
+
+Sign-off judges timing, layout, power and the bench. A few targets of the specification lie
+outside what it measures, and the scripts below cover them. Each one fails on a miss and also on
+anything it cannot read (a missing file, an empty report, an unparsed line, a crash or a
+time-out). Each has a negative target that builds a bad copy of its input, never the real
+database, and expects the failure with its message. ``make own-checks`` runs them all on the
+final database and netlist, and ``make own-checks-negative`` runs the negatives. The
+electromigration check reads the currents that a sign-off run leaves, so it follows that run. The
+targets are in mk/scripts.mk and leave their logs in ``build/flow/own`` and
+``build/flow/negative``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 18 20
+
+   * - Target
+     - Checks
+     - Limit
+     - Input
+   * - ``check-scan-final``, ``check-scan``
+     - chains traced from the database, one clock domain each
+     - 32 chains
+     - final database, stitched database
+   * - ``scan-flush``
+     - a pattern through every chain at the shift rate
+     - exact chain length
+     - final netlist
+   * - ``insertion-delay``
+     - CLK insertion delay and the SRAM clock advance, slow and fast
+     - 3.5 ns, 0.8 ns (slow), 0.35 ns (fast)
+     - final database
+   * - ``check-em``
+     - DC current density of every supply shape and via
+     - the technology LEF's DCCURRENTDENSITY
+     - sign-off's IR-drop currents
+   * - ``utilization``
+     - standard-cell area over the free core area
+     - 70%
+     - final database
+   * - ``reset-sim``, ``reset-sim-netlist``
+     - no control output unknown after reset (Icarus)
+     - none unknown
+     - RTL, final netlist
+
+Scan rules
+~~~~~~~~~~
+
+scripts/check_scan.tcl traces every chain from the connectivity of the database, not from the
+chain list that the flow writes. TEST and SCAN_EN are set to 1 and carried through buffers and
+inverters. From each scan flop's SCD pin the trace walks back through buffers, inverters and
+muxes whose select is then fixed, until it reaches another scan flop's Q or the core pin of an LD
+pad. From each SD pad it walks back the same way to the last flop of its chain. Each flop's clock
+pin is traced through buffers, inverters and clock gates to the CLK, LCLK or SCK pad, and the
+count of inverters marks a falling-edge flop.
+
+The check fails on any of these:
+
+* a plain flop, or a scan flop whose SCE is not held at 1 in shift mode
+* a clock that reaches no clock pad, or a scan path through any other cell
+* a flop or pad that feeds two scan inputs, a loop, or a scan flop on no chain
+* more than 32 chains, or chain n not running from LD[n] to the SD[n] mux
+* two clock domains on one chain
+* a chain that ends on the first stage of a synchronizer (``stage1`` of ``sync_bit`` or
+  ``reset_sync``)
+
+It prints each chain's domain, flops, falling-edge flops and shift cycles, and writes the chain
+list that the scan flush reads. A falling-edge flop behind a rising-edge one takes its bit in the
+same cycle, so such a chain shifts in fewer cycles than it has flops.
+
+The stitched database of the current flow has 21,918 scan flops on 32 chains, traced in 5 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops
+     - Shift cycles
+   * - 0 to 27
+     - CLK
+     - 740 or 741
+     - 740 or 741
+   * - 28, 29
+     - LCLK
+     - 561, 562
+     - 561, 562
+   * - 30
+     - SCK
+     - 51
+     - 51
+   * - 31
+     - SCK, falling edge
+     - 16
+     - 15
+
+The lengths agree with the flow's own chain list. ``make check-scan-negative`` builds two bad
+copies with scripts/break_scan.tcl. In one, a sequencer flop takes its own Q as scan input, and
+the check fails with 284 scan flops on no chain. In the other, a link in an LCLK chain and a link
+in a CLK chain are crossed, and it fails with two chains that mix CLK and LCLK and end on the
+wrong SD pads.
+
+Scan flush
+~~~~~~~~~~
+
+scripts/scan_flush simulates the netlist in Icarus in shift mode (TEST and SCAN_EN high) with CLK,
+LCLK and SCK at 20 MHz in phase. RSTN is pulsed, which clears the flops that have a reset, and
+zeros are shifted through the longest chain for the others. Each chain n then receives 0011
+repeated for 64 cycles, a single one at cycle 80 + 3n and zeros after it, all chains at once. LD
+changes 5 ns after the rising edge and SD is sampled 2 ns before the next one. A bit sent in cycle
+k must be seen on SD[n] at the end of cycle k + L, L being the chain's shift cycles from the scan
+check, and zero before that. The walking one must be seen exactly once on every chain, so a
+chain that is one flop short or long fails as well as a broken one.
+
+The kit's cell models switch Q in zero time, and a flop at the end of a long clock branch then
+samples its neighbour's new value. The script therefore simulates a run-time copy of the cell
+models in which every flop and latch output has 1 ns of delay, against clock trees of zero delay.
+Without it, a netlist with a default clock tree gave 1,661 wrong samples, and the walking one
+was lost on 9 of the 32 chains.
+
+The netlist written from the stitched database passes, 29,600 samples over 925 cycles, in 97 s
+for compiling and running its 122,000 cells. A copy with the register tree and SRAM branch of the
+flow's clock tree script passes as well, in 131 s.
+
+``make scan-flush-negative`` ties the first SCD pin in a copy of the netlist to 0. The chain is
+cut there, and the flush fails with ``walking one seen 0 times`` on that chain.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+scripts/insertion_delay.tcl reads the database with propagated clocks and the functional
+constraints, at the slow corner and, in a second run, at the fast corner with the fast Liberty of
+the cells, pads and SRAMs. Parasitics are estimated from placement unless a SPEF is given
+(``SPEF_SLOW``, ``SPEF_FAST``). Clock arrivals are taken late with the constraints' derates, from
+the clock's rising edge at its port to the first edge at the pin, so they include the CLK pad.
+
+* CLK insertion delay to every register and macro clock pin: maximum, minimum and mean, with the
+  specification's limit of 3.5 ns on the maximum.
+* The spread of arrival at the port registers of CLK, LCLK and SCK, the registers whose D or Q
+  reaches a data port through combinational logic only. It is reported for reference, since
+  sign-off judges the skew at port registers.
+* For each of the ten SRAMs, its clock advance: the earliest arrival among the registers that
+  drive its inputs or capture its outputs, less the arrival at its own clock pin. The plan asks
+  for at least 0.8 ns at slow and 0.35 ns at fast, because of the macros' input hold times.
+
+The limits come from ``INSERTION_LIMIT``, ``BANK_ADVANCE_SLOW`` and ``BANK_ADVANCE_FAST``.
+``make insertion-delay-negative`` sets 0.5 ns and 5.0 ns, and the check fails on both.
+
+The check has not yet run on a clock tree database of the flow. It was run on two copies: the
+placed database with a tree from ``clock_tree_synthesis`` at its default settings, and the
+stitched database with the register tree and SRAM branch of the flow's clock tree script, before
+its timing repair. Both were timed with parasitics estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Corner
+     - CLK insertion max, min, mean
+     - SRAM clock advance
+   * - default
+     - slow
+     - 5.27, 3.58, 4.36 ns
+     - 0.56 to 0.82 ns, 9 of 10 below 0.8 ns
+   * - default
+     - fast
+     - 3.05, 1.99, 2.36 ns
+     - 0.17 to 0.37 ns, 9 of 10 below 0.35 ns
+   * - flow, before repair
+     - slow
+     - 5.70, 2.58, 4.84 ns
+     - 2.15 to 2.26 ns
+   * - flow, before repair
+     - fast
+     - 3.48, 1.78, 2.77 ns
+     - 0.91 to 0.96 ns
+
+The flow's SRAM branch gives the advance, but its register tree misses the insertion limit by
+2.2 ns at slow. The latest sink is a deskew writer queue flop.
+
+Each run takes about 35 s.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+Sign-off's IR-drop check leaves the current of every connection of its grid model in
+``ir/NET.current.csv``, in amperes. scripts/check_em.py maps each connection back onto the
+supply shapes of the final database and compares it with the technology LEF's
+DCCURRENTDENSITY AVERAGE (mA per um of width, or per cut).
+
+* A connection on one layer is given to the widest supply shape that holds both ends, and its
+  density is its current over that shape's width.
+* Connections between two layers are given to the nearest via array on the cut layer between
+  them. Their currents are added, because they run in parallel, and shared among the array's
+  cuts.
+* A connection inside a cell's supply pin is counted but not judged.
+
+Every shape over its limit is listed with its ratio, and the worst ratio of each layer is
+printed. A connection that no shape holds fails the check. It runs under ``openroad -python`` and
+takes about 50 s a net. ``make check-em-negative`` runs it on a hand-made grid in
+tests/cases/em_over, whose TopMetal1 stripe carries 200 mA over 10 um (20 mA/um against 15), and
+it fails on that stripe alone.
+
+Sign-off's IR-drop check needs a routed database, so the check has not yet read sign-off's
+currents. It was run on currents from OpenROAD's own grid analysis of a copy of the placed
+database, at the tool's default activity, with the cells of the spine between the bank columns
+removed because the analysis found their rails unconnected. Every one of the 958,545 VDD
+connections mapped onto a shape, and the worst ratio was 0.42, on a Metal1 follow-pin near the
+east end of the core.
+
+Utilization
+~~~~~~~~~~~
+
+scripts/utilization.tcl divides the standard-cell area (fill and decap left out) by the core area
+less the macros, their row cut halo and the hard blockages at the channel mouths. It fails above
+``UTILIZATION_LIMIT`` (70%). It also prints cells and macros over the whole core, the measure of
+the floorplan's 52% start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Standard cells
+     - Over the free area
+     - Cells and macros over the core
+   * - ``global.odb``
+     - 2,249,807 um2
+     - 29.3%
+     - 53.2%
+   * - ``placed.odb``
+     - 2,264,654 um2
+     - 29.5%
+     - 53.4%
+   * - ``stitched.odb``
+     - 2,250,388 um2
+     - 29.3%
+     - 53.2%
+
+The free area is 7,678,667 um2 of an 11,801,242 um2 core. ``make utilization-negative`` sets a
+limit of 5%, and the check fails.
+
+Reset simulation
+~~~~~~~~~~~~~~~~
+
+scripts/reset_sim runs the RTL, or the files given to it such as a netlist, in Icarus with the
+kit's models. RSTN is held low for 40 CLK cycles with every clock running and is then released
+for 400. SVAL, SGRP, INTN, SMISO and SCLKO must be known on every falling CLK edge from the 16th
+cycle on, and SD as well while SVAL is low. The RTL passes all 424 samples in about 3 s, and the netlist
+written from the stitched database passes in 40 s. ``make reset-sim-negative`` removes the reset
+value of the SVAL register from a copy of the output stage, and the simulation fails with SVAL
+unknown in 30 samples.

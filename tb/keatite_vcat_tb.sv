@@ -62,6 +62,10 @@ module keatite_vcat_tb;
   localparam integer SHARE_CYCLES = 120;       // added for each other group starting or committing with it
   localparam integer WRITE_PATH_WORDS = 2;     // member words the line may run ahead of the start point
   localparam integer COMMIT_CYCLES = 120;      // a stopped group's commit with another one ahead
+  localparam integer QUEUE_STEP_CYCLES = 51;   // stopped commits queued by one write, one after the other
+  localparam integer QUEUE_CHECK_CYCLES = 2;   // refusal check, after the request reaches the sequencer
+  localparam integer QUEUE_WALK_CYCLES = 48;
+  localparam integer QUEUE_MARGIN_CYCLES = 16; // slack of a write placed against such a queue
   localparam integer STALL_CYCLES = 4000;
   localparam integer WINDOW_CYCLES = 10000;
 
@@ -299,10 +303,57 @@ module keatite_vcat_tb;
     end
   endfunction
 
+  // SPE gaps: a run can move LSPE-low words from the overhead into every SPE row, GAP_WORDS
+  // before each of the row's SPE words in gap_word, so that the line FIFO pauses at every
+  // value of its write pointer modulo 4.
+  localparam integer GAP_WORDS = 4;
+  integer gap_count = 0;
+  integer gap_word [0:3];
+
+  function automatic integer toh_words();
+    toh_words = TOH_WORDS - GAP_WORDS * gap_count;
+  endfunction
+
+  // SPE word of the row at a line column, or -1 for an LSPE-low word
+  function automatic integer row_spe_word(input integer column);
+    integer k;
+    integer t;
+    reg     found;
+    t = column - toh_words();
+    row_spe_word = -1;
+    found = t < 0;
+    for (k = 0; k < gap_count && !found; k = k + 1) begin
+      if (t < gap_word[k] + GAP_WORDS * k) begin
+        row_spe_word = t - GAP_WORDS * k;
+        found = 1'b1;
+      end else if (t < gap_word[k] + GAP_WORDS * (k + 1)) begin
+        found = 1'b1;
+      end
+    end
+    if (!found)
+      row_spe_word = t - GAP_WORDS * gap_count;
+  endfunction
+
+  function automatic integer spe_column_of(input integer word);
+    integer k;
+    spe_column_of = toh_words() + word;
+    for (k = 0; k < gap_count; k = k + 1)
+      if (word >= gap_word[k])
+        spe_column_of = spe_column_of + GAP_WORDS;
+  endfunction
+
+  task automatic gaps_setup();
+    gap_count = 4;
+    gap_word[0] = 301;
+    gap_word[1] = 502;
+    gap_word[2] = 663;
+    gap_word[3] = 904;
+  endtask
+
   task automatic line_setup(input integer offset);
     integer j1_position;
     spe_offset = offset;
-    j1_position = (offset / SPE_ROW_WORDS) * ROW_WORDS + TOH_WORDS + offset % SPE_ROW_WORDS;
+    j1_position = (offset / SPE_ROW_WORDS) * ROW_WORDS + spe_column_of(offset % SPE_ROW_WORDS);
     line_pos = (j1_position - first_j1 + 10 * LINE_WORDS) % LINE_WORDS;
   endtask
 
@@ -364,16 +415,18 @@ module keatite_vcat_tb;
     integer    spe_column;
     integer    spe_row;
     integer    lane;
+    integer    word;
     reg [7:0]  lanes [0:3];
     line_sample();
     bus_j1 = 1'b0;
     row = line_pos / ROW_WORDS;
     column = line_pos % ROW_WORDS;
+    word = row_spe_word(column);
     if (!line_enable) begin
       LSPE <= 1'b0;
       LJ1 <= 1'b0;
       LD <= 32'd0;
-    end else if (column < TOH_WORDS) begin
+    end else if (word < 0) begin
       LSPE <= 1'b0;
       LJ1 <= 1'b0;
       if (row == 0 && column < 12)
@@ -383,7 +436,7 @@ module keatite_vcat_tb;
       else
         LD <= 32'd0;
     end else begin
-      position = row * SPE_ROW_WORDS + column - TOH_WORDS - spe_offset;
+      position = row * SPE_ROW_WORDS + word - spe_offset;
       if (position < 0)
         position = position + SPE_WORDS;
       if (position == 0)
@@ -514,8 +567,10 @@ module keatite_vcat_tb;
           crc_ignore[m] = 1'b1;
         else if (bad_crc_tag[m] == tag)
           expect_crc[m] = 1'b1;
-        else
+        else begin
           good_tag[m] = tag;
+          tables_changed();
+        end
       end
     end
   endtask
@@ -532,6 +587,9 @@ module keatite_vcat_tb;
   reg     commit_pending [0:15];
   reg     refused_wait [0:15];              // refused, waits for another group's commit
   real    commit_time [0:15];               // last commit or refusal the model applied
+  reg     queue_open = 1'b0;                // stopped commits written, not yet applied by the model
+  reg [15:0] queue_mask = 16'h0000;
+  real    queue_edge40 = 0.0;
   reg     lcas_mode [0:15];
 
   // SCOREBOARD STATE
@@ -552,6 +610,7 @@ module keatite_vcat_tb;
   reg     sb_hold [0:15];
   reg     sb_broken [0:15];
   reg     sb_overdue [0:15];                 // a missed start was reported
+  integer aligned_late [0:15];              // line frame in which the group was released or committed after the start point
 
   function automatic reg in_group(input integer m, input integer g);
     in_group = active_enable[m] && active_group[m] == g;
@@ -594,13 +653,47 @@ module keatite_vcat_tb;
     shadow_seq[m] = sq & 63;
   endtask
 
+  // one member's active entry at a commit of group g, from the given shadow entry
+  // A member enabled in another group is never touched, and outside LCAS mode a disabled shadow
+  // entry names no group.
+  task automatic commit_member(input integer g, input reg enable, input integer group, input integer seq,
+                               inout reg entry_enable, inout integer entry_group, inout integer entry_seq, output reg joined);
+    reg names;
+    reg elsewhere;
+    joined = 1'b0;
+    names = group == g && (enable || lcas_mode[g]);
+    elsewhere = entry_enable && entry_group != g;
+    if (!elsewhere && (entry_group == g || names)) begin
+      joined = names && enable && !(entry_enable && entry_group == g);
+      if (!names) begin
+        entry_enable = 1'b0;
+      end else begin
+        entry_enable = enable;
+        entry_group = g;
+        entry_seq = seq;
+      end
+    end
+  endtask
+
   // one commit of group g; taken is 0 when it was deferred
+  // A refused commit is judged on the entries as the LCAS load leaves them, but the shadow table
+  // keeps what the host wrote.
   task automatic commit_group(input integer g, input integer boundary, input integer tag, output integer taken);
     integer m;
     reg     refused;
+    reg     entry_enable;
+    integer entry_group;
+    integer entry_seq;
+    reg     joined;
+    reg     kept_enable [0:47];
+    integer kept_seq [0:47];
     begin
       share_commit(g);
       commit_time[g] = $realtime;
+      for (m = 0; m < member_total; m = m + 1) begin
+        kept_enable[m] = shadow_enable[m];
+        kept_seq[m] = shadow_seq[m];
+      end
       if (lcas_mode[g]) begin
         for (m = 0; m < member_total; m = m + 1) begin
           if (shadow_group[m] == g) begin
@@ -616,22 +709,23 @@ module keatite_vcat_tb;
         if (shadow_enable[m] && shadow_group[m] == g && !in_group(m, g) && active_enable[m])
           refused = 1'b1;
       if (refused) begin
+        for (m = 0; m < member_total; m = m + 1) begin
+          shadow_enable[m] = kept_enable[m];
+          shadow_seq[m] = kept_seq[m];
+        end
         expect_refused[g] = 1'b1;
         refused_wait[g] = 1'b1;
         taken = 0;
       end else begin
         for (m = 0; m < member_total; m = m + 1) begin
-          commit_joined[m] = 1'b0;
-          if (active_group[m] == g || shadow_group[m] == g) begin
-            commit_joined[m] = shadow_group[m] == g && shadow_enable[m] && !in_group(m, g);
-            if (shadow_group[m] != g) begin
-              active_enable[m] = 1'b0;
-            end else begin
-              active_enable[m] = shadow_enable[m];
-              active_group[m] = g;
-              active_seq[m] = shadow_seq[m];
-            end
-          end
+          entry_enable = active_enable[m];
+          entry_group = active_group[m];
+          entry_seq = active_seq[m];
+          commit_member(g, shadow_enable[m], shadow_group[m], shadow_seq[m], entry_enable, entry_group, entry_seq, joined);
+          active_enable[m] = entry_enable;
+          active_group[m] = entry_group;
+          active_seq[m] = entry_seq;
+          commit_joined[m] = joined;
         end
         commit_pending[g] = 1'b0;
         refused_wait[g] = 1'b0;
@@ -646,6 +740,12 @@ module keatite_vcat_tb;
   function automatic reg group_stopped(input integer g);
     group_stopped = sb_mode[g] != SB_RUN && sb_mode[g] != SB_DRAIN;
   endfunction
+
+  // a group that becomes ready after the latest start point of the frame must wait for the next one
+  task automatic note_alignment(input integer g, input real ready);
+    if (limit_frame[line_frame & 15] == line_frame && ready > limit_time[line_frame & 15])
+      aligned_late[g] = line_frame;
+  endtask
 
   task automatic settle_stopped(input integer g);
     load_set(g);
@@ -670,6 +770,15 @@ module keatite_vcat_tb;
       settle_stopped(g);
   endtask
 
+  // a refused stopped group is tried again after a SHADOW write or a new good packet as well
+  task automatic tables_changed();
+    integer g;
+    for (g = 0; g < group_total; g = g + 1)
+      if (refused_wait[g] && group_stopped(g))
+        refused_wait[g] = 1'b0;
+    retry_due = 1'b1;
+  endtask
+
   task automatic retry_stopped();
     integer pass;
     integer g;
@@ -677,6 +786,60 @@ module keatite_vcat_tb;
       for (g = 0; g < group_total; g = g + 1)
         if (commit_pending[g] && !refused_wait[g] && !sb_hold[g] && group_stopped(g))
           commit_stopped(g);
+  endtask
+
+  // A SHADOW write that meets the stopped commits of one COMMIT write, placed by the sequencer's
+  // 51 cycles a commit with 16 to spare. The walk starts wherever the member scanner is, so a
+  // write in the walk whose outcomes before and after the member's visit differ is a bench error,
+  // and so is one that may meet a refusal check that concerns the member.
+  task automatic queue_meets_write(input integer m, input reg enable, input integer group, input integer seq);
+    integer g;
+    integer index;
+    integer offset;
+    integer check;
+    integer walk_end;
+    integer taken;
+    reg     handles;
+    reg     shifted;
+    reg     saved_enable;
+    integer saved_group;
+    integer saved_seq;
+    reg     joined;
+    queue_open = 1'b0;
+    offset = $rtoi((edge40_time - queue_edge40) / clk_period);
+    index = 0;
+    shifted = 1'b0;
+    for (g = 0; g < group_total; g = g + 1) begin
+      if (queue_mask[g] && commit_pending[g] && group_stopped(g) && !sb_hold[g]) begin
+        check = QUEUE_STEP_CYCLES * index + QUEUE_CHECK_CYCLES;
+        walk_end = check + QUEUE_WALK_CYCLES;
+        handles = active_group[m] == g || (shadow_enable[m] && shadow_group[m] == g) || (enable && group == g);
+        if (offset + QUEUE_MARGIN_CYCLES < check)
+          break;
+        if (handles && shifted)
+          fail($sformatf("bench: a refusal ahead of group %0d in the queue leaves the SHADOW write to member %0d unplaced", g, m));
+        if (handles && offset - QUEUE_MARGIN_CYCLES <= check)
+          fail($sformatf("bench: the SHADOW write to member %0d may meet the refusal check of group %0d", m, g));
+
+        // the old entry, as after the visit, then the new one, as before it
+        saved_enable = active_enable[m];
+        saved_group = active_group[m];
+        saved_seq = active_seq[m];
+        commit_group(g, 0, 0, taken);
+        if (taken == 0) begin
+          shifted = 1'b1;
+        end else begin
+          settle_stopped(g);
+          if (offset < walk_end + QUEUE_MARGIN_CYCLES) begin
+            commit_member(g, enable, group, seq, saved_enable, saved_group, saved_seq, joined);
+            if (saved_enable != active_enable[m] || (saved_enable && (saved_group != active_group[m] || saved_seq != active_seq[m])))
+              fail($sformatf("bench: the SHADOW write to member %0d in group %0d's walk has two outcomes", m, g));
+            note($sformatf("SHADOW write to member %0d meets the walk of group %0d, %0d cycles after the COMMIT write", m, g, offset));
+          end
+        end
+        index = index + 1;
+      end
+    end
   endtask
 
   // the read side of a running group enters a frame with MFI1 = 8
@@ -823,6 +986,8 @@ module keatite_vcat_tb;
     end
     if (payload_bytes < 8 * depth_words)
       fail($sformatf("group %0d started when only %0d bytes of frame %03x were sent (D = %0d words)", g, payload_bytes, frame & 4095, depth_words));
+    if (aligned_late[g] == line_frame)
+      fail($sformatf("group %0d started on frame %03x although it was released or committed after the frame's start point", g, frame & 4095));
     share_mark(g);
     allowance = START_CYCLES;
     if (share_count(line_frame) > 1)
@@ -861,6 +1026,12 @@ module keatite_vcat_tb;
         return;
       end
       sb_mode[g] = sb_after[g];
+    end
+
+    // a stopped group never starts while its commit is pending or under way
+    if (sb_mode[g] == SB_START && commit_pending[g] && !refused_wait[g] && !sb_hold[g]) begin
+      note($sformatf("group %0d began with its commit pending in the model, so the commit is done", g));
+      commit_stopped(g);
     end
     case (sb_mode[g])
       SB_RUN: begin
@@ -1123,6 +1294,7 @@ module keatite_vcat_tb;
       sb_hold[g] = 1'b0;
       sb_broken[g] = 1'b0;
       sb_overdue[g] = 1'b0;
+      aligned_late[g] = -100;
     end
   endtask
 
@@ -1144,6 +1316,8 @@ module keatite_vcat_tb;
   integer    spi_effect = EFFECT_NONE;
   reg [15:0] spi_result = 16'd0;
   reg [15:0] group_reset_bits = 16'h0000;  // GROUP_RESET as last written
+  event      spi_edge40;
+  real       edge40_time = 0.0;             // 40th SCK edge of the last frame
 
   // a write takes effect 8 CLK cycles after the 40th SCK edge at the latest, and the model follows it there
   task automatic write_effect(input integer effect, input [15:0] data);
@@ -1157,6 +1331,7 @@ module keatite_vcat_tb;
             drain(g, 3, SB_OFF);
           end else if (!data[g] && sb_hold[g]) begin
             sb_hold[g] = 1'b0;
+            note_alignment(g, $realtime - WRITE_CYCLES * clk_period - 1.0);
             sb_mode[g] = (sb_count[g] > 0 && sb_valid[g]) ? SB_START : SB_OFF;
             sb_ready[g] = $realtime + COMMIT_CYCLES * clk_period;
             sb_overdue[g] = 1'b0;
@@ -1201,6 +1376,10 @@ module keatite_vcat_tb;
         value = {value[14:0], SMISO};
       else if (SMISO !== 1'b0)
         fail($sformatf("SMISO high at bit %0d of a frame to %03x, outside read data", i + 1, spi_address));
+      if (i == 39) begin
+        edge40_time = $realtime;
+        -> spi_edge40;
+      end
       if (i == 39 && spi_effect != EFFECT_NONE) begin
         effect = spi_effect;
         effect_data = spi_data;
@@ -1282,20 +1461,45 @@ module keatite_vcat_tb;
 
   // stopped groups take pending commits in the monitor's next cycle
   task automatic model_update();
+    queue_open = 1'b0;
     retry_due = 1'b1;
     @(negedge CLK);
     #(1.0);
   endtask
 
-  task automatic host_shadow(input integer m, input reg enable, input integer g, input integer seq);
-    reg [3:0] group_bits;
-    reg [5:0] seq_bits;
+  // start is the time of the frame's first SCK edge, or -1 for the next free slot
+  task automatic host_shadow_at(input real start, input integer m, input reg enable, input integer g, input integer seq);
+    reg [3:0]  group_bits;
+    reg [5:0]  seq_bits;
+    reg [15:0] unused;
     group_bits = g[3:0];
     seq_bits = seq[5:0];
-    spi_write(REG_SHADOW + m[14:0], {enable, 3'b000, group_bits, 2'b00, seq_bits});
+    spi_frame_at(start, 1'b0, REG_SHADOW + m[14:0], {enable, 3'b000, group_bits, 2'b00, seq_bits}, 40, EFFECT_NONE, unused);
+    if (queue_open)
+      queue_meets_write(m, enable, g, seq);
     shadow_enable[m] = enable;
     shadow_group[m] = g;
     shadow_seq[m] = seq;
+    tables_changed();
+  endtask
+
+  task automatic host_shadow(input integer m, input reg enable, input integer g, input integer seq);
+    host_shadow_at(-1.0, m, enable, g, seq);
+  endtask
+
+  // commits of stopped groups that the next SHADOW write is to meet, applied by that write
+  task automatic queue_commits(input [15:0] mask);
+    integer g;
+    spi_write(REG_COMMIT, mask);
+    queue_edge40 = edge40_time;
+    queue_mask = mask;
+    queue_open = 1'b1;
+    for (g = 0; g < group_total; g = g + 1)
+      if (mask[g]) begin
+        if (group_stopped(g))
+          note_alignment(g, edge40_time);
+        commit_pending[g] = 1'b1;
+      end
   endtask
 
   // a stopped group commits within 64 cycles, plus up to 56 for each commit ahead of it
@@ -1306,6 +1510,8 @@ module keatite_vcat_tb;
     count = 0;
     for (g = 0; g < group_total; g = g + 1)
       if (mask[g]) begin
+        if (group_stopped(g))
+          note_alignment(g, edge40_time);
         commit_pending[g] = 1'b1;
         count = count + 1;
       end
@@ -1533,6 +1739,38 @@ module keatite_vcat_tb;
     spi_expect(REG_ACTIVE + m[14:0], expected, mask, $sformatf("ACTIVE entry of member %0d", m));
   endtask
 
+  // group and SQ of a disabled entry are left open
+  task automatic check_tables(input integer m);
+    reg [15:0] active;
+    reg [15:0] shadow;
+    reg [3:0]  group_bits;
+    reg [5:0]  seq_bits;
+    group_bits = active_group[m];
+    seq_bits = active_seq[m];
+    active = {active_enable[m], 3'b000, group_bits, 2'b00, seq_bits};
+    check_active(m, active, active_enable[m] ? 16'hFFFF : 16'h8000);
+    group_bits = shadow_group[m];
+    seq_bits = shadow_seq[m];
+    shadow = {shadow_enable[m], 3'b000, group_bits, 2'b00, seq_bits};
+    spi_expect(REG_SHADOW + m[14:0], shadow, 16'hFFFF, $sformatf("SHADOW entry of member %0d", m));
+  endtask
+
+  task automatic check_refused();
+    reg [15:0] expected;
+    integer    g;
+    for (g = 0; g < 16; g = g + 1)
+      expected[g] = expect_refused[g];
+    spi_expect(REG_COMMIT_REFUSED, expected, 16'hFFFF, "COMMIT_REFUSED");
+  endtask
+
+  task automatic clear_refused(input [15:0] mask);
+    integer g;
+    spi_write(REG_COMMIT_REFUSED, mask);
+    for (g = 0; g < 16; g = g + 1)
+      if (mask[g])
+        expect_refused[g] = 1'b0;
+  endtask
+
   // every sticky alarm register against the model, then INT_STATUS and INTN; SQC once the H4
   // of the given line frame has passed
   task automatic check_alarms(input integer sqc_frame);
@@ -1657,29 +1895,37 @@ module keatite_vcat_tb;
       note($sformatf("%0d words in %0d cycles is below 5 of 6", window_words, window_cycles));
   endtask
 
-  // 16 groups of 3 with their own MFI numbering, delays and SQ order, START_DEPTH 0
+  // 16 groups of 3 with their own MFI numbering and SQ order, START_DEPTH 0
   task automatic run_groups16();
     integer g;
     integer j;
     for (g = 0; g < group_total; g = g + 1)
       for (j = 0; j < 3; j = j + 1)
-        plan(((3 * g + j) * 29 + 7) % 48, g, (j + g) % 3, (12'h040 + 3 * g) << 4, (g + j) % 2);
+        plan(((3 * g + j) * 29 + 7) % 48, g, (j + g) % 3, (12'h040 + 3 * g) << 4, 0);
     chip_start();
     host_depth(0);
     spi_expect(REG_START_DEPTH, 16'h0000, 16'hFFFF, "START_DEPTH written 0");
     program_plan();
     host_commit(16'hFFFF);
-    for (g = 0; g < group_total; g = g + 1)
-      check_group(g);
 
-    // the delayed members lock in line frame 2, so every group begins frame 3
-    for (g = 0; g < group_total; g = g + 1)
-      wait_start(g, 1, 3);
+    // five groups before the start, which comes about 20 us later
     check_group(0);
+    check_group(2);
+    check_group(5);
+    check_group(10);
+    check_group(15);
+
+    // every member locks in line frame 1, so every group begins frame 2
+    for (g = 0; g < group_total; g = g + 1)
+      wait_start(g, 1, 2);
+
+    // group 0 stops and drops its buffer words while the others run on
+    host_group_reset(16'h0001, 1'b1);
+    check_group(1);
     check_group(7);
     check_group(8);
     check_group(15);
-    check_frame(0);
+    check_frame(1);
     check_frame(13);
     spi_expect(REG_INT_STATUS, 16'h0000, 16'hFFFF, "INT_STATUS");
   endtask
@@ -1931,27 +2177,27 @@ module keatite_vcat_tb;
     check_group(14);
   endtask
 
-  // LCAS group 8 adds member 16 and drops member 19 at its boundary at MFI 528, group 11
+  // LCAS group 8 adds members 16 and 19 and drops member 43 at its boundary at MFI 528, group 11
   // receives a bad CRC, member 45 changes its SQ and group 10 lies 4 frames apart
   task automatic lcas_plan();
     plan(6, -1, 0, 12'h518, 0);
-    plan(19, -1, 1, 12'h518, 1);
+    plan(43, -1, 1, 12'h518, 1);
     plan(33, -1, 2, 12'h518, 0);
     plan(16, -1, 3, 12'h518, 1);
     ctrl_old[6] = CTRL_NORM;
-    ctrl_old[19] = CTRL_NORM;
+    ctrl_old[43] = CTRL_NORM;
     ctrl_old[33] = CTRL_EOS;
     ctrl_old[16] = CTRL_IDLE;
     ctrl_new[6] = CTRL_NORM;
-    ctrl_new[19] = CTRL_IDLE;
+    ctrl_new[43] = CTRL_IDLE;
     ctrl_new[33] = CTRL_NORM;
     ctrl_new[16] = CTRL_EOS;
     sq_new[6] = 8'd0;
-    sq_new[19] = 8'd1;
+    sq_new[43] = 8'd1;
     sq_new[33] = 8'd1;
     sq_new[16] = 8'd2;
     change_tag[6] = 8'h52;
-    change_tag[19] = 8'h52;
+    change_tag[43] = 8'h52;
     change_tag[33] = 8'h52;
     change_tag[16] = 8'h52;
 
@@ -1968,12 +2214,28 @@ module keatite_vcat_tb;
     plan(45, -1, 5, 12'h66E, 0);
     sq_new[45] = 8'd9;
     change_tag[45] = 8'h68;
+
+    // member 19 joins LCAS group 8 with the same packet as member 16
+    plan(19, -1, 3, 12'h518, 0);
+    ctrl_old[19] = CTRL_IDLE;
+    ctrl_new[19] = CTRL_NORM;
+    sq_new[19] = 8'd3;
+    change_tag[19] = 8'h52;
+
+    // group 11 gains member 37, which sends IDLE, and member 8 joins it three frames ahead
+    plan(37, 11, 2, 12'h238, 0);
+    ctrl_old[37] = CTRL_IDLE;
+    ctrl_new[37] = CTRL_IDLE;
+    plan(8, -1, 3, 12'h23B, 0);
   endtask
 
   task automatic lcas_setup();
-    host_lcas(16'h0100);
+    host_lcas(16'h0101);
+    host_shadow(45, 1'b0, 10, 0);
+    host_shadow(8, 1'b0, 11, 3);
+    host_shadow(19, 1'b0, 8, 3);
     host_shadow(6, 1'b1, 8, 0);
-    host_shadow(19, 1'b1, 8, 1);
+    host_shadow(43, 1'b1, 8, 1);
     host_shadow(33, 1'b1, 8, 2);
     host_shadow(16, 1'b0, 8, 3);
     program_group(10);
@@ -2004,12 +2266,14 @@ module keatite_vcat_tb;
     // the read side enters MFI 528 soon after the line does
     while (line_frame < 17 || (line_frame == 17 && payload_bytes < 300 && sb_member[8][2] != 16))
       @(line_tick);
-    if (sb_count[8] != 3 || sb_member[8][2] != 16)
+    if (sb_count[8] != 4 || sb_member[8][2] != 16 || sb_member[8][3] != 19)
       fail("group 8 did not take the LCAS change at MFI 528");
     check_group(8);
     check_frame(8);
     check_active(16, 16'h8802, 16'hFFFF);
-    check_active(19, 16'h0000, 16'h8000);
+    check_active(19, 16'h8803, 16'hFFFF);
+    spi_expect(REG_SHADOW + 15'd19, 16'h8803, 16'hFFFF, "SHADOW of member 19 loaded from its packet");
+    check_active(43, 16'h0000, 16'h8000);
     check_active(33, 16'h8801, 16'hFFFF);
     spi_expect(REG_SHADOW + 15'd16, 16'h8802, 16'hFFFF, "SHADOW of member 16 loaded from its packet");
     spi_expect(REG_MEMBER_RX + 15'd16, 16'h0302, 16'h0FFF, "MEMBER_RX of member 16");
@@ -2021,7 +2285,55 @@ module keatite_vcat_tb;
     check_alarms(17);
   endtask
 
-  // five scenarios side by side on their own members and groups, J1 in mid-row
+  // GROUP_RESET of group 7 released after its start point in line frame 11 and before it in
+  // line frame 13: the group must begin line frames 12 and 13
+  task automatic restart_run();
+    integer starts;
+    wait_line(11, 0.6);
+    starts = sb_starts[7];
+    host_group_reset(16'h0080, 1'b1);
+    host_group_reset(16'h0080, 1'b0);
+    wait_start(7, starts + 1, 12);
+    wait_line(13, 0.03);
+    host_group_reset(16'h0080, 1'b1);
+    host_group_reset(16'h0080, 1'b0);
+    wait_start(7, starts + 2, 13);
+    check_group(7);
+  endtask
+
+  // member 8 joins running group 11 three frames ahead of its read frame, then T3 and T7 with
+  // LCAS group 0, which has no members
+  task automatic join_run();
+    wait_line(14, 0.3);
+    host_shadow(8, 1'b1, 11, 3);
+    host_commit(16'h0800);
+
+    // the read side enters MFI 248 soon after the line does
+    wait_line(16, 0.45);
+    if (sb_count[11] != 4 || sb_mode[11] != SB_RUN)
+      fail("group 11 did not keep running with member 8 after its boundary at MFI 248");
+    check_active(8, 16'h8B03, 16'hFFFF);
+
+    // T3: member 37 is enabled in group 11, and its shadow entry names LCAS group 0 disabled.
+    // Its packet sends IDLE, so group 0 commits and leaves the member alone.
+    host_shadow(37, 1'b0, 0, 2);
+    host_commit(16'h0001);
+    check_active(37, 16'h8B02, 16'hFFFF);
+    spi_expect(REG_SHADOW + 15'd37, 16'h0002, 16'hFFFF, "SHADOW of member 37 loaded from its IDLE packet");
+    spi_expect(REG_COMMIT_REFUSED, 16'h0000, 16'h0001, "COMMIT_REFUSED after an IDLE packet for group 0");
+
+    // T7: member 26's packet sends FIXED, so the load would enable it in group 0 while it is
+    // enabled in group 11, and the commit is refused
+    host_shadow(26, 1'b0, 0, 1);
+    host_commit(16'h0001);
+    spi_expect(REG_COMMIT_REFUSED, 16'h0001, 16'h0001, "COMMIT_REFUSED of LCAS group 0");
+    check_commit(16'h0001);
+    check_active(26, 16'h8B01, 16'hFFFF);
+    spi_expect(REG_SHADOW + 15'd26, 16'h0001, 16'hFFFF, "SHADOW of member 26 after a refused LCAS load");
+    check_group(11);
+  endtask
+
+  // scenarios side by side on their own members and groups, J1 in mid-row
   task automatic run_mixed();
     line_setup(3 * SPE_ROW_WORDS + 39 * 12);
     bringup_plan();
@@ -2043,33 +2355,50 @@ module keatite_vcat_tb;
       delay3_run();
       move_run();
       lcas_run();
+      restart_run();
+      join_run();
     join
   endtask
 
-  // SCSN, LINE_RESET and RSTN in mid-traffic, each followed by an access in the first cycle allowed
+  // SCSN, LINE_RESET and RSTN in mid-traffic, each followed by an access in the first cycle allowed.
+  // Group 1 and member 24 of group 7 share bank 0 and START_DEPTH is 1, so that reads follow the
+  // writer by one word and meet the writes of their own bank.
   task automatic run_resets();
     integer    frame;
+    real       edge40;
     reg [15:0] unused;
 
     // J1 in mid-row, so that an SPE word comes in the first cycle after RSTN and the J1 group next
     first_j1 = RSTN_WORD + LINE_RESET_CYCLES;
     line_setup(2 * SPE_ROW_WORDS + 500);
-    plan(11, 1, 1, 12'h200, 0);
-    plan(24, 1, 2, 12'h200, 0);
-    plan(37, 1, 0, 12'h200, 0);
-    plan(4, 3, 0, 12'h4A0, 0);
-    plan(29, 3, 1, 12'h4A0, 0);
+    plan(0, 1, 1, 12'h200, 0);
+    plan(8, 1, 2, 12'h200, 0);
+    plan(16, 1, 0, 12'h200, 0);
+    plan(24, 7, 0, 12'h4A0, 0);
+    plan(43, -1, 1, 12'h4A0, 0);
     chip_start();
-    host_depth(4);
+    host_depth(1);
     program_plan();
-    host_commit(16'h000A);
-    wait_start(1, 1, 2);
-    wait_start(3, 1, 2);
+    host_commit(16'h0082);
 
-    // SCSN rising mid-frame on a write that would stop group 3, then one bit short
-    spi_frame(1'b0, REG_GROUP_RESET, 16'h0008, 30, EFFECT_NONE, unused);
+    // group 7 waits for its start point with member 24 alone, and a commit that adds member 43
+    // takes effect half a word before the earliest start point
+    host_shadow(43, 1'b1, 7, 1);
+    edge40 = LCLK_PERIOD * (j1_word(2) + 5 * 12);
+    spi_frame_at(edge40 - SPI_EDGE40, 1'b0, REG_COMMIT, 16'h0080, 40, EFFECT_NONE, unused);
+    note_alignment(7, edge40_time);
+    commit_pending[7] = 1'b1;
+    #(120.0 * clk_period);
+    model_update();
+    wait_start(1, 1, 2);
+    wait_start(7, 1, 3);
+    if (sb_count[7] != 2)
+      fail($sformatf("group 7 started with %0d members, expected 2", sb_count[7]));
+
+    // SCSN rising mid-frame on a write that would stop group 7, then one bit short
+    spi_frame(1'b0, REG_GROUP_RESET, 16'h0080, 30, EFFECT_NONE, unused);
     spi_expect(REG_GROUP_RESET, 16'h0000, 16'hFFFF, "first access after a frame cut at bit 30");
-    spi_frame(1'b0, REG_GROUP_RESET, 16'h0008, 39, EFFECT_NONE, unused);
+    spi_frame(1'b0, REG_GROUP_RESET, 16'h0080, 39, EFFECT_NONE, unused);
     spi_expect(REG_GROUP_RESET, 16'h0000, 16'hFFFF, "first access after a frame of 39 bits");
 
     // LINE_RESET, with new MFI numbering while the line side is held
@@ -2077,11 +2406,11 @@ module keatite_vcat_tb;
     spi_expect(REG_CONTROL, 16'h0001, 16'hFFFF, "first access after LINE_RESET");
     spi_expect(REG_LOCK, 16'h0000, 16'hFFFF, "LOCK during LINE_RESET");
     frame = line_frame + 1;
-    mfi_offset[11] = 12'hB30 - frame;
-    mfi_offset[24] = 12'hB30 - frame;
-    mfi_offset[37] = 12'hB30 - frame;
-    mfi_offset[4] = 12'hC50 - frame;
-    mfi_offset[29] = 12'hC50 - frame;
+    mfi_offset[0] = 12'hB30 - frame;
+    mfi_offset[8] = 12'hB30 - frame;
+    mfi_offset[16] = 12'hB30 - frame;
+    mfi_offset[24] = 12'hC50 - frame;
+    mfi_offset[43] = 12'hC50 - frame;
     line_reset_end(frame, 1'b1);
     spi_expect(REG_CONTROL, 16'h0000, 16'hFFFF, "first access after LINE_RESET was cleared");
 
@@ -2090,17 +2419,35 @@ module keatite_vcat_tb;
     check_lock();
     spi_expect(REG_LOM, 16'h0000, 16'hFFFF, "LOM after LINE_RESET");
     spi_expect(REG_LOM + 15'd2, 16'h0000, 16'hFFFF, "LOM after LINE_RESET");
-    spi_expect(REG_GROUP_LOA, 16'h000A, 16'hFFFF, "GROUP_LOA after LINE_RESET");
+    spi_expect(REG_GROUP_LOA, 16'h0082, 16'hFFFF, "GROUP_LOA after LINE_RESET");
     wait_start(1, 2, frame + 2);
-    wait_start(3, 2, frame + 2);
+    wait_start(7, 2, frame + 2);
 
-    // RSTN once the groups run again
+    // a commit of group 1 waits for its boundary, and RSTN falls while group 5's commit walks
     wait_line(frame + 2, 0.1);
+    host_shadow(0, 1'b1, 1, 2);
+    host_shadow(8, 1'b1, 1, 1);
+    spi_write(REG_COMMIT, 16'h0002);
+    commit_pending[1] = 1'b1;
+    check_commit(16'h0002);
+    host_shadow(40, 1'b1, 5, 0);
+    fork
+      spi_write(REG_COMMIT, 16'h0020);
+      begin
+        @(spi_edge40);
+        #(24.0 * clk_period);
+        RSTN = 1'b0;
+      end
+    join
     chip_reset_pulse();
+    spi_expect(REG_COMMIT, 16'h0000, 16'hFFFF, "COMMIT after RSTN");
     spi_expect(REG_START_DEPTH, 16'd32, 16'hFFFF, "START_DEPTH after RSTN");
-    spi_expect(REG_SHADOW + 15'd11, 16'h0000, 16'hFFFF, "SHADOW after RSTN");
+    spi_expect(REG_SHADOW + 15'd8, 16'h0000, 16'hFFFF, "SHADOW after RSTN");
+    spi_expect(REG_ACTIVE + 15'd40, 16'h0000, 16'hFFFF, "ACTIVE after RSTN in a commit walk");
+    check_group(5);
     spi_expect(REG_GROUP_LOA, 16'h0000, 16'hFFFF, "GROUP_LOA after RSTN");
     spi_expect(REG_INT_STATUS, 16'h0000, 16'hFFFF, "INT_STATUS after RSTN");
+
   endtask
 
   // SPI RUN
@@ -2223,6 +2570,99 @@ module keatite_vcat_tb;
     spi_expect(REG_INT_STATUS, 16'h0000, 16'hFFFF, "INT_STATUS after clearing group 8");
   endtask
 
+  // T3 and T6 of the table-switch model on stopped groups, unused member slots, and a
+  // repeated sequence number
+  task automatic spi_tables();
+
+    // member slots 48 to 63 of the per-member registers
+    spi_write(REG_SHADOW + 15'd48, 16'hFFFF);
+    spi_expect(REG_SHADOW + 15'd48, 16'h0000, 16'hFFFF, "unused address 0B0");
+    spi_expect(REG_ACTIVE + 15'd55, 16'h0000, 16'hFFFF, "unused address 0F7");
+    spi_expect(REG_MEMBER_MFI + 15'd60, 16'h0000, 16'hFFFF, "unused address 13C");
+    spi_expect(REG_MEMBER_RX + 15'd63, 16'h0000, 16'hFFFF, "unused address 17F");
+
+    // two members with sequence number 0: the group does not start and reports LOA
+    host_shadow(30, 1'b1, 7, 0);
+    host_shadow(31, 1'b1, 7, 0);
+    host_commit(16'h0080);
+    spi_expect(REG_GROUP_LOA, 16'h0080, 16'hFFFF, "GROUP_LOA with SQ 0 twice");
+    check_group(7);
+    spi_write(REG_GROUP_LOA, 16'h0080);
+    expect_loa[7] = 1'b0;
+
+    // T3: member 3 is enabled in group 6 and its shadow entry names group 12 disabled
+    host_shadow(3, 1'b0, 12, 0);
+    host_commit(16'h1000);
+    check_active(3, 16'h8600, 16'hFFFF);
+    spi_expect(REG_COMMIT_REFUSED, 16'h0000, 16'h1000, "COMMIT_REFUSED of group 12");
+    host_shadow(3, 1'b1, 6, 0);
+
+    // T6: members 3 and 43 swap groups 6 and 4, so each commit is refused by the other
+    host_shadow(43, 1'b1, 4, 1);
+    host_commit(16'h0010);
+    host_shadow(3, 1'b1, 4, 1);
+    host_shadow(43, 1'b1, 6, 0);
+    host_commit(16'h0050);
+    spi_expect(REG_COMMIT, 16'h0050, 16'hFFFF, "COMMIT of a swap");
+    spi_expect(REG_COMMIT_REFUSED, 16'h0050, 16'hFFFF, "COMMIT_REFUSED of a swap");
+
+    // the host splits the swap: member 43 is removed from group 4 first, and a commit of
+    // another group retries both
+    host_shadow(43, 1'b0, 6, 0);
+    host_commit(16'h0800);
+    spi_expect(REG_COMMIT, 16'h0000, 16'hFFFF, "COMMIT after the removal");
+    check_active(3, 16'h8401, 16'hFFFF);
+    check_active(43, 16'h0000, 16'h8000);
+    check_active(5, 16'h8400, 16'hFFFF);
+    host_shadow(43, 1'b1, 6, 0);
+    host_commit(16'h0040);
+    check_active(43, 16'h8600, 16'hFFFF);
+    check_group(4);
+    check_group(6);
+    spi_write(REG_COMMIT_REFUSED, 16'h0050);
+    expect_refused[4] = 1'b0;
+    expect_refused[6] = 1'b0;
+
+    spi_expect(REG_INT_STATUS, 16'h0000, 16'hFFFF, "INT_STATUS after the table cases");
+  endtask
+
+  // The bench's output rule against the reference model's expected words: 4 groups of 12,
+  // member 12g + i with SQ (5i + 3g + 1) mod 12, starting on MFI 18.
+  reg [31:0] model_case [0:3199];
+
+  task automatic check_model_case();
+    integer g;
+    integer i;
+    integer w;
+    integer b;
+    integer index;
+    integer mismatches;
+    integer order [0:11];
+    reg [31:0] expected;
+    for (i = 0; i < 3200; i = i + 1)
+      model_case[i] = 32'hXXXXXXXX;
+    $readmemh("tests/cases/model_expect.hex", model_case);
+    mismatches = 0;
+    for (g = 0; g < 4; g = g + 1) begin
+      for (i = 0; i < 12; i = i + 1)
+        order[(5 * i + 3 * g + 1) % 12] = 12 * g + i;
+      for (w = 0; w < 400; w = w + 1) begin
+        expected = 32'd0;
+        for (b = 0; b < 4; b = b + 1) begin
+          index = 4 * w + b;
+          expected = {expected[23:0], payload_byte(order[index % 12], 18, index / 12)};
+        end
+        if (model_case[2 * (400 * g + w)] !== g || model_case[2 * (400 * g + w) + 1] !== expected) begin
+          mismatches = mismatches + 1;
+          if (mismatches <= 3)
+            fail($sformatf("reference model case: group %0d word %0d reads %0h %08x, the output rule gives %0d %08x",
+                           g, w, model_case[2 * (400 * g + w)], model_case[2 * (400 * g + w) + 1], g, expected));
+        end
+      end
+    end
+    note($sformatf("reference model case: 1600 words compared, %0d differ", mismatches));
+  endtask
+
   // host interface rules, with the line running and no member locked
   task automatic run_spi();
     first_j1 = SPI_RSTN_WORD + LINE_RESET_CYCLES - 1;
@@ -2231,6 +2671,7 @@ module keatite_vcat_tb;
     mfi_offset[2] = 12'h001;
     ctrl_old[1] = CTRL_NORM;
     ctrl_old[2] = CTRL_NORM;
+    check_model_case();
 
     // access while RSTN is low, then RSTN released during a transfer, just before the J1 group
     #(200.0);
@@ -2246,7 +2687,10 @@ module keatite_vcat_tb;
     spi_expect(REG_ID, 16'h4B56, 16'hFFFF, "ID");
     spi_expect(REG_VERSION, 16'h0001, 16'hFFFF, "VERSION");
     fork
-      spi_registers();
+      begin
+        spi_registers();
+        spi_tables();
+      end
       spi_line_resets();
     join
 
@@ -2266,6 +2710,76 @@ module keatite_vcat_tb;
     spi_expect(REG_ACTIVE + 15'd3, 16'h0000, 16'hFFFF, "ACTIVE after RSTN");
     spi_write(REG_INT_ENABLE, 16'h0041);
     spi_expect(REG_INT_ENABLE, 16'h0041, 16'hFFFF, "INT_ENABLE");
+  endtask
+
+  // T8: a refused stopped group is tried again after the SHADOW write that withdraws the move.
+  // T2: SHADOW writes that land while queued commits walk the table.
+  task automatic run_retry();
+    real queue_write;
+    line_enable = 1'b0;
+    chip_start();
+    host_shadow(3, 1'b1, 6, 0);
+    host_commit(16'h0040);
+    host_shadow(5, 1'b1, 4, 0);
+    host_shadow(3, 1'b1, 4, 1);
+    host_commit(16'h0010);
+    spi_expect(REG_COMMIT, 16'h0010, 16'hFFFF, "COMMIT of group 4 refused");
+    spi_expect(REG_COMMIT_REFUSED, 16'h0010, 16'hFFFF, "COMMIT_REFUSED of group 4");
+    host_shadow(3, 1'b1, 6, 0);
+    #(120.0 * clk_period);
+    spi_expect(REG_COMMIT, 16'h0000, 16'hFFFF, "COMMIT after the move was withdrawn by a SHADOW write");
+    check_active(5, 16'h8400, 16'hFFFF);
+    check_active(3, 16'h8600, 16'hFFFF);
+    check_group(4);
+    clear_refused(16'h0010);
+
+    // queue of 16 commits, member 22 moved from group 11 to group 9 in group 7's walk
+    host_shadow(22, 1'b1, 11, 0);
+    host_commit(16'h0800);
+    queue_commits(16'hFFFF);
+    queue_write = queue_edge40 + (QUEUE_STEP_CYCLES * 7 + QUEUE_CHECK_CYCLES + 24) * clk_period - SPI_EDGE40;
+    host_shadow_at(queue_write, 22, 1'b1, 9, 0);
+    #((64.0 + 56.0 * 17.0) * clk_period);
+    check_commit(16'hFFFF);
+    check_refused();
+    check_tables(22);
+    check_group(9);
+    check_group(11);
+
+    // back to group 11, refused until group 9 lets it go
+    clear_refused(16'h0200);
+    host_shadow(22, 1'b1, 11, 0);
+    host_commit(16'h0800);
+    check_commit(16'hFFFF);
+    check_refused();
+    host_commit(16'h0200);
+    check_commit(16'hFFFF);
+    check_tables(22);
+    check_group(9);
+    check_group(11);
+    clear_refused(16'h0800);
+
+    // member 22 moved to group 9 early in group 9's own walk
+    queue_commits(16'h03FF);
+    queue_write = queue_edge40 + (QUEUE_STEP_CYCLES * 9 + QUEUE_CHECK_CYCLES + 32) * clk_period - SPI_EDGE40;
+    host_shadow_at(queue_write, 22, 1'b1, 9, 0);
+    #((64.0 + 56.0 * 10.0) * clk_period);
+    check_commit(16'hFFFF);
+    check_refused();
+    check_tables(22);
+
+    // the write counts at group 9's next commit, which is refused
+    host_commit(16'h0200);
+    check_commit(16'hFFFF);
+    check_refused();
+    host_shadow(22, 1'b1, 11, 0);
+    #(120.0 * clk_period);
+    check_commit(16'hFFFF);
+    check_tables(22);
+    check_group(9);
+    check_group(11);
+    clear_refused(16'h0200);
+    check_refused();
   endtask
 
   // MAIN
@@ -2309,6 +2823,8 @@ module keatite_vcat_tb;
       sb_starts[g] = 0;
       sb_last[g] = 0;
     end
+    if (test_name == "workload" || test_name == "groups16" || test_name == "mixed")
+      gaps_setup();
     line_setup(0);
 
     case (test_name)
@@ -2316,7 +2832,8 @@ module keatite_vcat_tb;
       "groups16": watchdog_frames = 5;
       "mixed":    watchdog_frames = 19;
       "resets":   watchdog_frames = 7;
-      "spi":      watchdog_frames = 4;
+      "spi":      watchdog_frames = 8;
+      "retry":    watchdog_frames = 3;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -2366,6 +2883,14 @@ module keatite_vcat_tb;
     @(run_begin);
     if (test_name == "spi") begin
       run_spi();
+      run_end();
+    end
+  end
+
+  initial begin : retry
+    @(run_begin);
+    if (test_name == "retry") begin
+      run_retry();
       run_end();
     end
   end
