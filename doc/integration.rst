@@ -23,7 +23,7 @@ threads (``THREADS``).
      - Yosys synthesis at the slow corner, pads and SRAMs as black boxes
      - ``build/flow/synth/keatite_vcat.v``
    * - ``make floorplan``
-     - die, pad ring, banks and blockages
+     - die, pad ring, banks, blockages, spine kept free of rows
      - ``build/flow/floorplan/floorplan.odb``
    * - ``make scan``
      - scan replacement and supply connection
@@ -32,23 +32,50 @@ threads (``THREADS``).
      - core ring, pad straps, stripes, follow-pins and SRAM grids
      - ``build/flow/pdn/pdn.odb``
    * - ``make global-place``
-     - global placement, design repair and legalization
+     - a tie cell for each constant pin, global placement, design repair (test nets included) and
+       legalization
      - ``build/flow/place/global.odb``
+   * - ``make stitch``
+     - scan chains stitched by location, SD test muxes
+     - ``build/flow/stitch/stitched.odb``, ``chains.txt``
    * - ``make place``
-     - setup repair at the slow corner and legalization, worst-path reports
+     - design repair and setup repair at the slow corner, legalization, worst-path reports
      - ``build/flow/place/placed.odb``
+   * - ``make cts``
+     - clock trees, early SRAM clocks, setup repair at slow and hold repair at both corners
+     - ``build/flow/cts/cts.odb``
+   * - ``make global-route``
+     - diodes at the macro pins, global route, antenna repair, fill cells
+     - ``build/flow/route/global.odb``
+   * - ``make route``
+     - detailed route on Metal2 to Metal5
+     - ``build/flow/route/routed.odb``
+   * - ``make views``
+     - final database, DEF, netlist, abstract LEF, SPEF, and a timing view and report for the slow
+       and the fast corner, each in a session of its own
+     - ``build/flow/final/``
+   * - ``make gds``
+     - stream-out with the kit's cell layouts, seal ring, metal and active fill
+     - ``build/flow/final/keatite_vcat.gds``
+   * - ``make signoff``
+     - all of the above, ``signoff run`` on the result, then the project's own checks
+     - ``build/signoff/keatite_vcat``
    * - ``make ci-flow``
-     - the flow through ``global.odb`` and its checks (below)
+     - the flow through ``stitched.odb`` and its checks (below)
      -
    * - ``make early``
-     - ``signoff run --early`` on ``global.odb``
+     - ``signoff run --early`` on ``stitched.odb``
      - ``build/signoff-early``
-   * - ``make check-floorplan``
-     - the floorplan and scan check on ``global.odb``
+   * - ``make check-floorplan``, ``make check-scan``
+     - the floorplan check and the scan chain rules on ``stitched.odb``
      -
-   * - ``make check-floorplan-negative``
-     - the same check on a copy with bank 0 turned the wrong way, which must fail
+   * - ``make check-floorplan-negative``, ``make own-checks-negative``
+     - the same checks on broken copies, which must fail
      - ``build/flow/negative``
+   * - ``make own-checks``
+     - scan rules and scan flush on the final netlist, insertion delay, utilization,
+       electromigration, four-state reset simulation (doc/verification.rst)
+     - ``build/flow/own``
    * - ``make cell-count``
      - cells and area by unit at PREFETCH_WORDS 1 and 0
      - ``runs/cell_count.rst``
@@ -59,7 +86,8 @@ threads (``THREADS``).
      - a PNG of the placed layout
      - ``runs/placed.png``
 
-In CI, ``make ci-flow``, ``make early`` and ``make check-floorplan`` run after the bench. The
+In CI, ``make ci-flow``, ``make early``, ``make check-floorplan`` and ``make check-scan`` run
+beside and after the bench with its coverage and mutants. The
 flow checks in ``make ci-flow`` fail on any of these:
 
 * an STA warning that a name in the SDC was not found, or an unconstrained endpoint other than
@@ -83,17 +111,21 @@ Views
      - ``build/flow/synth/keatite_vcat.v``
      - built by ``make synth``
    * - placed database for ``signoff --early``
-     - ``build/flow/place/global.odb``
-     - built by ``make global-place``
+     - ``build/flow/stitch/stitched.odb``
+     - built by ``make stitch``
    * - placed and repaired database
      - ``build/flow/place/placed.odb``
      - built by ``make place``
+   * - clock tree database
+     - ``build/flow/cts/cts.odb``
+     - built by ``make cts``
    * - constraints
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - committed
-   * - clock tree, routed database, GDS, LEF, Liberty, SPEF
-     - under ``build/flow/`` from the later stages
-     - not built by these stages
+   * - final database, DEF, netlist, LEF, SPEF, Liberty (slow and fast), GDS
+     - ``build/flow/final/``
+     - built by ``make views`` and ``make gds``; not yet built, since global routing has not
+       converged (runs r16 and r17)
 
 Constraints
 -----------

@@ -891,7 +891,11 @@ capture registers.
 Each chain holds flops of one clock domain, and there are at most 32. Chain n enters on LD[n] and
 leaves on SD[n] through the test multiplexer, which sits after the output delay, so shift data
 is not delayed. No chain ends on the first stage of a synchronizer. The chains are stitched by
-location after placement. The counts below are estimates from the size table.
+location after global placement (``flow/stitch.tcl``): each domain starts with one chain, every
+further chain goes to the domain whose chains are longest, and the flops are taken in order along
+a serpentine of 40 um bands. The falling-edge flops of the SMISO shift register get a chain of
+their own. The table gives the estimate from the size table and the chains as stitched in run
+r13.
 
 .. list-table::
    :header-rows: 1
@@ -916,6 +920,21 @@ location after placement. The counts below are estimates from the size table.
      - 1 (chain 0)
      - 80
      - 4 us
+   * - CLK, as stitched
+     - 20,728
+     - 28 (chains 0 to 27)
+     - 740 or 741
+     - 37 us
+   * - LCLK, as stitched
+     - 1,123
+     - 2 (chains 28 and 29)
+     - 561 or 562
+     - 28 us
+   * - SCK rising and falling, as stitched
+     - 51 and 16
+     - 2 (chains 30 and 31)
+     - 51 and 16
+     - 3 us
 
 Floorplan
 ---------
@@ -1017,7 +1036,7 @@ core width. The banks block Metal1 to Metal4, so only Metal5 crosses them.
      - banks 0 to 3
    * - spine
      - 60 um
-     - clock trunk and control
+     - no rows: wires between the channels and the middle gap, clock trunk
    * - east bank column
      - 784.5 um
      - banks 4 to 7
@@ -1053,6 +1072,11 @@ middle gap, near the core centre. A trunk runs from there up and down the spine 
 gap to both strips and both channels, and local trees hang from it. Clock gates sit at the roots
 of the per-member register banks. SCLKO is taken at the root.
 
+As built (``flow/cts.tcl``, run r14), OpenROAD's tree builder makes the trees, with trunk buffers
+500 um apart and leaf clusters of 8 at most. Its root buffer lands near the core centre as
+planned. SCLKO's pad is fed from the CLK pad net ahead of that root buffer, not from the root
+itself. The slowest register is at 3.10 ns at slow on placement parasitics.
+
 .. list-table::
    :header-rows: 1
 
@@ -1076,6 +1100,11 @@ up to 1.06 ns (slow) and 0.41 ns (fast) at sharp edges, and rise to 1.38 ns and 
 edges, against a register's clock-to-Q of 0.38 ns and 0.16 ns. The early clock also adds to the
 DOUT path. The macro inputs keep over 8 ns of setup slack, so more advance costs nothing there.
 The same applies to the two corner turn macros.
+
+As built, no tree buffer below the root is 1.2 ns ahead of the bank registers, so each SRAM is
+tapped on the root net of the register tree through a buffer beside its pin. On placement
+parasitics (r14) the macros are 0.83 to 0.96 ns ahead at slow and 0.30 to 0.42 ns at fast, where
+banks 0 and 1 miss the 0.35 ns by 0.05 ns.
 
 LCLK has a local tree at the south end of the west strip, and SCK one under the north pads.
 

@@ -8,6 +8,14 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_touch [get_cells -hier -filter "ref_name =~ sg13g2_dlygate*"]
 
+# DESIGN REPAIR
+# The stitched chains and the SD test muxes are new loads, so slew and
+# fanout are repaired again, with the constant test nets included.
+unset_case_analysis [get_ports {SCAN_EN TEST}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {SCAN_EN TEST}]
+
 # SETUP REPAIR
 # Repair at the slow corner before the clock tree. Hold waits for the tree.
 # The default repair of every violating endpoint ran over 30 minutes on the

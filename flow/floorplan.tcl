@@ -305,6 +305,26 @@ if {$placed != 2} {
 
 cut_rows -halo_width_x 2 -halo_width_y 2
 
+# SPINE
+# The spine between the bank columns carries the wires that cross between
+# the channels and the middle gap, since the banks leave no room on Metal2 to
+# Metal4. Its rows are removed: the placer had filled them with 5,058 cells,
+# bank registers among them, and global routing then overflowed over the banks.
+set spine_x0 [expr {round(($array_x0 + $bank_width) * $dbu)}]
+set spine_x1 [expr {round(($array_x0 + $bank_width + $spine) * $dbu)}]
+set spine_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $spine_x0 && [$box xMax] <= $spine_x1} {
+        odb::dbRow_destroy $row
+        incr spine_rows
+    }
+}
+if {$spine_rows == 0} {
+    error "no rows found in the spine"
+}
+puts "spine rows removed: $spine_rows"
+
 # BLOCKAGES
 # Hard halos keep cells out of each channel mouth, where every bank wire turns
 # into the strips.

@@ -10,12 +10,26 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The output-delay cells are sized by hand for the system bus hold window.
 set_dont_touch [get_cells -hier -filter "ref_name =~ sg13g2_dlygate*"]
 
+# TIE CELLS
+# Synthesis gives each unit one tie cell for all its constant pins (6,145
+# reset pins in the reassembly buffer), so each load gets a tie cell of its
+# own, which the placer then puts beside it.
+foreach tie {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
+    set library [get_name [get_property [lindex [get_lib_cells [file dirname $tie]] 0] library]]
+    repair_tie_fanout -separation 2 $library/$tie
+}
+
 # GLOBAL PLACEMENT
 global_placement -density $::env(FLOW_DENSITY)
 
 # DESIGN REPAIR
+# SCAN_EN and TEST are constant under either mode's case analysis, which
+# keeps repair off their nets (22,499 pins on the scan enable), so it is
+# lifted while the nets are buffered.
+unset_case_analysis [get_ports {SCAN_EN TEST}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {SCAN_EN TEST}]
 report_design_area
 
 # LEGALIZATION

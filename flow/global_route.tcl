@@ -15,23 +15,6 @@ set_dont_touch [get_cells -hier -filter "ref_name =~ sg13g2_dlygate*"]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# CONSTANT NETS
-# Each tie cell drove every constant pin of its unit (6,145 reset pins in the
-# reassembly buffer on one cell), so each load gets a tie cell of its own.
-# SCAN_EN and TEST are held by case analysis in both modes, which kept the
-# repair before the tree off their nets (22,499 pins on the scan enable):
-# they are buffered here with the case analysis lifted.
-foreach tie {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
-    set library [get_name [get_property [lindex [get_lib_cells [file dirname $tie]] 0] library]]
-    repair_tie_fanout -separation 2 $library/$tie
-}
-unset_case_analysis [get_ports TEST]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports TEST]
-detailed_placement
-check_placement
-
 # DIODES AT THE MACROS
 # The SRAM LEFs carry no antenna values, so the router cannot see the gates
 # behind their input pins, nor the drains on the nets they drive. A diode
@@ -79,11 +62,12 @@ check_placement
 
 # GLOBAL ROUTE
 # Metal2 is kept less full than the layers above so that the detailed router
-# has room for pin access between the rails.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# has room for pin access between the rails. With 0.65 on Metal2 and 0.5 on
+# Metal3 the first pass overflowed and eight more had not cleared it.
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 set reports $build/route
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 

@@ -14,44 +14,18 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 3.0
     -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
-# The rows in the spine between the two bank columns reach neither the ring
-# nor, for most core widths, a stripe. The upright stripes are therefore
-# shifted so that one pair is centred on the spine.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set west_edge {}
-set east_edge {}
-foreach inst [$block getInsts] {
-    if {![regexp {g_bank\\?\[(\d+)\\?\]\.u_bank\.u_sram\.u_macro$} [$inst getName] -> bank]} {
-        continue
-    }
-    if {$bank < 4} {
-        lappend west_edge [[$inst getBBox] xMax]
-    } else {
-        lappend east_edge [[$inst getBBox] xMin]
-    }
-}
-if {[llength $west_edge] != 4 || [llength $east_edge] != 4} {
-    error "found [llength $west_edge] west and [llength $east_edge] east bank macros, not 4 and 4"
-}
-set spine_centre [expr {([tcl::mathfunc::max {*}$west_edge] + [tcl::mathfunc::min {*}$east_edge]) / 2.0 / $dbu}]
-set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set stripe_pitch 200.0
-set stripe_offset [expr {fmod($spine_centre - 15.0 - $core_x0, $stripe_pitch)}]
-puts [format "spine centre %.2f um, stripe offset %.2f um" $spine_centre $stripe_offset]
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 10.0 -pitch $stripe_pitch -offset $stripe_offset \
-    -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch $stripe_pitch -offset 50.0 \
-    -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 10.0 -pitch 200.0 -offset 50.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch 200.0 -offset 50.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # MACRO GRIDS
 # The SRAM supply pins run upright on Metal4. Metal5 stripes cross them and
-# are joined to the TopMetal1 stripes above.
+# are joined to the TopMetal1 stripes above. Signals may cross the macros on
+# Metal5 between the stripes, which the channels need.
 foreach macro $macros {
     define_pdn_grid -name $macro -macro -cells $macro -halo {2 2} -grid_over_boundary \
-        -obstructions {Metal1 Metal2 Metal3 Metal4 Metal5}
+        -obstructions {Metal1 Metal2 Metal3 Metal4}
     add_pdn_stripe -grid $macro -layer Metal5 -width 2.2 -pitch 20.0 -offset 5.0
     add_pdn_connect -grid $macro -layers {Metal4 Metal5}
     add_pdn_connect -grid $macro -layers {Metal5 TopMetal1}
@@ -68,7 +42,9 @@ pdngen
 # touch the other net on the way: the outer ring's net on TopMetal2, the inner
 # ring's net on TopMetal2 beside the pad row's vertical ring segments and on
 # TopMetal1 under the horizontal ones.
+set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set top_metal(1) [$tech findLayer TopMetal1]
 set top_metal(2) [$tech findLayer TopMetal2]

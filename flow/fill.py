@@ -1,0 +1,286 @@
+import multiprocessing
+import sys
+import time
+
+import klayout.db as db
+
+in_file, def_file, top, out_file = sys.argv[1:5]
+workers = int(sys.argv[5]) if len(sys.argv) > 5 else 4
+
+layout = db.Layout()
+layout.read(in_file)
+design = layout.cell(top)
+dbu = layout.dbu
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def layer(number, datatype):
+    return layout.layer(number, datatype)
+
+
+def box(x0, y0, x1, y1):
+    return db.Box(um(x0), um(y0), um(x1), um(y1))
+
+
+# FILL AREA
+# Fill stays inside the seal ring, 5 um clear of it (Seal.b asks 4.9 um).
+seal = None
+for instance in design.each_inst():
+    if instance.cell.name.startswith("sealring"):
+        seal = instance
+if seal is None:
+    sys.exit("ERROR: the layout has no seal ring")
+ring = db.Region(seal.cell.begin_shapes_rec(layer(39, 0))).transformed(seal.cplx_trans).merged()
+if ring.is_empty():
+    sys.exit("ERROR: the seal ring has no EdgeSeal shape")
+inside = db.Region()
+for polygon in ring.each():
+    for hole in range(polygon.holes()):
+        inside.insert(db.Polygon(list(polygon.each_point_hole(hole))))
+inside = inside.sized(-um(5.0))
+die = inside.bbox()
+
+# KEEP-OUTS
+# Pads take no fill at all. Macros take none on the layers they use
+# themselves. Activ and GatPoly fill stay off every cell and every row, since
+# no device shape may be added over a cell.
+pads = db.Region()
+macros = db.Region()
+cells = db.Region()
+for instance in design.each_inst():
+    name = instance.cell.name
+    if name.startswith("VIA_") or name.startswith("sealring"):
+        continue
+    outline = instance.bbox()
+    cells.insert(outline)
+    if name.startswith("sg13g2_IOPad") or name.startswith("sg13g2_Filler") or name == "sg13g2_Corner":
+        pads.insert(outline)
+    elif name.startswith("RM_IHPSG13_"):
+        macros.insert(outline)
+pads.merge()
+macros.merge()
+cells.merge()
+
+# The search for drawn shapes skips pads and macros, so the pad keep-out
+# grows by the widest fill space (3.1 um on the top metals) and the macro
+# keep-outs below by the space of their layer.
+pads.size(um(3.1))
+kept_out_cells = ["RM_IHPSG13_*", "sg13g2_IOPad*", "sg13g2_Filler*", "sg13g2_Corner"]
+
+# ROWS
+# Rows count as cells, so that a gap that the filler cells leave open never
+# takes device fill. The row height is that of CoreSite.
+rows = db.Region()
+with open(def_file) as stream:
+    for line in stream:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            def_units = int(words[3])
+        elif words[0] == "ROW":
+            x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+            scale = 1.0 / def_units / dbu
+            rows.insert(db.Box(int(x * scale), int(y * scale), int((x + count * step) * scale),
+                               int(y * scale) + um(3.78)))
+        elif words[0] == "COMPONENTS":
+            break
+rows.merge()
+
+# PATTERNS
+# Each pattern is one fill cell placed on a lattice. The lattice pitch is the
+# shape plus the fill-to-fill space, and the shapes sit in the middle of the
+# pitch, so a cell needs half the space around it inside the fill area.
+# Activ and GatPoly share one cell: the poly bar crosses the Activ square with
+# an end cap of 0.2 um (GFil.j asks 0.18), and the 1.24 um between squares
+# leaves 0.84 um between bar ends (GFil.c asks 0.8).
+patterns = [
+    # name, shapes (layer, box in the pitch), pitch x and y, space to drawn shapes
+    ("Activ", [((1, 22), (0.62, 0.62, 4.62, 4.62)), ((5, 22), (1.92, 0.42, 3.32, 4.82))], 5.24, 5.24, 1.2),
+    ("Metal1", [((8, 22), (0.25, 0.25, 3.25, 3.25))], 3.5, 3.5, 0.6),
+    ("Metal2", [((10, 22), (0.5, 0.5, 3.5, 3.5))], 4.0, 4.0, 1.0),
+    ("Metal3", [((30, 22), (0.75, 0.75, 3.25, 3.25))], 4.0, 4.0, 1.0),
+    ("Metal4", [((50, 22), (0.75, 0.75, 3.25, 3.25))], 4.0, 4.0, 1.0),
+    ("Metal5", [((67, 22), (0.75, 0.75, 3.25, 3.25))], 4.0, 4.0, 1.0),
+    ("TopMetal1", [((126, 22), (1.55, 1.55, 6.55, 11.55))], 8.1, 13.1, 3.1),
+    ("TopMetal2", [((134, 22), (1.55, 1.55, 6.55, 11.55))], 8.1, 13.1, 3.1),
+]
+
+# Metal1 fill finds little room in the rows, so its lattice outside them is
+# dense (73%) to reach the 35% global minimum (M1.j). Metal3 to Metal5 take
+# a sparser lattice than Metal2, so that the signal wiring still fits under
+# the 60% global limit (Mn.k). Small squares fill
+# what the main lattice leaves between wires.
+small_patterns = {
+    "Metal1": (1.0, 0.5),
+    "Metal2": (1.0, 0.5),
+    "Metal3": (1.0, 0.5),
+    "Metal4": (1.0, 0.5),
+    "Metal5": (1.0, 0.5),
+}
+
+# Drawn layers that each fill must keep its space from. Every drawn device
+# shape lies in a cell or in the seal ring, so the keep-outs alone space the
+# Activ and GatPoly fill.
+drawn = {
+    "Activ": [],
+    "Metal1": [(8, 0), (8, 2)],
+    "Metal2": [(10, 0), (10, 2)],
+    "Metal3": [(30, 0), (30, 2)],
+    "Metal4": [(50, 0), (50, 2)],
+    "Metal5": [(67, 0), (67, 2)],
+    "TopMetal1": [(126, 0), (126, 2)],
+    "TopMetal2": [(134, 0), (134, 2)],
+}
+nofill = {
+    "Activ": [(1, 23), (5, 23)],
+    "Metal1": [(8, 23), (160, 0)],
+    "Metal2": [(10, 23), (160, 0)],
+    "Metal3": [(30, 23), (160, 0)],
+    "Metal4": [(50, 23), (160, 0)],
+    "Metal5": [(67, 23), (160, 0)],
+    "TopMetal1": [(126, 23), (160, 0)],
+    "TopMetal2": [(134, 23), (160, 0)],
+}
+keepout = {
+    "Activ": cells.sized(um(1.2)) + rows + pads,
+    "Metal1": macros.sized(um(0.6)) + pads,
+    "Metal2": macros.sized(um(1.0)) + pads,
+    "Metal3": macros.sized(um(1.0)) + pads,
+    "Metal4": macros.sized(um(1.0)) + pads,
+    "Metal5": pads,
+    "TopMetal1": pads,
+    "TopMetal2": pads,
+}
+
+# TILES
+# Tiles are whole multiples of the pitch from one origin, so that every
+# lattice site falls into exactly one tile. Workers fill a scratch cell each
+# and hand back the placed arrays.
+tile_size = 400.0
+
+
+def fill_tile(job):
+    name, tile = job
+    _, shapes, pitch_x, pitch_y, space = pattern_of[name]
+    area = allowed[name] & db.Region(tile)
+    if area.is_empty():
+        return []
+
+    # Slivers narrower than the smallest fill are dropped before the search.
+    cell, footprint, small_cell, small_footprint = fill_cells[name]
+    smallest = small_footprint if small_cell is not None else footprint
+    opening = min(smallest.width(), smallest.height()) // 2 - 1
+    area = area.sized(-opening).sized(opening) & area
+    if area.is_empty():
+        return []
+
+    # Shapes are searched only around the free area, and sized one by one
+    # without merging, which is much faster among the cells' Metal1. The
+    # search skips macros and pads, whose keep-outs hold the space already.
+    near = db.Region()
+    near.merged_semantics = False
+    searches = [area.bbox()] if area.count() > 50 else [polygon.bbox() for polygon in area.each()]
+    for search in searches:
+        search = search.enlarged(um(space + 1.0), um(space + 1.0))
+        for index in near_layers[name]:
+            shapes = design.begin_shapes_rec_overlapping(index, search)
+            for pattern in kept_out_cells:
+                shapes.unselect_cells(pattern)
+            near.insert(shapes)
+    area -= near.sized(um(space) - half_space[name])
+    if area.is_empty():
+        return []
+
+    # The area is cut into bands one lattice row high. A polygon with many
+    # holes fills very slowly, and each band holds only simple pieces.
+    scratch = layout.create_cell("SCRATCH")
+    row_height = um(pitch_y)
+    y = tile.bottom
+    while y < tile.top:
+        band = area & db.Region(db.Box(tile.left, y, tile.right, y + row_height))
+        y += row_height
+        if band.is_empty():
+            continue
+        left = db.Region()
+        scratch.fill_region(band, cell, footprint, db.Vector(um(pitch_x), 0), db.Vector(0, row_height), origin,
+                            left, db.Vector(0, 0), None)
+        if small_cell is not None and not left.is_empty():
+            pitch = small_footprint.width()
+            scratch.fill_region(left, small_cell, small_footprint, db.Vector(pitch, 0), db.Vector(0, pitch),
+                                origin, None, db.Vector(0, 0), None)
+    placed = []
+    for instance in scratch.each_inst():
+        array = instance.cell_inst
+        displacement = array.trans.disp
+        if array.is_regular_array():
+            placed.append((array.cell_index, displacement.x, displacement.y, array.a.x, array.a.y,
+                           array.b.x, array.b.y, array.na, array.nb))
+        else:
+            placed.append((array.cell_index, displacement.x, displacement.y, 0, 0, 0, 0, 1, 1))
+    layout.delete_cell(scratch.cell_index())
+    return placed
+
+
+pattern_of = {pattern[0]: pattern for pattern in patterns}
+origin = db.Point(die.left, die.bottom)
+fill_cells = {}
+half_space = {}
+allowed = {}
+near_layers = {}
+jobs = []
+for name, shapes, pitch_x, pitch_y, space in patterns:
+    cell = layout.create_cell(f"FILL_{name}")
+    for (number, datatype), (x0, y0, x1, y1) in shapes:
+        cell.shapes(layer(number, datatype)).insert(box(x0, y0, x1, y1))
+    small_cell = None
+    small_footprint = None
+    if name in small_patterns:
+        size, margin = small_patterns[name]
+        small = layout.create_cell(f"FILL_{name}_small")
+        number, datatype = shapes[0][0]
+        small.shapes(layer(number, datatype)).insert(box(margin, margin, margin + size, margin + size))
+        small_cell = small.cell_index()
+        small_footprint = box(0, 0, size + 2 * margin, size + 2 * margin)
+    fill_cells[name] = (cell.cell_index(), box(0, 0, pitch_x, pitch_y), small_cell, small_footprint)
+    half_space[name] = um(min(min(x0, y0, pitch_x - x1, pitch_y - y1) for _, (x0, y0, x1, y1) in shapes))
+    allowed[name] = inside - keepout[name]
+    indexes = [layout.find_layer(*pair) for pair in drawn[name] + nofill[name]]
+    near_layers[name] = [index for index in indexes if index is not None]
+
+    step_x = um(pitch_x * max(1, round(tile_size / pitch_x)))
+    step_y = um(pitch_y * max(1, round(tile_size / pitch_y)))
+    y = die.bottom
+    while y < die.top:
+        x = die.left
+        while x < die.right:
+            jobs.append((name, db.Box(x, y, x + step_x, y + step_y)))
+            x += step_x
+        y += step_y
+
+started = time.time()
+counts = {}
+current = None
+with multiprocessing.get_context("fork").Pool(workers) as pool:
+    for (name, _), placed in zip(jobs, pool.imap(fill_tile, jobs, chunksize=4)):
+        if name != current:
+            print(f"{time.time() - started:6.1f} s: {name}", flush=True)
+            current = name
+        for cell_index, x, y, ax, ay, bx, by, na, nb in placed:
+            if na * nb == 1:
+                design.insert(db.CellInstArray(cell_index, db.Trans(db.Vector(x, y))))
+            else:
+                design.insert(db.CellInstArray(cell_index, db.Trans(db.Vector(x, y)), db.Vector(ax, ay),
+                                               db.Vector(bx, by), na, nb))
+            counts[name] = counts.get(name, 0) + na * nb
+for name, count in counts.items():
+    print(f"fill {name}: {count} cells")
+print(f"fill took {time.time() - started:.1f} s")
+
+save = db.SaveLayoutOptions()
+save.write_context_info = False
+layout.write(out_file, save)
+print(f"wrote {out_file}")
