@@ -29,26 +29,26 @@ slow corner, before scan replacement, tree and repair.
      - 1209
      - 98642
    * - u_member_tracker
-     - 11398
-     - 3242
-     - 231186
      - 11392
      - 3242
      - 231134
+     - 11400
+     - 3242
+     - 231210
    * - u_corner_turn
+     - 2295
+     - 672
+     - 47111
      - 2299
      - 672
      - 47142
-     - 2294
-     - 672
-     - 47119
    * - u_deskew_writer
-     - 13505
-     - 2537
-     - 216327
-     - 13504
-     - 2537
-     - 216360
+     - 13513
+     - 2567
+     - 217585
+     - 13516
+     - 2567
+     - 217688
    * - g_bank
      - 1496
      - 1136
@@ -71,19 +71,19 @@ slow corner, before scan replacement, tree and repair.
      - 308
      - 26473
    * - u_group_sequencer
-     - 36472
-     - 6287
-     - 580697
-     - 36720
-     - 6287
-     - 582302
+     - 36454
+     - 6303
+     - 581600
+     - 36525
+     - 6303
+     - 582859
    * - u_reassembly_buffer
-     - 22814
-     - 6384
-     - 451368
-     - 12187
-     - 3216
-     - 243292
+     - 22837
+     - 6448
+     - 454275
+     - 12232
+     - 3280
+     - 245811
    * - u_deinterleave_xbar
      - 6934
      - 37
@@ -99,9 +99,9 @@ slow corner, before scan replacement, tree and repair.
      - 37
      - 5418
    * - core total
-     - 103128
-     - 21933
-     - 1780202
-     - 92737
-     - 18765
-     - 1573689
+     - 103131
+     - 22043
+     - 1785187
+     - 92612
+     - 18875
+     - 1578192

@@ -14,3 +14,5 @@ r12_grid_spine,2026-12-21,01ebe69,power grid (check_power_grid on both nets),,,,
 r13_stitched,2026-12-21,9ac05e5,detailed placement with stitched scan chains and setup repair,-0.82,-348.80,,,,6295472
 r14_clock_tree,2026-12-21,c199573,clock tree with setup and hold repair (both corners in one session),-0.47,-49.41,0.10,,,6603341
 r15_placed,2026-12-21,9f4d5a2,detailed placement with setup repair,-0.42,-10.76,,,,6292364
+r16_global_route,2026-12-21,c199573,global route (overflow 90305; stopped),,,,90305,,
+r17_spine_free,2026-12-21,0c917cc,global route (overflow 79355; stopped),-0.75,-16.61,0.10,79355,,6421391

@@ -8,63 +8,71 @@ differential delay in eight 2048x64 SRAM banks, and delivers up to 16 reassemble
 sequence tables and reads alarms over SPI. The chip is one flat level, `keatite_vcat`, with a
 96-pad ring, ten SRAMs and the core logic.
 
-![placed layout](runs/placed.png)
+![placed layout of run r17](runs/placed.png)
 
 ## Targets and results
 
-Figures are from commit bbbd977 (its CI run of `make ci`, and run r11) unless the row names another
-run. Timing figures are after placement, before the clock tree, at the slow corner (1.08 V, 125 C) with 5%
-OCV and 0.35 ns setup uncertainty, on ideal clocks; they are estimates until sign-off extracts
-parasitics from a routed layout.
+Each row names the run or commit its figure comes from. The picture is the placement of r17. Timing after placement is on ideal
+clocks; after the clock tree it is on propagated clocks. All timing is at the slow corner (1.08 V,
+125 C) with 5% OCV and 0.35 ns setup uncertainty on placement parasitics, so it is an estimate
+until sign-off extracts a routed layout. The layout has not been routed yet (see Status).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock CLK | 87.5 MHz (11.428 ns); placed WNS no worse than -0.57 ns | WNS -1.23 ns, TNS -686 ns (r09 at 9ec4d0c, before the sequencer rework: -0.66 ns) | runs/r11_placed.rst |
-| Throughput | 6N - 5M >= 0 over 10,000 cycles (48 members, D = 32) | N = 9,952, M = 10,000, margin 9,712 | bench run test=workload |
-| Deskew read request to reassembly buffer | at most 5 cycles | 4 cycles (RTL assertion in every run) | bench |
-| Crossbar select to output register | at most 4 cycles | 3 cycles (RTL assertion in every run) | bench |
-| Line FIFO | never overflows | assertion held in every run | bench |
-| Size | about 32,000 cells; ceiling 64,000 | 103,128 cells, 21,933 flops (92,737 with PREFETCH_WORDS = 0) | runs/cell_count.rst, commit a72a1bd |
-| Die | height from the pad rows, core width from 52% utilization | 4,100 x 4,162 um, core 3,389.76 x 3,451.14 um, 51.9% | runs/r09_placed.rst |
-| Line bus | 5.8 ns max, 1.0 ns min to LCLK | setup slack +4.52 ns | runs/r09_placed.rst |
-| System bus | 4.6 ns max, -1.0 ns min to SCLKO, 10 pF | setup slack +1.41 ns | runs/r09_placed.rst |
-| SPI | 40 ns to SCK | setup slack +4.12 ns | runs/r09_placed.rst |
-| CLK insertion delay | at most 3.5 ns | no clock tree yet | |
-| Hold (fast corner), static IR drop, DRC, LVS | sign-off | not run yet | |
+| Core clock CLK, placed | 87.5 MHz (11.428 ns); WNS no worse than -0.57 ns | WNS -0.68 ns, TNS -19.9 ns with the spine free of rows; -0.42 ns, -10.8 ns before that change (r15, 9f4d5a2) | run r17, commit 0c917cc |
+| Core clock CLK, clock tree built | sign-off | WNS -0.75 ns, TNS -16.6 ns, hold +0.10 ns (both corners in one session) | run r17, commit 0c917cc |
+| CLK insertion delay | at most 3.5 ns | 3.10 ns max, 2.60 ns mean | run r14, commit c199573, scripts/insertion_delay.tcl |
+| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | 0.83 to 0.96 ns slow; 0.30 to 0.42 ns fast (banks 0 and 1 short by 0.05 ns) | run r14, commit c199573 |
+| Throughput | 6N - 5M >= 0 over 10,000 cycles (48 members, D = 32) | N = 9,952, M = 10,000, margin 9,712 | bench test=workload, commit b23ad5a |
+| Deskew read request to reassembly buffer | at most 5 cycles | 5 cycles (RTL assertion in every run) | commit 9f4d5a2 |
+| Crossbar select to output register | at most 4 cycles | 3 cycles (RTL assertion in every run) | commit 9f4d5a2 |
+| Line FIFO | never overflows | assertion held in every run | commit b23ad5a |
+| Bench | at most 12 runs, under 40 s | 6 runs, 31.5 s, all pass | commit b23ad5a |
+| Coverage | 90% of lines and branches | 99.85% of lines, 99.15% of branches | commit b23ad5a |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 (5 survivors) | commit b23ad5a |
+| Size | about 32,000 cells; ceiling 64,000 (sign-off allows 96,000 in synthesis) | 102,770 cells, buffers and ties aside; 22,006 flops | signoff size check, commit 9f4d5a2 |
+| Die | height from the pad rows, core width from 52% utilization | 4,130 x 4,162 um, core 3,419.52 x 3,451.14 um; 54.3% with cells and macros after global placement | run r17, scripts/check_floorplan.tcl |
+| Scan | at most 32 chains, one clock domain each | 32 chains, longest 741 flops (37 us at 20 MHz) | run r13, scripts/check_scan.tcl |
+| Global route | no overflow | 79,355 overflow, almost all over the banks (90,305 in r16) | run r17, commit 0c917cc |
+| Hold (fast corner), static IR drop, DRC, LVS, full sign-off | sign-off | not run: no routed layout yet | |
 
 ## Status
 
-The chip is not signed off. No full `signoff run` has been made yet, and the layout stops at
-detailed placement.
+The chip is not signed off. No full `signoff run` has been made, because the layout stops at
+global routing.
 
 Closed:
 - Specification (doc/plan.rst, doc/interface.rst) and the design review table (doc/design_review.rst).
 - Full RTL at full size: 48 members, 16 groups, eight 2048x64 banks, two 256x32 corner-turn macros,
   the 96-pad ring.
-- The self-checking testbench: five runs, all passing through `signoff run --only lock,design,bench`;
-  mutants pass the sign-off bars.
-- Constraints for the `func` and `shift` modes; the flow through detailed placement; `make ci`
-  with the early sign-off run and the floorplan and scan check (11 to 13 min on this machine).
-- `make model`: both Murphi models pass in 4 min 25 s (doc/models.rst).
+- The self-checking testbench: six runs, all passing through sign-off with coverage and mutants
+  above their bars; the Murphi counterexamples T1, T2, T3, T5, T6, T7, T8 and P2 are bench cases,
+  and test=spi compares the output rule with the reference model's vectors.
+- Constraints for the `func` and `shift` modes; the flow through the clock tree; `make ci` with
+  the bench, coverage and mutants, the flow to stitched scan chains, the early sign-off run, and
+  the floorplan and scan checks.
+- The project's own checks with their negative targets (doc/verification.rst, Own checks).
+- `make model`: both Murphi models pass (doc/models.rst).
 
 Open:
-- Placed timing misses the -0.57 ns target: WNS -1.23 ns (r11). The worst paths are in the group
-  sequencer (the scheduler's pick fanned out to 16 group records, the walk) and on the bank
-  return bus into the reassembly buffer.
-- The grid script leaves some spine rows without a stripe when the core width moves (seen on a
-  later sequencer change, r11); the change was taken back and the fix is open.
-- A refused stopped group is retried only after another group's commit; the table-switch model
-  shows it can then wait for ever when the host withdraws the conflicting member (doc/models.rst,
-  T8).
-- Deskew case S5 of the design review has no directed test yet.
-- Size: 103,128 cells against the specification's ceiling of 64,000 (sign-off allows 1.5 times
-  that in synthesis). The group sequencer alone has 36,500.
-- Six mutants survive the bench (host_regs commit pulse reset, line FIFO Gray bit 0, four in the
-  sequencer's walk, group records and load preview); each needs a better test.
-- The Murphi models' counterexamples are not yet bench runs, and the model vector case in
-  tests/cases/ is not yet driven by the bench.
-- Scan chains are replaced but not stitched; clock tree, routing, GDS and the full sign-off run
-  are the next pass.
+- Global routing overflows over the banks (r16, r17): clock trunks, buffer nets and bank buses
+  cross the macros, and the channels are filled with strip logic to their density limit.
+  runs/r17_spine_free.rst lists the next fixes.
+- Placed timing with the current flow misses the -0.57 ns target by 0.11 ns (r17); r15 met it
+  with 0.15 ns to spare before the spine change, within the spread between placements.
+- Detailed routing, the GDS of the routed chip, the full sign-off run in both modes, the scan
+  flush on the final netlist, and RTL freeze.
+- Size: 102,770 cells against the sign-off bar of 96,000 (1.5 times the ceiling of 64,000) and the
+  specification's estimate of 32,000. The group sequencer alone has about 36,000.
+- Five mutants survive the bench (host_regs commit_set reset, and in the sequencer walk_held[1],
+  walk_record_valid reset, g_group[7].fresh and member 43's load enable); doc/verification.rst
+  says what was tried.
+- Model findings T4, P1 and P3 have no bench case (doc/verification.rst gives the reasons).
+- At the fast corner banks 0 and 1 are clocked 0.30 ns ahead of their registers, 0.05 ns short of
+  the plan's 0.35 ns (r14); sign-off's hold check on the macro inputs is still to come.
+- The read request to reassembly buffer latency is at its 5-cycle limit (R10).
+- The kit's density deck did not finish in 25 minutes on the filled placed die, so density is
+  checked so far only with the deck's global rules.
 
 ## Layout of the repository
 
@@ -92,8 +100,12 @@ off. `make model` also needs rumur (Debian package).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench through sign-off (`lock,design,bench`), the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make place` | synthesis, floorplan, scan replacement, power grid, global and detailed placement |
+| `make ci` | the test command: testbench through sign-off (`lock,design,bench,coverage,mutants`), the flow to the stitched scan chains, `signoff run --early` on that database, and the floorplan and scan checks |
+| `make place` | synthesis, floorplan, scan replacement, power grid, global placement, scan stitching, detailed placement |
+| `make cts`, `make global-route`, `make route` | clock trees, global and detailed routing |
+| `make views`, `make gds` | final database, netlist, LEF, SPEF and timing views; GDS with seal ring and fill |
+| `make signoff` | the whole chip from the checkout, `signoff run` on it, then the own checks |
+| `make own-checks`, `make own-checks-negative` | the project's own checks, and each on a bad input |
 | `make cell-count` | cells and area by unit at PREFETCH_WORDS 1 and 0 |
 | `make model` | both Murphi models (outside CI) |
 | `make bench` | the testbench runs through sign-off |
