@@ -1035,7 +1035,7 @@ core width. The banks block Metal1 to Metal4, so only Metal5 crosses them.
      - 784.5 um
      - banks 0 to 3
    * - spine
-     - 60 um
+     - 120 um
      - no rows: wires between the channels and the middle gap, clock trunk
    * - east bank column
      - 784.5 um
@@ -1053,7 +1053,10 @@ and 60% to the east. By the estimate the east strip holds about 11,000 flops and
 
 Write data enters the channels from the west strip and read data leaves them to the east strip.
 Each bank's pin and capture registers are placed in its channel in front of the macro's pins, and
-other logic is kept out of the channels. At its busiest point a channel carries the write buses
+other logic is kept out of the channels. The flow holds the channels to 20% cell density; at 50%
+the placer filled them with strip logic (run r17). The spine was widened from 60 to 120 um and
+holds no rows, because the wires that cross the bank rows can only pass there or through the
+strips: the banks block Metal2 to Metal4 (runs r16 to r18). At its busiest point a channel carries the write buses
 of four banks, the read buses of two and the read broadcast, about 450 wires, against 857
 horizontal tracks on Metal3 and Metal5 in 180 um (53%). The two 256x32 macros are placed in the
 west strip at mid height, facing each other. Macros and pins are placed by Tcl that finds them by

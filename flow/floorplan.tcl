@@ -204,7 +204,7 @@ foreach bterm [$block getBTerms] {
 # channel that runs the full core width. R0 sits above a channel and MX below.
 set bank_width 784.48
 set bank_height 626.7
-set spine 60.0
+set spine 120.0
 set channel 180.0
 set middle_gap 100.0
 set mouth_halo 40.0
@@ -337,10 +337,11 @@ foreach span [list $channel_a $channel_b] {
 }
 
 # Partial blockages over the channels leave room for the bank pin registers
-# but stop the placer from packing strip logic into them.
+# but stop the placer from packing strip logic into them. At 50% the placer
+# filled them with strip logic (run r17).
 foreach span [list $channel_a $channel_b] {
     lassign $span bottom top
-    create_blockage -region [list $array_x0 $bottom $array_x1 $top] -max_density 50
+    create_blockage -region [list $array_x0 $bottom $array_x1 $top] -max_density 20
 }
 
 # REPORT
