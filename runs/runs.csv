@@ -16,3 +16,4 @@ r14_clock_tree,2026-12-21,c199573,clock tree with setup and hold repair (both co
 r15_placed,2026-12-21,9f4d5a2,detailed placement with setup repair,-0.42,-10.76,,,,6292364
 r16_global_route,2026-12-21,c199573,global route (overflow 90305; stopped),,,,90305,,
 r17_spine_free,2026-12-21,0c917cc,global route (overflow 79355; stopped),-0.75,-16.61,0.10,79355,,6421391
+r18_wide_spine,2026-12-21,0eb404d,global route (overflow 63851; stopped),-0.41,-6.49,0.10,63851,,6767036

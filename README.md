@@ -8,21 +8,21 @@ differential delay in eight 2048x64 SRAM banks, and delivers up to 16 reassemble
 sequence tables and reads alarms over SPI. The chip is one flat level, `keatite_vcat`, with a
 96-pad ring, ten SRAMs and the core logic.
 
-![placed layout of run r17](runs/placed.png)
+![placed layout of run r18](runs/placed.png)
 
 ## Targets and results
 
-Each row names the run or commit its figure comes from. The picture is the placement of r17. Timing after placement is on ideal
+Each row names the run or commit its figure comes from. The picture is the placement of r18. Timing after placement is on ideal
 clocks; after the clock tree it is on propagated clocks. All timing is at the slow corner (1.08 V,
 125 C) with 5% OCV and 0.35 ns setup uncertainty on placement parasitics, so it is an estimate
 until sign-off extracts a routed layout. The layout has not been routed yet (see Status).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock CLK, placed | 87.5 MHz (11.428 ns); WNS no worse than -0.57 ns | WNS -0.68 ns, TNS -19.9 ns with the spine free of rows; -0.42 ns, -10.8 ns before that change (r15, 9f4d5a2) | run r17, commit 0c917cc |
-| Core clock CLK, clock tree built | sign-off | WNS -0.75 ns, TNS -16.6 ns, hold +0.10 ns (both corners in one session) | run r17, commit 0c917cc |
-| CLK insertion delay | at most 3.5 ns | 3.10 ns max, 2.60 ns mean | run r14, commit c199573, scripts/insertion_delay.tcl |
-| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | 0.83 to 0.96 ns slow; 0.30 to 0.42 ns fast (banks 0 and 1 short by 0.05 ns) | run r14, commit c199573 |
+| Core clock CLK, placed | 87.5 MHz (11.428 ns); WNS no worse than -0.57 ns | WNS -0.34 ns, TNS -4.1 ns, with stitched scan chains | run r18, commit 0eb404d |
+| Core clock CLK, clock tree built | sign-off | WNS -0.41 ns, TNS -6.5 ns, hold +0.10 ns (both corners in one session) | run r18, commit 0eb404d |
+| CLK insertion delay | at most 3.5 ns | 3.61 ns max (an SD output register), 2.65 ns mean; port registers spread 1.21 ns. 3.10 ns and 0.19 ns in r14 (c199573) | run r18, commit 0eb404d, scripts/insertion_delay.tcl |
+| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | 0.88 to 1.18 ns slow (r18); fast not measured in r18, 0.30 to 0.42 ns in r14 (banks 0 and 1 short by 0.05 ns) | runs r18 (0eb404d) and r14 (c199573) |
 | Throughput | 6N - 5M >= 0 over 10,000 cycles (48 members, D = 32) | N = 9,952, M = 10,000, margin 9,712 | bench test=workload, commit b23ad5a |
 | Deskew read request to reassembly buffer | at most 5 cycles | 5 cycles (RTL assertion in every run) | commit 9f4d5a2 |
 | Crossbar select to output register | at most 4 cycles | 3 cycles (RTL assertion in every run) | commit 9f4d5a2 |
@@ -31,9 +31,9 @@ until sign-off extracts a routed layout. The layout has not been routed yet (see
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.15% of branches | commit b23ad5a |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 (5 survivors) | commit b23ad5a |
 | Size | about 32,000 cells; ceiling 64,000 (sign-off allows 96,000 in synthesis) | 102,770 cells, buffers and ties aside; 22,006 flops | signoff size check, commit 9f4d5a2 |
-| Die | height from the pad rows, core width from 52% utilization | 4,130 x 4,162 um, core 3,419.52 x 3,451.14 um; 54.3% with cells and macros after global placement | run r17, scripts/check_floorplan.tcl |
+| Die | height from the pad rows, core width from 52% utilization | 4,130 x 4,162 um, core 3,419.52 x 3,451.14 um; 54.4% with cells and macros after global placement | run r18, scripts/check_floorplan.tcl |
 | Scan | at most 32 chains, one clock domain each | 32 chains, longest 741 flops (37 us at 20 MHz) | run r13, scripts/check_scan.tcl |
-| Global route | no overflow | 79,355 overflow, almost all over the banks (90,305 in r16) | run r17, commit 0c917cc |
+| Global route | no overflow | 63,851 overflow, almost all over the banks (90,305 in r16, 79,355 in r17) | run r18, commit 0eb404d |
 | Hold (fast corner), static IR drop, DRC, LVS, full sign-off | sign-off | not run: no routed layout yet | |
 
 ## Status
@@ -55,11 +55,11 @@ Closed:
 - `make model`: both Murphi models pass (doc/models.rst).
 
 Open:
-- Global routing overflows over the banks (r16, r17): clock trunks, buffer nets and bank buses
-  cross the macros, and the channels are filled with strip logic to their density limit.
-  runs/r17_spine_free.rst lists the next fixes.
-- Placed timing with the current flow misses the -0.57 ns target by 0.11 ns (r17); r15 met it
-  with 0.15 ns to spare before the spine change, within the spread between placements.
+- Global routing overflows over the banks (r16 to r18): buffer nets, clock trunks and bank buses
+  cross the macros, where the router sees no capacity on any layer. runs/r17_spine_free.rst and
+  runs/r18_wide_spine.rst give the diagnosis and the next fixes.
+- The clock tree of r18 misses the 3.5 ns insertion limit (3.61 ns at an SD output register) and
+  spreads the CLK port registers over 1.21 ns; r14 had 3.10 ns and 0.19 ns.
 - Detailed routing, the GDS of the routed chip, the full sign-off run in both modes, the scan
   flush on the final netlist, and RTL freeze.
 - Size: 102,770 cells against the sign-off bar of 96,000 (1.5 times the ceiling of 64,000) and the
