@@ -23,7 +23,7 @@ TIMED = /usr/bin/time -f "$@: %e s"
 OPENROAD = $(TIMED) openroad -no_init -exit
 SIGNOFF := signoff run signoff/$(TOP).toml
 
-.PHONY: ci bench-ci all synth floorplan scan pdn global-place stitch place cts global-route route views gds signoff ci-flow ci-checks early check-floorplan \
+.PHONY: ci bench-ci all synth floorplan scan pdn global-place stitch place cts global-route route eco views gds signoff ci-flow ci-checks early check-floorplan \
 	check-floorplan-negative \
 	cell-count model bench picture clean-flow FORCE
 
@@ -118,8 +118,16 @@ $(BUILD)/route/routed.odb: $(BUILD)/droute/inputs.sha
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/route/detail_route.log
 route: $(BUILD)/route/routed.odb
 
+# ECO
+# The last setup and hold misses are repaired on the routed database, which
+# is then routed again where it changed.
+$(eval $(call stamp,eco,$(BUILD)/route/routed.odb flow/eco.tcl $(SETTINGS) $(SDC)))
+$(BUILD)/route/eco.odb: $(BUILD)/eco/inputs.sha
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
+eco: $(BUILD)/route/eco.odb
+
 # FINAL DATABASE AND VIEWS
-$(eval $(call stamp,final,$(BUILD)/route/routed.odb flow/finish.tcl $(SETTINGS)))
+$(eval $(call stamp,final,$(BUILD)/route/eco.odb flow/finish.tcl $(SETTINGS)))
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/final/finish.log
 $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP).v: $(BUILD)/final/$(TOP).odb
@@ -130,6 +138,7 @@ views: $(BUILD)/final/$(TOP)_slow.lib $(BUILD)/final/$(TOP)_fast.lib
 
 include mk/gds.mk
 include mk/scripts.mk
+include mk/budget.mk
 
 # SIGN-OFF
 # The whole chip from the checkout to GDS, the sign-off command on it, then

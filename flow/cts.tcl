@@ -7,6 +7,8 @@ set_parasitics
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_touch [get_cells -hier -filter "ref_name =~ sg13g2_dlygate*"]
+# Hold repair had put buffers between ports and their pads (LD[1], LD[10], LJ1).
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells pad_*] -filter "name == pad"]]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -28,6 +30,28 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macro_pins] != 10} {
     error "found [llength $macro_pins] macro clock pins, not 10"
+}
+
+# MIDDLE GAP
+# The floorplan keeps the middle gap between the bank rows free of cells. It
+# holds the core centre, where the tree's root buffers belong, so its
+# blockage is lifted here. Later cells are repair buffers only.
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set lifted 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] < $centre_x && $centre_x < [$box xMax] && [$box yMin] < $centre_y && $centre_y < [$box yMax]} {
+        if {[$blockage getMaxDensity] != 0.0 && [$blockage getMaxDensity] < 100.0} {
+            error "the blockage over the core centre is not a hard one"
+        }
+        odb::dbBlockage_destroy $blockage
+        incr lifted
+    }
+}
+if {$lifted != 1} {
+    error "found $lifted blockages over the core centre, not 1"
 }
 
 # REGISTER TREES
@@ -180,7 +204,7 @@ foreach pin $macro_pins {
     incr index
 }
 global_connect
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement
 
 # PROPAGATED CLOCKS
@@ -203,7 +227,7 @@ set_false_path -to [get_ports {SD[*] SGRP[*] SVAL}]
 
 estimate_parasitics -placement
 repair_clock_nets
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 
 set reports $build/cts
@@ -219,7 +243,7 @@ puts [exec cat $reports/before_repair.txt]
 repair_timing -setup -sequence sizeup,swap,buffer -repair_tns 0 -skip_last_gasp -max_utilization 70
 repair_timing -setup -repair_tns 0 -max_utilization 70
 repair_timing -hold -hold_margin 0.1 -max_utilization 70 -max_buffer_percent 20
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
 # REPORTS

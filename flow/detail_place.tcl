@@ -7,6 +7,8 @@ set_parasitics
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_touch [get_cells -hier -filter "ref_name =~ sg13g2_dlygate*"]
+# Hold repair had put buffers between ports and their pads (LD[1], LD[10], LJ1).
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells pad_*] -filter "name == pad"]]
 
 # DESIGN REPAIR
 # The stitched chains and the SD test muxes are new loads, so slew and
@@ -25,7 +27,7 @@ set_case_analysis 0 [get_ports {SCAN_EN TEST}]
 estimate_parasitics -placement
 repair_timing -setup -sequence sizeup,swap,buffer -repair_tns 0 -skip_last_gasp -max_utilization 70
 repair_timing -setup -repair_tns 0 -max_utilization 70
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
 # REPORTS

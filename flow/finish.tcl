@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 
 read_libraries
-read_db $build/route/routed.odb
+read_db $build/route/eco.odb
 
 # DATABASE AND NETLIST
 # Written before extraction, which drops the router's patches.

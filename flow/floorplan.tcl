@@ -336,6 +336,20 @@ foreach span [list $channel_a $channel_b] {
         [expr {$array_x1 + $mouth_halo}] [expr {$top + $mouth_halo}]]
 }
 
+# The middle gap and the bands above and below the array are kept free of
+# cells. Nothing may cross the banks upright on Metal2 to Metal4, so a cell
+# there joins the channels only through the spine: in run r18 the placer had
+# packed 5,948 cells into the middle gap (66% full, the group sequencer above
+# all) and 3,038 into the bands, and 1,196 nets inside the array's width
+# crossed the middle gap upright, where the spine's 120 um are the only way.
+# The clock tree stage lifts the middle gap's blockage for the tree's root
+# buffers (flow/cts.tcl).
+set middle_gap_box [list $array_x0 [expr {$row_y(3) + $bank_height}] $array_x1 $row_y(2)]
+create_blockage -region $middle_gap_box
+set core_y1 [expr {$core_y0 + $core_height}]
+create_blockage -region [list $array_x0 $array_y1 $array_x1 $core_y1]
+create_blockage -region [list $array_x0 $core_y0 $array_x1 $array_y0]
+
 # Partial blockages over the channels leave room for the bank pin registers
 # but stop the placer from packing strip logic into them. At 50% the placer
 # filled them with strip logic (run r17).
@@ -353,6 +367,7 @@ puts $report [format "utilization %.1f %%" [expr {100 * ($cell_area + $macro_are
 puts $report [format "west strip %.1f um, bank array %.1f um, east strip %.1f um" \
     [expr {$array_x0 - $core_x0}] $array_width [expr {$core_x0 + $core_width - $array_x1}]]
 puts $report [format "bank array from (%.2f, %.2f) to (%.2f, %.2f)" $array_x0 $array_y0 $array_x1 $array_y1]
+puts $report [format "middle gap from (%.2f, %.2f) to (%.2f, %.2f), blocked until the clock tree" {*}$middle_gap_box]
 foreach unit [lsort [array names unit_area]] {
     puts $report [format "unit %-22s %10.0f um2" $unit $unit_area($unit)]
 }

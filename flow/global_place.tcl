@@ -9,6 +9,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The output-delay cells are sized by hand for the system bus hold window.
 set_dont_touch [get_cells -hier -filter "ref_name =~ sg13g2_dlygate*"]
+# Hold repair had put buffers between ports and their pads (LD[1], LD[10], LJ1).
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells pad_*] -filter "name == pad"]]
 
 # TIE CELLS
 # Synthesis gives each unit one tie cell for all its constant pins (6,145
@@ -40,7 +42,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement
 
 # REPORTS

@@ -11,6 +11,8 @@ set_parasitics
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_touch [get_cells -hier -filter "ref_name =~ sg13g2_dlygate*"]
+# Hold repair had put buffers between ports and their pads (LD[1], LD[10], LJ1).
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells pad_*] -filter "name == pad"]]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -57,7 +59,7 @@ foreach inst [$block getInsts] {
 }
 puts "macro diodes: $diodes"
 global_connect
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement
 
 # GLOBAL ROUTE

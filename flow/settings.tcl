@@ -46,6 +46,12 @@ proc read_physical {} {
 # RTL places, the set-reset scan flop, and the kit's excluded dfrbp_2.
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_sdfbbp_1 sg13g2_dfrbp_2}
 
+# LEGALIZATION
+# Nothing may stay in the blocked bands across the bank array, and a cell that
+# repair puts there is up to 850 um from the nearest row outside. The
+# legalizer's default reach (500 sites, 100 rows) left 61 such cells unplaced.
+set max_displacement {1000 1000}
+
 # PARASITICS
 # Layer values are the kit's fit for the router's estimate.
 proc set_parasitics {} {

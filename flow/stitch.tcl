@@ -212,7 +212,7 @@ foreach domain $domains {
 
 # LEGALIZATION
 global_connect
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement
 
 # CHAIN LIST
