@@ -638,10 +638,10 @@ The crossbar takes the four member indices and window offsets of a scheduled wor
 byte from the 48 member windows and registers it. Lane i can only need window bytes 0 to i, and
 lane 3 never needs byte 2, so the 48:1 selects are 8, 16, 24 and 24 bits wide. The output
 registers follow. SD and SGRP are zero when SVAL is low. Each output register drives its pad
-through ``output_delay``, a chain of ``sg13g2_dlygate4sd3_1`` cells (parameter STAGES, 4 by
-default, about 2.65 ns at slow and 1.16 ns at fast, see I/O budgets), and then the test
-multiplexer, which sends scan output n to SD[n] when TEST is high. SCLKO is CLK taken at the clock
-tree root, through a single clock buffer at most.
+through ``output_delay``, a chain of ``sg13g2_dlygate4sd3_1`` cells (parameter DELAY_STAGES of
+``output_stage``, 6, about 3.8 ns at slow and 1.5 ns at fast, see I/O budgets), and then the test
+multiplexer, which sends scan output n to SD[n] when TEST is high. SCLKO is CLK taken from the
+clock branch of the output registers.
 
 SPI slave and host registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1005,7 +1005,7 @@ core width. The banks block Metal1 to Metal4, so only Metal5 crosses them.
      - banks 1 and 5 (MX)
    * - middle gap
      - 100 um
-     - clock trunk and control
+     - clock root buffers only
    * - row 3
      - 626.7 um
      - banks 2 and 6 (R0)
@@ -1053,10 +1053,13 @@ and 60% to the east. By the estimate the east strip holds about 11,000 flops and
 
 Write data enters the channels from the west strip and read data leaves them to the east strip.
 Each bank's pin and capture registers are placed in its channel in front of the macro's pins, and
-other logic is kept out of the channels. The flow holds the channels to 20% cell density; at 50%
-the placer filled them with strip logic (run r17). The spine was widened from 60 to 120 um and
-holds no rows, because the wires that cross the bank rows can only pass there or through the
-strips: the banks block Metal2 to Metal4 (runs r16 to r18). At its busiest point a channel carries the write buses
+other logic is kept out of the channels, which are held to 20% cell density. The middle gap and
+the bands above and below the array, inside the array's width, are kept free of cells. The
+spine was widened from 60 to 120 um and holds no rows. A wire that joins the two channels, or a
+channel and the middle gap, can only pass through the spine or the strips, because the banks
+block Metal2 to Metal4. In r18 the placer had put 5,948 cells into the middle gap and the
+reassembly merge logic into both channels, and global routing overflowed over the banks (runs
+r16 to r19). At its busiest point a channel carries the write buses
 of four banks, the read buses of two and the read broadcast, about 450 wires, against 857
 horizontal tracks on Metal3 and Metal5 in 180 um (53%). The two 256x32 macros are placed in the
 west strip at mid height, facing each other. Macros and pins are placed by Tcl that finds them by
@@ -1073,12 +1076,21 @@ Clock tree
 CLK enters at the middle of the south row. The root buffer is placed where the spine meets the
 middle gap, near the core centre. A trunk runs from there up and down the spine and along the
 gap to both strips and both channels, and local trees hang from it. Clock gates sit at the roots
-of the per-member register banks. SCLKO is taken at the root.
+of the per-member register banks.
 
-As built (``flow/cts.tcl``, run r14), OpenROAD's tree builder makes the trees, with trunk buffers
-500 um apart and leaf clusters of 8 at most. Its root buffer lands near the core centre as
-planned. SCLKO's pad is fed from the CLK pad net ahead of that root buffer, not from the root
-itself. The slowest register is at 3.10 ns at slow on placement parasitics.
+As built (``flow/cts.tcl``), OpenROAD's tree builder makes the trees, with trunk buffers 500 um
+apart and leaf clusters of 8 at most. The middle gap is opened to it, so its root buffers land
+near the core centre as planned. Each SRAM gets a buffer of its own beside its clock pin, hung
+on the register tree where it is early enough for the macro's hold times (R8).
+
+The 37 system bus registers and the SCLKO pad are taken off the builder's tree and get a branch
+of their own. The registers, their delay cells and the test select stand beside their pads along
+the east edge, and the branch is a binary tree along that edge, with each buffer midway between
+its two halves (15 buffers for 38 pins). Its root is tapped on the register tree about 1 ns
+before the mean register arrival. On the builder's tree the registers had been clocked 1.6 ns
+after SCLKO at slow and 0.1 ns before it at fast (run r18), which no delay chain could serve at
+both corners. On the branch the registers follow SCLKO by about 0.2 ns at slow and 0.1 ns at
+fast (run r20).
 
 .. list-table::
    :header-rows: 1
@@ -1176,46 +1188,35 @@ System output
 ~~~~~~~~~~~~~
 
 The data must change 1.0 to 6.83 ns after SCLKO rises at its pin. With the uncertainties the
-window is 1.05 to 6.48 ns. SCLKO leaves the clock root, so both paths start there and the lag is
-their difference. Without a delay the lag at fast is about zero, because the data pad falls
-faster (1.50 ns) than SCLKO's pad rises (1.84 ns). The output delay of each data bit fixes it.
+window is 1.05 to 6.48 ns. SCLKO and the output registers hang on one branch of the clock tree,
+so the lag is the registers' clock-to-Q, the delay chain, the test select and the data pad, less
+the SCLKO pad, and the small skew of the branch. The pads do not cancel: at fast the data pad
+falls in 1.43 ns and SCLKO's pad rises in 2.01 ns, and at slow the data pad rises in 4.64 ns and
+SCLKO's in 4.05 ns. The delay chain has to cover that 0.6 ns at fast without pushing the slow lag
+past 6.48 ns, which six ``sg13g2_dlygate4sd3_1`` cells do.
 
-.. list-table::
+.. list-table:: System bus, run r21, clock tree database, placement parasitics
    :header-rows: 1
 
    * - Part
-     - Latest lag, slow
-     - Earliest lag, fast
-   * - root to output register
-     - 2.0 ns
-     - 0.9 ns
-   * - clock-to-Q
-     - 0.45 ns
+     - Latest lag, slow (SD[20])
+     - Earliest lag, fast (SGRP[0])
+   * - register clock less SCLKO pad clock
      - 0.2 ns
-   * - output delay, four ``sg13g2_dlygate4sd3_1``
-     - 2.65 ns
-     - 1.16 ns
-   * - wire to the pad
-     - 0.1 to 0.5 ns
-     - 0.1 ns
-   * - output pad into 10 pF
-     - 4.4 ns (rise)
-     - 1.50 ns (fall)
-   * - data path with derate
-     - 10.50 ns
-     - 3.67 ns
-   * - SCLKO, root to pad and pad rise, with derate
-     - 5.32 ns (1.3 + 4.3)
-     - 2.56 ns (0.6 + 1.84)
-   * - lag
-     - 5.18 ns, margin 1.30 ns
-     - 1.11 ns, margin 0.06 ns
+     - 0.0 ns
+   * - clock-to-Q, delay chain, select and wires
+     - 4.4 ns
+     - 1.5 ns
+   * - data pad less SCLKO pad
+     - 0.6 ns
+     - -0.6 ns
+   * - margin
+     - 0.83 ns
+     - 0.12 ns
 
-The fast margin is thin in this estimate. A fifth delay cell moves about 0.28 ns of margin from
-the slow to the fast side (0.70 ns at slow), which leaves 0.60 ns and 0.33 ns. The chain length is
-the STAGES parameter of ``output_delay``. It is set from the timing after the clock tree so that
-both margins are at least 0.1 ns. The output registers cannot be clocked later instead, because
-that breaks the insertion limit and the skew limit at port registers.
+doc/io_budget.rst gives every pad group at both corners. The chain length is the DELAY_STAGES
+parameter of ``output_stage``. With four cells and the registers on the builder's tree (run r18)
+the bus missed setup at slow by 1.30 ns and hold at fast by 0.37 ns.
 
 SPI
 ~~~

@@ -593,6 +593,11 @@ targets are in mk/scripts.mk and leave their logs in ``build/flow/own`` and
      - no control output unknown after reset (Icarus)
      - none unknown
      - RTL, final netlist
+   * - ``io-budget``
+     - each pad group's worst path split into pad, wire and register parts, slow and fast
+       (doc/io_budget.rst); fails when the parts do not add up to the timer's slack
+     - 1 ps
+     - final database and SPEF
 
 Scan rules
 ~~~~~~~~~~

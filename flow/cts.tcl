@@ -207,6 +207,125 @@ global_connect
 detailed_placement -max_displacement $max_displacement
 check_placement
 
+# SYSTEM BUS CLOCK
+# The system bus is timed against SCLKO, which leaves through its own pad.
+# On the stock tree its registers were clocked 1.6 ns after SCLKO at slow and
+# 0.1 ns before it at fast (r18), which no fixed delay can serve at both
+# corners. The 37 registers stand at their pads along the east edge (flow/
+# stitch.tcl), so they and the SCLKO pad get one branch: a binary tree along
+# the edge, each buffer midway between its two halves, tapped on the register
+# tree early enough that the registers stay near the tree's mean.
+read_constraints 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set bus_sinks {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_core\.u_output_stage\.(sd|sgrp|sval)_q} [$inst getName]] && [is_register $inst]} {
+        lappend bus_sinks [$inst findITerm CLK]
+    }
+}
+if {[llength $bus_sinks] != 37} {
+    error "found [llength $bus_sinks] system bus registers, not 37"
+}
+
+set total 0.0
+set count 0
+foreach pin [all_registers -clock CLK -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+}
+set register_mean [expr {$total / $count}]
+# The branch's own delay at slow, root buffer to register pin.
+set branch_delay 1.0
+
+set net [[lindex $bus_sinks 0] getNet]
+set bus_tap ""
+while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+        set input [$inst findITerm A]
+    } elseif {[string match sg13g2_slgcp_* $master]} {
+        set input [$inst findITerm CLK]
+    } else {
+        break
+    }
+    set net [$input getNet]
+    set bus_tap $net
+    if {[arrival [$inst getName]/[[$input getMTerm] getName]] <= $register_mean - $branch_delay} {
+        break
+    }
+}
+if {$bus_tap eq ""} {
+    error "no tap found for the system bus clock"
+}
+
+lappend bus_sinks [[$block findInst pad_SCLKO] findITerm c2p]
+foreach pin $bus_sinks {
+    $pin disconnect
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc by_height {a b} {
+    return [expr {[lindex [pin_centre $a] 1] - [lindex [pin_centre $b] 1]}]
+}
+
+# Returns the buffer that drives the given pins, and its location.
+proc bus_branch {pins} {
+    global block bus_master bus_buffers
+    if {[llength $pins] <= 6} {
+        set x 0
+        set y 0
+        foreach pin $pins {
+            lassign [pin_centre $pin] px py
+            incr x $px
+            incr y $py
+        }
+        set loads $pins
+        set x [expr {$x / [llength $pins]}]
+        set y [expr {$y / [llength $pins]}]
+    } else {
+        set sorted [lsort -command by_height $pins]
+        set half [expr {[llength $sorted] / 2}]
+        lassign [bus_branch [lrange $sorted 0 [expr {$half - 1}]]] low low_x low_y
+        lassign [bus_branch [lrange $sorted $half end]] high high_x high_y
+        set loads [list [$low findITerm A] [$high findITerm A]]
+        set x [expr {($low_x + $high_x) / 2}]
+        set y [expr {($low_y + $high_y) / 2}]
+    }
+    set index [llength $bus_buffers]
+    set buffer [odb::dbInst_create $block $bus_master system_bus_clock_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block system_bus_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach load $loads {
+        $load connect $net
+    }
+    lappend bus_buffers $buffer
+    return [list $buffer $x $y]
+}
+
+set bus_master [$db findMaster sg13g2_buf_16]
+set bus_buffers {}
+set bus_root [lindex [bus_branch $bus_sinks] 0]
+[$bus_root findITerm A] connect $bus_tap
+puts [format "system bus clock: %d buffers for %d pins, tapped on %s, register mean %.3f ns" \
+    [llength $bus_buffers] [llength $bus_sinks] [$bus_tap getName] $register_mean]
+global_connect
+detailed_placement -max_displacement $max_displacement
+check_placement
+
 # PROPAGATED CLOCKS
 # The SDC is read again with the tree built, so that the clocks are
 # propagated before timing is repaired.

@@ -126,6 +126,82 @@ proc is_first_stage {inst} {
     return [regexp {_sync\.stage1\$} [$inst getName]]
 }
 
+# SYSTEM BUS PATHS
+# Each system bus output leaves its register through the delay cells, the
+# test select and, on SD, the test mux. Placed apart, a weak gate drove the
+# wire between them and took 1.8 ns at slow (r18), which the hold window at
+# fast cannot give back. The register and every cell that serves only this
+# output are moved beside the pad's core pin, where the test mux will go,
+# before the chains are ordered by location.
+# The register's output also feeds the scan chain, so a register is taken
+# whatever else its net drives.
+proc sole_driver {net} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]]} {
+        return ""
+    }
+    set inst [$driver getInst]
+    if {$loads != 1 && ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    return $inst
+}
+
+set core [$block getCoreArea]
+set moved 0
+set bus_registers 0
+foreach pad [$block getInsts] {
+    if {![regexp {^pad_(SD_\d+|SGRP_\d+|SVAL)$} [$pad getName]]} {
+        continue
+    }
+    set pin_box [[$pad findITerm c2p] getBBox]
+    set x [expr {[$core xMax] - 20 * $dbu}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 20 * $dbu)}]
+    set pending [list [[$pad findITerm c2p] getNet]]
+    set register ""
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set inst [sole_driver $net]
+        if {$inst eq "" || [[$inst getMaster] isPad]} {
+            continue
+        }
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![string match u_core.u_output_stage.* $name] && ![string match scan_out_mux_* $name]
+            && ![string match sg13g2_buf_* $master]} {
+            continue
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+        if {[string match sg13g2_sdfrbp* $master]} {
+            set register $inst
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend pending [$iterm getNet]
+            }
+        }
+    }
+    if {$register eq ""} {
+        error "no output register found behind [$pad getName]"
+    }
+    incr bus_registers
+}
+if {$bus_registers != 37} {
+    error "found $bus_registers system bus registers, not 37"
+}
+puts "system bus: $moved cells moved to their pads"
+
 # TEST MUX
 # In test mode SD[n] shows the end of chain n. Synthesis folded the RTL's
 # mux on a constant scan_out into the functional path, so a mux cell goes

@@ -30,10 +30,10 @@ TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 	insertion-delay-negative check-em check-em-negative utilization utilization-negative reset-sim \
 	reset-sim-netlist reset-sim-negative
 
-own-checks: check-scan-final scan-flush insertion-delay check-em utilization reset-sim reset-sim-netlist
+own-checks: check-scan-final scan-flush insertion-delay check-em utilization reset-sim reset-sim-netlist io-budget
 
 own-checks-negative: check-scan-negative scan-flush-negative insertion-delay-negative check-em-negative \
-	utilization-negative reset-sim-negative
+	utilization-negative reset-sim-negative io-budget-negative
 
 # SCAN RULES
 check-scan: $(STITCHED_DB)

@@ -1,6 +1,6 @@
 // Output stage: system bus registers, pad delay and scan-out selection.
 module output_stage #(
-    parameter DELAY_STAGES = 4
+    parameter DELAY_STAGES = 6
 ) (
     input         clk,
     input         rst_n,
