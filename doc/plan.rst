@@ -1090,7 +1090,7 @@ its two halves (15 buffers for 38 pins). Its root is tapped on the register tree
 before the mean register arrival. On the builder's tree the registers had been clocked 1.6 ns
 after SCLKO at slow and 0.1 ns before it at fast (run r18), which no delay chain could serve at
 both corners. On the branch the registers follow SCLKO by about 0.2 ns at slow and 0.1 ns at
-fast (run r20).
+fast (run r21).
 
 .. list-table::
    :header-rows: 1

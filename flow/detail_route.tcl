@@ -7,8 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # DETAILED ROUTE
 # Signals stay on Metal2 to Metal5. The guides come from the database.
 set reports $build/route
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-    -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/antenna_detail.txt
 
 write_db $build/route/routed.odb

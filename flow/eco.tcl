@@ -88,8 +88,7 @@ foreach net [dict values $dirty] {
 puts "eco: [expr {[llength [array names before]]}] cells before, [llength [$block getInsts]] after, [dict size $dirty] nets rerouted"
 global_route -end_incremental
 
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-    -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
