@@ -75,3 +75,26 @@ that the router took long ways round: a ``sg13g2_nand2_1`` of the sequencer in t
 drives 0.67 pF (a 4.8 mm guide for a 1.1 mm span past the corner-turn macros) with a 6 ns slew,
 and two clock trunk nets near the west end of the middle gap carry 0.47 and 0.50 pF, which puts
 1.2 to 1.4 ns into one branch of the tree (the hold misses of bank 6's capture registers).
+
+A repair on the global routes was tried on a copy of the same database (``repair_design`` and
+setup repair between ``global_route -start_incremental`` and ``-end_incremental``, 4 threads).
+The slew repair took the estimate from -5.01 ns to -2.01 ns and setup repair to -0.995 ns, but
+once the changed nets had been routed again the stage ended at -3.96 ns (TNS -926 ns, hold
+-1.77 ns): a ``sg13g2_nand2_1`` of the reassembly buffer's fill path drove 0.65 pF again. Hold
+repair at that point stopped with ``RSZ-3009`` on a bank capture register. The step was not
+kept in the flow. The long ways round come from the west strip beside the corner-turn macros,
+where only about 250 um of the strip's width is free of the macros, and the fix belongs to the
+floorplan (r22 and r23 tried two places for the macros).
+
+Detailed routing of the global route above (without that repair) was started on 10 threads and
+stopped in its third round, after 1 hour 40 minutes, since it was far from converging. Pin access
+and guide preparation took 10 minutes and 5.3 GB. Metal2 carries most of the violations::
+
+    round   minutes   violations   Metal2 shorts   Metal2 spacing
+    0       49        122,193      60,377          17,640
+    1       33         73,644      49,255          18,963
+
+Metal2 is the layer whose global-route adjustment was lowered from 0.35 to 0.25 to clear the
+overflow, so the global route that has no overflow leaves too little room on Metal2 for the
+detailed router. The next run needs the west strip freed so that the adjustments can go back up
+(0.65 on Metal2 took a block of this kit to a clean route in half the time).

@@ -17,3 +17,8 @@ r15_placed,2026-12-21,9f4d5a2,detailed placement with setup repair,-0.42,-10.76,
 r16_global_route,2026-12-21,c199573,global route (overflow 90305; stopped),,,,90305,,
 r17_spine_free,2026-12-21,0c917cc,global route (overflow 79355; stopped),-0.75,-16.61,0.10,79355,,6421391
 r18_wide_spine,2026-12-21,0eb404d,global route (overflow 63851; stopped),-0.41,-6.49,0.10,63851,,6767036
+r19_blocked_bands,2026-12-22,0debb6a,global route (did not converge with the tree's non-default rules; stopped),-0.53,-4.59,0.08,1919,,
+r20_system_bus,2026-12-22,ee692ab,clock tree (bus cells moved after the chain order),-0.31,-3.40,0.10,,,
+r21_system_bus,2026-12-22,ad4a25d,global route without overflow; detailed route stopped after 2 rounds (73644 violations),-5.01,-1404.78,-1.68,0,73644,6796801
+r22_corner_turn,2026-12-22,ee692ab,clock tree (corner-turn macros beside bank row 3; dropped),-2.23,-504.41,0.10,,,
+r23_corner_turn_south,2026-12-22,ad4a25d,detailed placement (corner-turn macros at the south-west corner; dropped),-1.70,-472.31,,,,
