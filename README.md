@@ -47,6 +47,9 @@ parasitics, so it is an estimate until sign-off extracts a routed layout.
 
 ## Status
 
+The figures above come from runs r19 to r23 and the commits named in each row, the newest
+being ad4a25d; later commits change records and documents only.
+
 The chip is not signed off. No full `signoff run` has been made: the layout has a global route
 without overflow (r21), but its detailed route did not converge and was stopped, with Metal2
 too full after the adjustments that cleared the global overflow.
