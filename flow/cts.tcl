@@ -303,7 +303,7 @@ proc bus_branch {pins} {
         set y [expr {($low_y + $high_y) / 2}]
     }
     set index [llength $bus_buffers]
-    set buffer [odb::dbInst_create $block $bus_master system_bus_clock_$index]
+    set buffer [odb::dbInst_create $block $bus_master system_bus_buffer_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block system_bus_clock_$index]

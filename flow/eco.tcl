@@ -17,6 +17,22 @@ set block [ord::get_db_block]
 set reports $build/eco
 file mkdir $reports
 
+# UNCONVERGED ROUTE
+# Repair on a route that still has thousands of violations would be routed
+# again through all of them, for slack that the next route changes anyway.
+# Above the limit the routed database passes through unchanged.
+set eco_violation_limit 1000
+set drc_report $build/route/drc.rpt
+if {![file exists $drc_report]} {
+    error "no detailed route report $drc_report"
+}
+set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+if {$violations > $eco_violation_limit} {
+    puts "eco: skipped, the detailed route left $violations violations (limit $eco_violation_limit)"
+    write_db $build/route/eco.odb
+    exit
+}
+
 # PARASITICS
 # The routed wires are extracted once, and both corners read the same file.
 set_parasitics
