@@ -1,6 +1,10 @@
 include = "signoff/keatite_vcat.limits.toml"
 design = "design.json"
 
+# The decks and the extraction of a 4 x 4 mm die with 500,000 instances run
+# well past the default time-outs.
+patience = 3
+
 [files]
 synth = "build/flow/synth/keatite_vcat.v"
 odb = "build/flow/final/keatite_vcat.odb"
@@ -69,3 +73,52 @@ hold = { TEST = 0, SCAN_EN = 0 }
 ports = []
 stage = "layout"
 reason = "scan chains and the SD test muxes are added by the flow after placement"
+
+# CLOCK DOMAIN CROSSINGS
+# CLK, LCLK and SCK are asynchronous to each other. Each entry names one method
+# of the crossing table and the release sequence in doc/plan.rst.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["SCSN"]
+to = ["u_core.u_reset_ctrl.u_scsn_sync.stage1"]
+reason = "SPI chip select, asynchronous to CLK, through sync_bit before the release sequence reads it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_line_rx.u_fifo.overflow_toggle", "u_core.u_line_rx.u_fifo.rd_gray", "u_core.u_line_rx.u_fifo.wr_gray", "u_core.u_spi_slave.rd_toggle", "u_core.u_spi_slave.wr_toggle"]
+reason = "line FIFO pointers in Gray code and the overflow toggle between LCLK and CLK; the SPI write and read request toggles from SCK into CLK; each through sync_bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["RSTN", "u_core.u_host_regs.line_reset"]
+reason = "RSTN and the LINE_RESET register bit reach only reset_sync chains, asserted at once and released after two edges of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_line_rx.u_fifo.storage"]
+to = ["u_core.u_line_rx.u_fifo.rd_data"]
+reason = "line FIFO words, written in LCLK and read in CLK only at addresses behind the write pointer that crossed through the wr_gray synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.wdata", "u_core.u_spi_slave.addr"]
+to = ["u_core.u_host_regs.host_wdata", "u_core.u_host_regs.host_addr"]
+reason = "SPI address and write data, held stable in SCK from the request toggle to the next frame header, taken in CLK on the edge that the wr_toggle or rd_toggle synchroniser enables"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_host_regs.spi_rdata"]
+to = ["u_core.u_spi_slave.shift_out"]
+reason = "register read data, written in CLK at least 700 ns before the SCK edge that loads it into the shift register and held until the frame ends; not checked by a synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reset_ctrl.seq_state[0]"]
+reason = "reset of the SPI logic from the CLK release sequence: pulsed while RSTN holds SCK idle, and released only while SCSN, synchronised into CLK, is high, so that SCK does not toggle at the release"
+
+[[crossing]]
+scheme = "other"
+from = ["LD"]
+to = ["u_core.u_line_rx.ld_q"]
+reason = "LD is synchronous to LCLK and timed by its input delays in func.sdc; its maximum delay and hold false path apply only to its paths into scan-data pins, which make it read as asynchronous here"
