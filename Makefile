@@ -180,8 +180,8 @@ model:
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
 
-picture: $(BUILD)/cts/cts.odb
-	openroad -python -exit flow/layout_png.py $(BUILD)/cts/cts.odb runs/placed.png 560
+picture: $(BUILD)/final/$(TOP).odb
+	openroad -python -exit flow/layout_png.py $(BUILD)/final/$(TOP).odb runs/routed.png 560
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \

@@ -83,8 +83,8 @@ threads (``THREADS``).
      - the testbench under sign-off, the protocol models
      -
    * - ``make picture``
-     - a PNG of the placed layout
-     - ``runs/placed.png``
+     - a PNG of the routed layout
+     - ``runs/routed.png``
 
 In CI, ``make ci-flow``, ``make early``, ``make check-floorplan`` and ``make check-scan`` run
 beside and after the bench with its coverage and mutants. The

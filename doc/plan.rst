@@ -20,6 +20,15 @@ the buffer. Everything after the FIFO runs on CLK.
 The payload of 48 members is 48 x 756 bytes every 125 us, which is 72.576 M words/s or 0.8294
 output words per CLK cycle.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ee692ab, the last RTL change (six delay cells on the system bus clock
+branch, from the I/O budget sheet). The freeze was declared with the first full pass (run r24),
+whose worst paths, slew and routing misses, as far as they were read, come from nets routed long
+ways round the corner-turn macros, which the floorplan has to mend; the cell count stays open. From then on an RTL change needs a reason from a
+report, a review or a failing test, written in its commit message.
+
 Clocks and modes
 ----------------
 

@@ -8,95 +8,96 @@ differential delay in eight 2048x64 SRAM banks, and delivers up to 16 reassemble
 sequence tables and reads alarms over SPI. The chip is one flat level, `keatite_vcat`, with a
 96-pad ring, ten SRAMs and the core logic.
 
-![layout of run r21 after the clock tree](runs/placed.png)
+![routed layout of run r24](runs/routed.png)
 
 ## Targets and results
 
-Each row names the run or commit its figure comes from. The picture (`make picture`, flow/layout_png.py) is the clock tree database of
-r21: banks in blue, the west strip (line receiver, member tracker, corner-turn macros, writer)
-and the east strip (sequencer, reassembly buffer, crossbar, output registers), the two bank
-channels, and the empty middle gap and bands. Timing after placement is on ideal clocks; after
-the clock tree it is on propagated clocks. Timing is at the slow corner (1.08 V, 125 C) with 5%
-OCV and 0.35 ns setup uncertainty unless a row says otherwise, on placement or global-route
-parasitics, so it is an estimate until sign-off extracts a routed layout.
+Each row names the run and commit its figure comes from. The picture (flow/layout_png.py) is the
+final database of r24: banks in blue, the west strip (line receiver, member tracker, corner-turn
+macros, writer) and the east strip (sequencer, reassembly buffer, crossbar, output registers), the
+two bank channels, and the empty middle gap and bands. Sign-off figures are on the routed layout,
+extracted by `signoff`, at the slow corner (1.08 V, 125 C) unless a row says otherwise. Run r24
+comes from commits 19ebee5 (flow) and acc8337 (sign-off configuration), RTL of ee692ab.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock CLK, placed | 87.5 MHz (11.428 ns); WNS no worse than -0.57 ns | WNS -0.51 ns, TNS -7.3 ns, with stitched scan chains | run r21, commit ee692ab |
-| Core clock CLK, clock tree built | sign-off | WNS -0.31 ns, TNS -3.3 ns, hold +0.10 ns (both corners in one session) | run r21, commit ee692ab |
-| Core clock CLK, global route | sign-off | WNS -5.01 ns, TNS -1,405 ns, hold -1.68 ns (fast) on global-route parasitics: nets and clock trunks routed round the corner-turn macros | run r21, commit ad4a25d |
-| Global route | no overflow | 0 overflow after 19 rounds (17,287 after one round in r19, 63,851 in r18) | run r21, commit ad4a25d |
-| CLK insertion delay | at most 3.5 ns | 3.74 ns max (26 bank capture and writer registers at the spine ends of the channels), 2.75 ns mean | run r21, scripts/insertion_delay.tcl |
-| CLK port registers | within 0.5 ns of their mean (sign-off) | spread 0.165 ns slow, 0.075 ns fast | run r21 |
-| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | at least 0.94 ns slow, 0.40 ns fast | run r21 |
-| System bus to SCLKO | 4.6 ns max, -1.0 ns min, 10 pF | setup +0.825 ns (slow), hold +0.124 ns (fast) | run r21, doc/io_budget.rst |
-| Line bus to LCLK | 5.8 ns max, 1.0 ns min | setup +5.17 ns, hold +0.103 ns (slow) | run r21, doc/io_budget.rst |
-| SPI to SCK | 40 ns in and out | SMISO setup +0.262 ns (slow), inputs +0.376 ns hold (fast) | run r21, doc/io_budget.rst |
+| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: antenna, grid, ir, electrical, slack, clocks, size (see Status); DRC and LVS below | run r24, `signoff run` |
+| Core clock CLK, setup | 87.5 MHz (11.428 ns) | WNS -7.93 ns, TNS -1,843 ns, 2,101 of 45,271 endpoints | run r24, signoff slack |
+| Hold | no miss at any corner | -0.64 ns at fast (1,909 endpoints), -0.57 ns at slow | run r24, signoff slack |
+| Core clock CLK, clock tree built (estimate) | sign-off | WNS -0.31 ns, TNS -3.3 ns, hold +0.10 ns | run r21 (repeated in r24), commit ee692ab |
+| Global route | no overflow | 0 overflow after 19 rounds | run r24 (as r21), commit 19ebee5 |
+| Detailed route | no violation | 73,644 violations after the rounds that the router ran; the stage stops there | run r24, commit 19ebee5 |
+| Antennas | ratio at most 200 | 195 nets over, worst 763.78 | run r24, signoff antenna |
+| CLK insertion delay | at most 3.5 ns | 4.89 ns max, 3.27 ns mean at slow; 2.57 ns max at fast | run r24, scripts/insertion_delay.tcl on sign-off's parasitics |
+| CLK port registers | within 0.5 ns (sign-off) | 0.78 ns at slow, 0.58 ns at typ | run r24, signoff clocks |
+| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | at least 0.91 ns slow, 0.35 ns fast | run r24, scripts/insertion_delay.tcl |
+| System bus to SCLKO | 4.6 ns max, -1.0 ns min, 10 pF | setup +1.011 ns (slow), hold +0.112 ns (fast) | run r24, doc/io_budget.rst method |
+| Line bus to LCLK | 5.8 ns max, 1.0 ns min | setup +5.157 ns, hold -0.144 ns (slow) | run r24, `make io-budget` |
+| SPI to SCK | 40 ns in and out | SMISO setup +1.085 ns (slow), SMOSI hold -0.006 ns (fast) | run r24, `make io-budget` |
+| Scan | at most 32 chains, one clock domain each; flush at 20 MHz | 32 chains, 22,006 flops; flush of the routed netlist passes (928 cycles) | run r24, scripts/check_scan.tcl, scripts/scan_flush |
+| Reset | no control output unknown after reset | passes on the RTL and the routed netlist (424 cycles) | run r24, scripts/reset_sim |
+| Utilization | at most 70% of the free core | 40.3% | run r24, scripts/utilization.tcl |
+| Crossings | every crossing listed with its method | 10 of 10 | run r24, signoff crossings |
 | Throughput | 6N - 5M >= 0 over 10,000 cycles (48 members, D = 32) | N = 9,952, M = 10,000, margin 9,712 | bench test=workload, commit b23ad5a |
 | Deskew read request to reassembly buffer | at most 5 cycles | 5 cycles (RTL assertion in every run) | commit 9f4d5a2 |
 | Crossbar select to output register | at most 4 cycles | 3 cycles (RTL assertion in every run) | commit 9f4d5a2 |
-| Bench | at most 12 runs, under 40 s | 6 runs, 31.5 s, all pass | commit b23ad5a; passes on ee692ab |
-| Coverage | 90% of lines and branches | 99.85% of lines, 99.15% of branches | commit b23ad5a |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 (5 survivors) | commit b23ad5a |
-| Gate-level bench | passes on the synthesized netlist | passes (6 of 7 items; the final netlist does not exist yet) | signoff gatesim, commit ee692ab |
+| Bench | at most 12 runs, under 40 s | 6 runs, 31.5 s, all pass | commit b23ad5a; passes in r24 |
+| Coverage | 90% of lines and branches | 99.85% of lines, 99.15% of branches | commit b23ad5a; passes in r24 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 (5 survivors) | commit b23ad5a; passes in r24 |
+| Gate-level bench | passes on the routed netlist | passes | run r24, signoff gatesim |
 | Size | about 32,000 cells; ceiling 64,000 (sign-off allows 96,000 in synthesis) | 102,770 cells, buffers and ties aside; 22,006 flops | signoff size check, commit ee692ab |
-| Die | height from the pad rows, core width from 52% utilization | 4,130 x 4,162 um, core 3,419.52 x 3,451.14 um; 54.6% with cells and macros after global placement | run r21, scripts/check_floorplan.tcl |
-| Scan | at most 32 chains, one clock domain each | 32 chains, 22,006 flops | run r21, scripts/check_scan.tcl |
-| Detailed route | no violation | stopped in its third round: 122,193 violations after round 0, 73,644 after round 1, most of them Metal2 shorts and spacing | run r21, commit ad4a25d |
-| Static IR drop, DRC, LVS, full sign-off | sign-off | not run: no routed layout yet | |
+| Die | height from the pad rows, core width from 52% utilization | 4,130 x 4,162 um, core 3,419.52 x 3,451.14 um; 58% with cells, fill-free area and macros after global route | run r24 |
 
 ## Status
 
-The figures above come from runs r19 to r23 and the commits named in each row, the newest
-being ad4a25d; later commits change records and documents only.
+The figures above come from run r24 on commits 19ebee5 and acc8337; later commits change records
+and documents only.
 
-The chip is not signed off. No full `signoff run` has been made: the layout has a global route
-without overflow (r21), but its detailed route did not converge and was stopped, with Metal2
-too full after the adjustments that cleared the global overflow.
+The chip is not signed off. The first full pass reached a routed GDS with seal ring and fill,
+and `signoff run` ran every check in both modes on it (run r24, runs/r24_first_full_pass.rst).
+Every miss is listed in signoff/pending. The detailed route is not converged (73,644 violations),
+and routing, slew, setup and the clock tree's length all come back to the west strip, where nets
+and clock trunks go long ways round the corner-turn macros.
+
+**RTL freeze.** The RTL is frozen at commit ee692ab (the six delay cells of the system bus clock
+branch), declared with the r24 pass. Since then an RTL change needs a reason from a report, a
+review or a failing test, written in its commit. The size miss (102,770 cells) is such a report
+and stays open.
 
 Closed:
 - Specification (doc/plan.rst, doc/interface.rst) and the design review table (doc/design_review.rst).
 - Full RTL at full size: 48 members, 16 groups, eight 2048x64 banks, two 256x32 corner-turn macros,
-  the 96-pad ring. The system bus delay chain has six cells (ee692ab).
-- The self-checking testbench: six runs, all passing through sign-off with coverage and mutants
-  above their bars; the Murphi counterexamples T1, T2, T3, T5, T6, T7, T8 and P2 are bench cases,
-  and test=spi compares the output rule with the reference model's vectors.
-- Constraints for the `func` and `shift` modes; `make ci` with the bench, coverage and mutants,
-  the flow to stitched scan chains, the early sign-off run, and the floorplan and scan checks.
-- Floorplan: the middle gap and the bands across the bank array hold no cells (r19), and global
-  routing ends without overflow (r21).
-- Clock trees: the system bus registers and SCLKO on one branch, the SRAMs ahead of their
-  registers at both corners, the port registers within 0.17 ns.
-- The I/O budget sheet (doc/io_budget.rst, `make io-budget`): every pad group meets its budget at
-  both corners in r21, on placement parasitics.
+  the 96-pad ring.
+- The self-checking testbench: six runs, all passing through sign-off with coverage (in CI) and
+  mutants above their bars; the Murphi counterexamples T1, T2, T3, T5, T6, T7, T8 and P2 are bench
+  cases, and test=spi compares the output rule with the reference model's vectors.
+- Constraints for the `func` and `shift` modes, with every clock crossing listed in the sign-off
+  configuration (crossings passes in r24).
+- The flow from the checkout to a routed GDS with seal ring and fill (`make gds`), and
+  `make signoff` around it.
+- Scan: 32 chains by clock domain, flushed on the routed netlist at 20 MHz.
+- Checks that passed in r24: lock, design, bench, placement, structure, crossings, equiv,
+  coverage, gatesim, macros, mutants, parasitics, corners, constrained, exceptions, sdc, power.
 - The project's own checks with their negative targets (doc/verification.rst, Own checks).
 - `make model`: both Murphi models pass (doc/models.rst).
 
-Open:
-- Timing on global-route parasitics: the router takes some nets and clock trunks long ways round
-  the corner-turn macros in the west strip (WNS -5.01 ns, hold -1.68 ns at fast, r21). A repair
-  on the global routes got to -3.96 ns and was not kept; moving the macros beside bank row 3 cost
-  2.1 ns at placement (r22, dropped), and to the south-west corner 1.2 ns (r23, dropped). The
-  next floorplan step is the macros turned by 90 degrees against the west edge
-  (runs/r23_corner_turn_south.rst).
-- CLK insertion delay: 26 registers at the spine ends of the channels are at 3.51 to 3.74 ns
-  (limit 3.5 ns).
-- Detailed routing (r21 stopped with 73,644 violations after two rounds, mostly Metal2), the ECO
-  stage (flow/eco.tcl, written, not run), the GDS of the routed chip,
-  the full sign-off run in both modes, and the scan flush and I/O budget on the final netlist.
-- RTL freeze is not declared. The last RTL change (six delay cells, ee692ab) came from the I/O
-  budget sheet; the routed timing of the sequencer and reassembly fill paths, which read -1 to
-  -4 ns on global-route parasitics, may still call for one.
-- Size: 102,770 cells against the sign-off bar of 96,000 (1.5 times the ceiling of 64,000) and the
-  specification's estimate of 32,000. The group sequencer alone has about 36,000.
+Open (figures in signoff/pending):
+- Detailed routing: 73,644 violations after the router's rounds; antennas on 195 nets.
+- Timing: setup -7.93 ns, hold -0.64 ns, removal -0.26 ns, shift-mode SMISO and SD output timing;
+  slew on 632 pins; 97 clock-gate buffers at fanout 16; CLK port registers spread 0.78 ns; CLK
+  insertion delay 4.89 ns. No ECO ran, since the route is not converged.
+- Power: the supply pads are not named as sign-off's power sources, so grid and ir fail, and the
+  electromigration check has no currents to read. The output pads are not yet listed under
+  `[[timing.macro_pin]]` for the board load.
+- I/O budget: line input hold -0.144 ns at slow, SMOSI hold -0.006 ns at fast.
+- Size: 102,770 cells against the sign-off bar of 96,000 and the specification's estimate of
+  32,000. The group sequencer alone has about 36,000.
 - Five mutants survive the bench (host_regs commit_set reset, and in the sequencer walk_held[1],
   walk_record_valid reset, g_group[7].fresh and member 43's load enable); doc/verification.rst
   says what was tried.
 - Model findings T4, P1 and P3 have no bench case (doc/verification.rst gives the reasons).
 - The read request to reassembly buffer latency is at its 5-cycle limit (R10).
-- No bond pads are placed in the 140 um die edge. The kit's density deck did not finish in 25
-  minutes on the filled placed die, so density is checked so far only with the deck's global
-  rules.
+- No bond pads are placed in the 140 um die edge.
 
 ## Layout of the repository
 
