@@ -33,8 +33,15 @@ fast views about 57 s each, each view in a session of its own.
 Sign-off
 --------
 
-The full run, both modes, slow, typ and fast corners, on the routed and extracted layout.
-Passed: lock, design, bench, placement, structure, crossings (10 of 10; three entries rest on
+The full run, both modes, slow, typ and fast corners, on the routed and extracted layout, with
+the default number of parallel jobs. It did not complete: 35 minutes in, while the DRC decks and
+the Magic extraction for LVS ran side by side, the kernel's out-of-memory killer stopped a Python
+process of the run at 25 GB resident (48 GB machine), and the run ended without a verdict after
+the ir check. routing, drc, lvs, rtl, frozen, levels, goals, faults and record were not judged.
+Of the orphaned decks, the maximum rule set finished with 0 errors (2,712 s); the main deck was
+still running after 85 minutes and was not read. A later ``--only`` run judged size (open, as
+listed) and rebuilt (not applicable). The full run is to be repeated with fewer parallel jobs
+(``-j``). Passed: lock, design, bench, placement, structure, crossings (10 of 10; three entries rest on
 their reason alone), equiv, coverage, gatesim, macros, mutants, parasitics, corners, constrained,
 exceptions, sdc, power. Failed (figures in signoff/pending):
 

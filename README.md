@@ -21,7 +21,7 @@ comes from commits 19ebee5 (flow) and acc8337 (sign-off configuration), RTL of e
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: antenna, grid, ir, electrical, slack, clocks, size (see Status); DRC and LVS below | run r24, `signoff run` |
+| Full sign-off, both modes | SIGNOFF PASS | not completed: the run was stopped by the out-of-memory killer after its ir check; failed so far: antenna, grid, ir, electrical, slack, clocks, size; routing, drc, lvs, rtl, levels, goals and faults not judged | run r24, `signoff run` |
 | Core clock CLK, setup | 87.5 MHz (11.428 ns) | WNS -7.93 ns, TNS -1,843 ns, 2,101 of 45,271 endpoints | run r24, signoff slack |
 | Hold | no miss at any corner | -0.64 ns at fast (1,909 endpoints), -0.57 ns at slow | run r24, signoff slack |
 | Core clock CLK, clock tree built (estimate) | sign-off | WNS -0.31 ns, TNS -3.3 ns, hold +0.10 ns | run r21 (repeated in r24), commit ee692ab |
@@ -54,8 +54,11 @@ The figures above come from run r24 on commits 19ebee5 and acc8337; later commit
 and documents only.
 
 The chip is not signed off. The first full pass reached a routed GDS with seal ring and fill,
-and `signoff run` ran every check in both modes on it (run r24, runs/r24_first_full_pass.rst).
-Every miss is listed in signoff/pending. The detailed route is not converged (73,644 violations),
+and `signoff run` in both modes judged it up to the ir check (run r24,
+runs/r24_first_full_pass.rst). Every miss found is listed in signoff/pending. The run was then
+stopped by the machine's out-of-memory killer (a process of the run at 25 GB while the DRC decks
+and the LVS extraction ran side by side), so routing, drc, lvs, rtl, levels, goals and faults have
+not been judged on this layout; the run is to be repeated with fewer parallel jobs. The detailed route is not converged (73,644 violations),
 and routing, slew, setup and the clock tree's length all come back to the west strip, where nets
 and clock trunks go long ways round the corner-turn macros.
 
@@ -82,6 +85,8 @@ Closed:
 - `make model`: both Murphi models pass (doc/models.rst).
 
 Open (figures in signoff/pending):
+- The full sign-off run did not complete (see above): DRC, LVS, routing, rtl, levels, goals and
+  faults are not judged yet.
 - Detailed routing: 73,644 violations after the router's rounds; antennas on 195 nets.
 - Timing: setup -7.93 ns, hold -0.64 ns, removal -0.26 ns, shift-mode SMISO and SD output timing;
   slew on 632 pins; 97 clock-gate buffers at fanout 16; CLK port registers spread 0.78 ns; CLK
