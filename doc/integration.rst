@@ -218,10 +218,32 @@ Power grid
      - 20 um, one for each VDD and VSS pad
 
 The kit's pads carry VDD and VSS as rails on TopMetal1, 140 to 158 um and 160 to 178 um in from
-their outer edge. Each strap joins the ring to those rails within its own pad's span. Sign-off's
-IR-drop check needs the feed points as ``power.sources``: the VDD pads' rail lies 280 to 298 um
-in from the die edge and the VSS pads' rail 300 to 318 um, on TopMetal1, at the pad centres in
-the table below.
+their outer edge. Each strap joins the ring to those rails within its own pad's span.
+
+Abutment puts the pad row's four rails on nets named after a corner cell. The final stage moves
+every pad, corner and filler supply pin onto VDD, VSS, IOVDD and IOVSS, so that the netlist, the
+DEF and sign-off see one net for each supply. Sign-off feeds each net at the supply pads
+(``power.sources`` in signoff/keatite_vcat.toml):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Feed points
+     - Layer
+   * - VDD
+     - pad end of the strap of each VDD pad (west, south, north, east)
+     - TopMetal2
+   * - VSS
+     - pad end of the strap of each VSS pad
+     - TopMetal2 on the west and east rows, TopMetal1 on the south and north rows
+   * - IOVDD, IOVSS
+     - bond pin of each IOVDD and IOVSS pad
+     - TopMetal2
+
+The points are fixed coordinates taken from the floorplan, so a change of the pad order or the
+die size must be carried into the configuration. The grid check still passed
+with one VDD point moved off every wire, so a stale point is not caught by sign-off.
 
 Pads and bond-out
 -----------------

@@ -27,13 +27,14 @@ TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 .PHONY: own-checks own-checks-negative check-scan check-scan-final check-scan-negative scan-flush \
 	scan-flush-stitched scan-flush-negative insertion-delay insertion-delay-slow insertion-delay-fast \
-	insertion-delay-negative check-em check-em-negative utilization utilization-negative reset-sim \
+	insertion-delay-negative check-em check-em-negative check-sources check-sources-negative utilization utilization-negative reset-sim \
 	reset-sim-netlist reset-sim-negative
 
-own-checks: check-scan-final scan-flush insertion-delay check-em utilization reset-sim reset-sim-netlist io-budget
+own-checks: check-scan-final scan-flush insertion-delay check-em check-sources utilization reset-sim reset-sim-netlist \
+	io-budget
 
 own-checks-negative: check-scan-negative scan-flush-negative insertion-delay-negative check-em-negative \
-	utilization-negative reset-sim-negative io-budget-negative
+	check-sources-negative utilization-negative reset-sim-negative io-budget-negative
 
 # SCAN RULES
 check-scan: $(STITCHED_DB)
@@ -124,6 +125,22 @@ check-em-negative:
 	! $(EM_CHECK) --def tests/cases/em_over/grid.def tests/cases/em_over/VDD.current.csv 2>&1 \
 		| tee $(NEGATIVE)/check_em.log
 	grep -q "^FAIL VDD TopMetal1 shape .* 20.000 mA/um, limit 15.0" $(NEGATIVE)/check_em.log
+
+# FEED POINTS
+# Sign-off feeds each supply net at the power.sources points of its
+# configuration, and did not object to a point that lies on no wire.
+SOURCES_CHECK = $(LIMIT_TIME) openroad -python -exit scripts/check_sources.py
+
+check-sources: $(FINAL_DB)
+	@mkdir -p $(OWN)
+	$(SOURCES_CHECK) --db $(FINAL_DB) signoff/$(TOP).toml 2>&1 | tee $(OWN)/check_sources.log
+
+# The west VDD point moved off the pad strap.
+check-sources-negative: $(FINAL_DB)
+	@mkdir -p $(NEGATIVE)
+	! $(SOURCES_CHECK) --db $(FINAL_DB) tests/cases/sources_off/sources.toml 2>&1 \
+		| tee $(NEGATIVE)/check_sources.log
+	grep -q "^FAIL VDD TopMetal2 (1000.0, 1000.5) lies on no shape" $(NEGATIVE)/check_sources.log
 
 # UTILIZATION
 utilization: $(FINAL_DB)

@@ -122,3 +122,29 @@ scheme = "other"
 from = ["LD"]
 to = ["u_core.u_line_rx.ld_q"]
 reason = "LD is synchronous to LCLK and timed by its input delays in func.sdc; its maximum delay and hold false path apply only to its paths into scan-data pins, which make it read as asynchronous here"
+
+# OUTPUT PADS
+# Each output pad drives the board's 10 pF (the system bus, SCLKO, INTN and SMISO).
+# The pad's Liberty limit at its bond pin (max_capacitance 2.1 pF at slow) lies
+# below any board load, while its delay and slew tables reach 15 pF.
+[[timing.macro_pin]]
+name = [
+    "pad_INTN/pad", "pad_SCLKO/pad", "pad_SD_0/pad", "pad_SD_1/pad", "pad_SD_2/pad", "pad_SD_3/pad",
+    "pad_SD_4/pad", "pad_SD_5/pad", "pad_SD_6/pad", "pad_SD_7/pad", "pad_SD_8/pad", "pad_SD_9/pad",
+    "pad_SD_10/pad", "pad_SD_11/pad", "pad_SD_12/pad", "pad_SD_13/pad", "pad_SD_14/pad", "pad_SD_15/pad",
+    "pad_SD_16/pad", "pad_SD_17/pad", "pad_SD_18/pad", "pad_SD_19/pad", "pad_SD_20/pad", "pad_SD_21/pad",
+    "pad_SD_22/pad", "pad_SD_23/pad", "pad_SD_24/pad", "pad_SD_25/pad", "pad_SD_26/pad", "pad_SD_27/pad",
+    "pad_SD_28/pad", "pad_SD_29/pad", "pad_SD_30/pad", "pad_SD_31/pad", "pad_SGRP_0/pad", "pad_SGRP_1/pad",
+    "pad_SGRP_2/pad", "pad_SGRP_3/pad", "pad_SMISO/pad", "pad_SVAL/pad"]
+reason = "bond pin of an output pad: it drives the board's 10 pF, which lies inside the pad's delay and slew tables (to 15 pF) but above its Liberty max_capacitance of 2.1 pF"
+
+# SUPPLIES
+# Feed points on the supply pads: for VDD and VSS the pad end of each pad strap
+# that pdn.tcl draws from the pad's rail to the core ring, for IOVDD and IOVSS
+# the bond pin of each pad supply cell. Coordinates in um, from the floorplan of
+# flow/floorplan.tcl and flow/pdn.tcl.
+[power]
+sources.VDD = [["TopMetal2", 289.0, 2237.0], ["TopMetal2", 1535.0, 289.0], ["TopMetal2", 3495.0, 3873.0], ["TopMetal2", 3841.0, 1777.0]]
+sources.VSS = [["TopMetal2", 309.0, 1444.0], ["TopMetal1", 2535.0, 309.0], ["TopMetal1", 595.0, 3853.0], ["TopMetal2", 3821.0, 2497.0]]
+sources.IOVDD = [["TopMetal2", 141.5, 3082.0], ["TopMetal2", 3988.5, 1000.0], ["TopMetal2", 3988.5, 2602.0]]
+sources.IOVSS = [["TopMetal2", 141.5, 642.0], ["TopMetal2", 3988.5, 1720.0], ["TopMetal2", 3988.5, 3322.0]]
