@@ -70,8 +70,13 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         fail "macro $name is [$inst getPlacementStatus], not fixed"
     }
-    if {[$inst getOrient] ni {R0 MX}} {
-        fail "macro $name is [$inst getOrient]; the floorplan uses R0 and MX only"
+    if {[string match *u_corner_turn.* $name]} {
+        set orients {R90 MYR90}
+    } else {
+        set orients {R0 MX}
+    }
+    if {[$inst getOrient] ni $orients} {
+        fail "macro $name is [$inst getOrient]; the floorplan uses [join $orients { and }] only"
     }
     lassign [$inst getLocation] x y
     if {$x % 5 != 0 || $y % 5 != 0} {

@@ -277,30 +277,45 @@ if {$placed != 8} {
 }
 
 # CORNER-TURN MACROS
-# Stacked in the west strip about the middle of the array, pin edges facing
-# across a 60 um channel that holds the corner-turn logic.
-set turn_gap 60.0
-set turn_x [expr {$core_x0 + $mouth_halo}]
+# Turned against the west core edge about the middle of the array, one above
+# the other, so that the strip keeps its width beside them. R90 brings the
+# kit's pin edge (its lower edge) to the east side, facing the strip's logic,
+# and MYR90 mirrors it about the gap between the two.
+set edge_halo 40.0
+set turn_gap 20.0
+set turn_x [expr {$core_x0 + ceil($edge_halo / $site_width) * $site_width}]
 set middle_y [expr {$row_y(3) + $bank_height + $middle_gap / 2}]
-set placed 0
+set turns {}
 foreach inst [$block getInsts] {
     if {![regexp {u_corner_turn\.u_sram_([01])\.u_macro$} [$inst getName] -> index]} {
         continue
     }
-    set height [microns [[$inst getMaster] getHeight]]
+    set height [microns [[$inst getMaster] getWidth]]
     if {$index == 0} {
         set y [expr {$middle_y + $turn_gap / 2}]
-        set orient R0
+        set orient R90
     } else {
         set y [expr {$middle_y - $turn_gap / 2 - $height}]
-        set orient MX
+        set orient MYR90
     }
     set y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
     place_macro $inst $turn_x $y $orient
-    incr placed
+    lappend turns $inst
 }
-if {$placed != 2} {
-    error "found $placed of the 2 corner-turn macros"
+if {[llength $turns] != 2} {
+    error "found [llength $turns] of the 2 corner-turn macros"
+}
+
+foreach inst $turns {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[[$iterm getBBox] xMin] < [$box xMax] - round(1.0 * $dbu)} {
+            error "[$inst getName] ([$inst getOrient]) has pin [[$iterm getMTerm] getName] off its east edge"
+        }
+    }
 }
 
 cut_rows -halo_width_x 2 -halo_width_y 2
@@ -336,6 +351,14 @@ foreach span [list $channel_a $channel_b] {
         [expr {$array_x1 + $mouth_halo}] [expr {$top + $mouth_halo}]]
 }
 
+# The strip between the core edge and the corner-turn macros holds no cells.
+# It carries the LD pads' wires past the macros, whose Metal5 straps run
+# north to south and close them to signals.
+set turn_boxes [lmap inst $turns {$inst getBBox}]
+set turn_y0 [microns [tcl::mathfunc::min {*}[lmap box $turn_boxes {$box yMin}]]]
+set turn_y1 [microns [tcl::mathfunc::max {*}[lmap box $turn_boxes {$box yMax}]]]
+create_blockage -region [list $core_x0 $turn_y0 $turn_x $turn_y1]
+
 # The middle gap and the bands above and below the array are kept free of
 # cells. Nothing may cross the banks upright on Metal2 to Metal4, so a cell
 # there joins the channels only through the spine: in run r18 the placer had
@@ -368,6 +391,11 @@ puts $report [format "west strip %.1f um, bank array %.1f um, east strip %.1f um
     [expr {$array_x0 - $core_x0}] $array_width [expr {$core_x0 + $core_width - $array_x1}]]
 puts $report [format "bank array from (%.2f, %.2f) to (%.2f, %.2f)" $array_x0 $array_y0 $array_x1 $array_y1]
 puts $report [format "middle gap from (%.2f, %.2f) to (%.2f, %.2f), blocked until the clock tree" {*}$middle_gap_box]
+foreach inst $turns {
+    set box [$inst getBBox]
+    puts $report [format "%s %s from (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] [$inst getOrient] \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
 foreach unit [lsort [array names unit_area]] {
     puts $report [format "unit %-22s %10.0f um2" $unit $unit_area($unit)]
 }

@@ -20,16 +20,32 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # MACRO GRIDS
-# The SRAM supply pins run upright on Metal4. Metal5 stripes cross them and
-# are joined to the TopMetal1 stripes above. Signals may cross the macros on
-# Metal5 between the stripes, which the channels need.
-foreach macro $macros {
-    define_pdn_grid -name $macro -macro -cells $macro -halo {2 2} -grid_over_boundary \
-        -obstructions {Metal1 Metal2 Metal3 Metal4}
-    add_pdn_stripe -grid $macro -layer Metal5 -width 2.2 -pitch 20.0 -offset 5.0
-    add_pdn_connect -grid $macro -layers {Metal4 Metal5}
-    add_pdn_connect -grid $macro -layers {Metal5 TopMetal1}
-}
+# The bank SRAMs' supply pins run upright on Metal4. Metal5 stripes cross them
+# and are joined to the TopMetal1 stripes above. Signals may cross the banks
+# on Metal5 between the stripes, which the channels need.
+set bank_macro RM_IHPSG13_1P_2048x64_c2_bm_bist
+define_pdn_grid -name $bank_macro -macro -cells $bank_macro -halo {2 2} -grid_over_boundary \
+    -obstructions {Metal1 Metal2 Metal3 Metal4}
+add_pdn_stripe -grid $bank_macro -layer Metal5 -width 2.2 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid $bank_macro -layers {Metal4 Metal5}
+add_pdn_connect -grid $bank_macro -layers {Metal5 TopMetal1}
+
+# The corner-turn SRAMs stand turned, so their Metal4 supply pins run east to
+# west and need Metal5 stripes running north to south. pdngen takes a
+# stripe's direction from its layer when the stripe is defined, so Metal5 is
+# declared vertical for this one definition and set back at once. The
+# stripes reach the TopMetal2 stripes that cross the macros, and TopMetal1
+# where a stripe of the same net runs above.
+set turn_macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+define_pdn_grid -name $turn_macro -macro -cells $turn_macro -halo {2 2} -grid_over_boundary \
+    -obstructions {Metal1 Metal2 Metal3 Metal4}
+$metal5 setDirection VERTICAL
+add_pdn_stripe -grid $turn_macro -layer Metal5 -width 2.2 -pitch 20.0 -offset 5.0
+$metal5 setDirection HORIZONTAL
+add_pdn_connect -grid $turn_macro -layers {Metal4 Metal5}
+add_pdn_connect -grid $turn_macro -layers {Metal5 TopMetal1}
+add_pdn_connect -grid $turn_macro -layers {Metal5 TopMetal2}
 
 pdngen
 

@@ -131,11 +131,49 @@ if {[llength $columns] != 2} {
     }
 }
 
-# Corner-turn macros face each other, R0 above MX.
+# Corner-turn macros stand one above the other against the west core edge,
+# R90 above MYR90, with every signal pin on the east edge facing the strip and
+# the pair about the middle gap's height.
+set edge_halo [setting flow/floorplan.tcl edge_halo]
+if {$edge_halo ne "" && $edge_halo < 40.0} {
+    fail "corner-turn macro halo to the core edge is $edge_halo um, less than 40 um"
+}
 if {[llength $turns] == 2} {
     lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $turns] lower upper
-    if {[$upper getOrient] ne "R0" || [$lower getOrient] ne "MX"} {
-        fail "corner-turn macros are [$upper getOrient] above [$lower getOrient], not R0 above MX"
+    if {[$upper getOrient] ne "R90" || [$lower getOrient] ne "MYR90"} {
+        fail "corner-turn macros are [$upper getOrient] above [$lower getOrient], not R90 above MYR90"
+    }
+    set lower_box [$lower getBBox]
+    set upper_box [$upper getBBox]
+    if {[$lower_box yMax] > [$upper_box yMin]} {
+        fail "corner-turn macros overlap in height"
+    }
+    foreach inst $turns {
+        set box [$inst getBBox]
+        set offset [microns [expr {[$box xMin] - [$core xMin]}]]
+        if {$edge_halo ne "" && ($offset < $edge_halo - 0.01 || $offset > $edge_halo + 1.0)} {
+            fail [format "corner-turn macro %s stands %.2f um from the west core edge, not %s um" [$inst getName] $offset $edge_halo]
+        }
+        set stray 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND} && [[$iterm getBBox] xMin] < [$box xMax] - $dbu} {
+                incr stray
+            }
+        }
+        if {$stray} {
+            fail "corner-turn macro [$inst getName] has $stray signal pins off its east edge"
+        }
+    }
+    if {[llength $banks] == 8} {
+        set bank_y0 [tcl::mathfunc::min {*}[lmap inst $banks {[$inst getBBox] yMin}]]
+        set bank_y1 [tcl::mathfunc::max {*}[lmap inst $banks {[$inst getBBox] yMax}]]
+        set pair_centre [microns [expr {([$lower_box yMin] + [$upper_box yMax]) / 2}]]
+        set array_centre [microns [expr {($bank_y0 + $bank_y1) / 2}]]
+        set middle_gap [setting flow/floorplan.tcl middle_gap]
+        if {$middle_gap ne "" && abs($pair_centre - $array_centre) > $middle_gap / 2} {
+            fail [format "corner-turn macros are centred at y %.1f um, %.1f um from the middle of the bank array" \
+                $pair_centre [expr {$pair_centre - $array_centre}]]
+        }
     }
 }
 
