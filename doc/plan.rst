@@ -1036,7 +1036,8 @@ core width. The banks block Metal1 to Metal4, so only Metal5 crosses them.
      - Contents
    * - west strip
      - 600 um
-     - line receiver and FIFO at the south end, tracker, corner turn macros at mid height, writer
+     - line receiver and FIFO at the south end, tracker, corner turn macros against the core edge
+       at mid height, writer
    * - halo
      - 40 um
      - channel mouths
@@ -1070,9 +1071,16 @@ block Metal2 to Metal4. In r18 the placer had put 5,948 cells into the middle ga
 reassembly merge logic into both channels, and global routing overflowed over the banks (runs
 r16 to r19). At its busiest point a channel carries the write buses
 of four banks, the read buses of two and the read broadcast, about 450 wires, against 857
-horizontal tracks on Metal3 and Metal5 in 180 um (53%). The two 256x32 macros are placed in the
-west strip at mid height, facing each other. Macros and pins are placed by Tcl that finds them by
-instance name (``g_bank[N]``, ``u_sram_0``, ``u_sram_1``).
+horizontal tracks on Metal3 and Metal5 in 180 um (53%). Macros and pins are placed by Tcl that
+finds them by instance name (``g_bank[N]``, ``u_sram_0``, ``u_sram_1``).
+
+The two 256x32 macros stand turned against the west core edge at mid height, ``u_sram_0`` R90
+above ``u_sram_1`` MYR90 with about 18 um between them. Turned, each is 118.78 um wide and
+416.64 um high, and its pin edge faces east into the strip. They leave about 500 um of the
+strip's width free beside them, where the stacked pair placed upright (R0 above MX) had left
+about 250 um, and global routes had gone long ways round it (runs r21 and r24). The 40 um
+between the macros and the core edge holds no cells and carries the wires of the LD pads
+behind the macros past them (run r25).
 
 The longest data wires are the read return from the west column to the east strip (about 2.5 mm)
 and the read broadcast in the opposite direction. The line input registers sit next to the FIFO
@@ -1141,8 +1149,11 @@ Power
   about 10 um wide with a pair every 200 um, so that every bank is crossed by at least three
   TopMetal1 pairs.
 * Metal1 follow-pins in the standard-cell rows, joined to the TopMetal1 stripes.
-* Over every macro a Metal5 grid across its Metal4 VDD!, VDDARRAY! and VSS! pins, joined to
+* Over every bank a Metal5 grid across its Metal4 VDD!, VDDARRAY! and VSS! pins, joined to
   TopMetal1.
+* The turned corner-turn macros have their Metal4 pins running east to west, so their own grid
+  has Metal5 stripes running north to south, a pair every 20 um. The stripes are joined to the
+  TopMetal2 stripes that cross the macros, and they close Metal5 over the macros to signals.
 * Signals and clocks use Metal1 to Metal5 only.
 * IOVDD and IOVSS feed the pad ring. Two of the three pairs stand on the east side beside the 38
   outputs.
