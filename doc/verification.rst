@@ -585,6 +585,11 @@ targets are in mk/scripts.mk and leave their logs in ``build/flow/own`` and
      - DC current density of every supply shape and via
      - the technology LEF's DCCURRENTDENSITY
      - sign-off's IR-drop currents
+   * - ``check-sources``
+     - each point of ``power.sources`` lies on a wire or pad pin of its net on the layer it names,
+       and every supply net has points; sign-off accepted a point off every wire
+     - every point
+     - final database, signoff/keatite_vcat.toml
    * - ``utilization``
      - standard-cell area over the free core area
      - 70%

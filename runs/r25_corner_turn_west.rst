@@ -74,9 +74,19 @@ source latency still reaches 3.72 ns at bank 6's write data registers, against t
 3.5 ns.
 
 Antenna repair at global route found 1,116 violations in its first round and inserted 1,583
-diodes in three rounds, after which none was left. r21 had reported one net. The cause was not
-looked into.
+diodes in three rounds, after which none was left. That is close to r24, whose repair inserted
+1,318 diodes in three rounds on the old floorplan.
 
-Not run: detailed route, the ECO stage, GDS and sign-off, so neither the detailed route's
-violation count nor extracted timing is known for this floorplan. The slew and capacitance
-misses of r24 were not measured at global route.
+Detailed route
+--------------
+
+The same detailed route stage (one round, 8 threads, 3,157 s, run beside sign-off) was run on
+this global route afterwards. It ended with 72,533 violations against 73,644 on the old
+floorplan, and ``check_antennas`` reported 233 nets. The first round's count is thus not set by
+the west strip: in r24's report the violations are spread over both strips, about 90% of them
+Metal2 shorts and spacing, most between signal nets. From 122,624 after the router's first
+iteration to 72,533 after its second, the router was still converging when it was stopped. GDS and sign-off were not run on
+this floorplan.
+
+Not run: the ECO stage, GDS and sign-off, so extracted timing is not known for this floorplan.
+The slew and capacitance misses of r24 were not measured at global route.

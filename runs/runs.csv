@@ -24,3 +24,4 @@ r22_corner_turn,2026-12-22,ee692ab,clock tree (corner-turn macros beside bank ro
 r23_corner_turn_south,2026-12-22,ad4a25d,detailed placement (corner-turn macros at the south-west corner; dropped),-1.70,-472.31,,,,
 r24_first_full_pass,2026-12-22,acc8337,routed GDS and full sign-off (detailed route stopped after its first round),-7.93,-1843,-0.64,0,73644,6796801
 r25_corner_turn_west,2026-12-22,924e67c,global route (corner-turn macros turned against the west core edge),-1.04,-246.57,-0.37,0,,6785068
+r26_full_signoff,2026-12-22,9b98520,routed GDS and a completed full sign-off in both modes (detailed route stopped after its second iteration),-7.93,-1843,-0.64,0,73644,6796801
