@@ -134,24 +134,21 @@ $(BUILD)/route/eco.odb: $(BUILD)/eco/inputs.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
 eco: $(BUILD)/route/eco.odb
 
-# FINAL DATABASE AND VIEWS
+# FINAL DATABASE
 $(eval $(call stamp,final,$(BUILD)/route/eco.odb flow/finish.tcl $(SETTINGS)))
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/final/finish.log
-$(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP).v: $(BUILD)/final/$(TOP).odb
-
-$(BUILD)/final/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl
-	FLOW_VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/final/views_$*.log
-views: $(BUILD)/final/$(TOP)_slow.lib $(BUILD)/final/$(TOP)_fast.lib
+$(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).lef: $(BUILD)/final/$(TOP).odb
 
 include mk/gds.mk
 include mk/scripts.mk
 include mk/budget.mk
+include mk/views.mk
 
 # SIGN-OFF
 # The whole chip from the checkout to GDS, the sign-off command on it, then
 # the project's own checks, which read its parasitics and currents.
-signoff: $(BUILD)/final/$(TOP).gds views
+signoff: views
 	$(SIGNOFF) --out build/signoff/$(TOP); verdict=$$?; \
 		$(MAKE) -k own-checks; own=$$?; \
 		test $$verdict -eq 0 -a $$own -eq 0

@@ -31,8 +31,8 @@ How the sheet is made
 ``io-budget-fast``), each in its own OpenROAD session. A session reads the cell, pad and SRAM
 Liberty of its corner, the database (``BUDGET_DB``, by default the final one), and the functional
 SDC with ``clock_tree_built`` at 1, so every clock is propagated. It reads ``BUDGET_SPEF`` when it
-is set (by default the final stage's SPEF, once it exists), and estimates parasitics from the
-placement otherwise. The table caption says which was used. The table goes to
+is set (by default the SPEF of its corner that ``make views`` writes, once it exists), and
+estimates parasitics from the placement otherwise. The table caption says which was used. The table goes to
 ``build/flow/own/io_budget_<corner>.rst`` and the full path reports beside it
 (``io_budget_<corner>.paths``).
 

@@ -61,15 +61,11 @@ foreach net [$block getNets] {
 }
 puts "pad ring supply pins moved: $moved"
 
-# DATABASE AND NETLIST
-# Written before extraction, which drops the router's patches.
+# DATABASE, NETLIST AND LEF
+# Parasitics are extracted for each corner by flow/views.tcl.
 set final $build/final
 file mkdir $final
 write_db $final/$top.odb
 write_def $final/$top.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $final/$top.v
 write_abstract_lef -bloat_occupied_layers $final/$top.lef
-
-# PARASITICS
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $final/$top.spef

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/settings.tcl
 set view $::env(FLOW_VIEW)
 switch $view {
     slow {set corner slow_1p08V_125C; set pads slow_1p08V_3p0V_125C; set memories slow_1p08V_125C}
+    typ {set corner typ_1p20V_25C; set pads typ_1p2V_3p3V_25C; set memories typ_1p20V_25C}
     fast {set corner fast_1p32V_m40C; set pads fast_1p32V_3p6V_m40C; set memories fast_1p32V_m55C}
     default {error "unknown view $view"}
 }
@@ -15,9 +16,16 @@ foreach macro $macros {
 }
 set final $build/final
 read_db $final/$top.odb
+
+# PARASITICS
+# Every corner takes the kit's one rule file fitted to a reference extractor.
+# Its min, nom and max files, which the kit's own configuration leaves unused,
+# read 2 to 3.5 times the capacitance on the same nets.
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $final/${top}_$view.spef
+read_spef $final/${top}_$view.spef
+
 read_constraints 1
-set_propagated_clock [all_clocks]
-read_spef $final/$top.spef
 
 # REPORTS
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
@@ -32,4 +40,3 @@ puts [exec cat $final/summary_$view.txt]
 
 # TIMING VIEW
 write_timing_model -library_name ${top}_$view $final/${top}_$view.lib
-write_sdc $final/$top.sdc

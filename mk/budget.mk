@@ -1,8 +1,8 @@
 # I/O BUDGET
 # The hand-over sheet of board timing per pad group, one session per corner.
-# Extracted parasitics are used once the final stage has written them.
+# Each corner's extracted parasitics are used once the views have written them.
 BUDGET_DB ?= $(BUILD)/final/$(TOP).odb
-BUDGET_SPEF ?= $(wildcard $(BUILD)/final/$(TOP).spef)
+BUDGET_SPEF ?= $(wildcard $(BUILD)/final/$(TOP)_$*.spef)
 BUDGET_SDC ?= constraints/func.sdc
 BUDGET_DIR = $(BUILD)/own
 BUDGET_NEGATIVE = $(BUILD)/negative
