@@ -692,7 +692,8 @@ database, and expects the failure with its message. ``make own-checks`` runs the
 final database and netlist, and ``make own-checks-negative`` runs the negatives. The
 electromigration check reads the currents that a sign-off run leaves, so it follows that run. The
 targets are in mk/scripts.mk and leave their logs in ``build/flow/own`` and
-``build/flow/negative``.
+``build/flow/negative``. The pad list is the exception: it writes a committed file, so
+``make pad-list RUN=rNN`` (mk/views.mk) runs it on its own, outside ``make own-checks``.
 
 .. list-table::
    :header-rows: 1
@@ -736,6 +737,11 @@ targets are in mk/scripts.mk and leave their logs in ``build/flow/own`` and
        (doc/io_budget.rst); fails when the parts do not add up to the timer's slack
      - 1 ps
      - final database and SPEF
+   * - ``pad-list``
+     - every pad on its row and facing its edge, the west and east signals in the predecessor's
+       lead order, the supply pads counted; writes the bond-out table (doc/integration.rst)
+     - 4 VDD, 4 VSS, 3 IOVDD and 3 IOVSS pads
+     - final database
 
 Scan rules
 ~~~~~~~~~~

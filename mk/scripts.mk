@@ -34,7 +34,7 @@ own-checks: check-scan-final scan-flush insertion-delay check-em check-sources u
 	io-budget
 
 own-checks-negative: check-scan-negative scan-flush-negative insertion-delay-negative check-em-negative \
-	check-sources-negative utilization-negative reset-sim-negative io-budget-negative
+	check-sources-negative utilization-negative reset-sim-negative io-budget-negative pad-list-negative
 
 # SCAN RULES
 check-scan: $(STITCHED_DB)
