@@ -1,175 +1,212 @@
 keatite-vcat integration notes
 ==============================
 
-keatite-vcat is a flat chip: the pad ring and the core (``u_core``) are one sign-off level,
-``keatite_vcat``, built by the Makefile at the root of the repository with Yosys and OpenROAD.
-These notes say how to build it, which views exist, and how the pads are bonded.
+keatite-vcat is a flat chip in a 100-lead LQFP. Its 96 pads stand in one ring around the core
+(``u_core``) on a 4,130 x 4,162 um die, and the pad ring and core are signed off as one level,
+``keatite_vcat``. The core runs on 1.2 V and the pads on 3.3 V. The pins, registers and resets
+are specified in doc/interface.rst, and these notes add what the board, the tester and the chip
+integration need beside it.
 
-Building
+Supplies
 --------
 
-Every stage is one script under ``flow/`` and leaves a database in ``build/flow/<stage>/``. A
-stage reruns when the content of its inputs changes, not their dates: each stage keeps a hash of
-its inputs in ``inputs.sha``. The RTL file list is read from ``design.json``. OpenROAD runs on 8
-threads (``THREADS``).
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Voltage
+     - Pads
+     - Feeds
+   * - VDD
+     - 1.2 V
+     - ``pad_vdd_w``, ``pad_vdd_s``, ``pad_vdd_e``, ``pad_vdd_n``
+     - core logic, SRAMs, the core side of every pad
+   * - VSS
+     - 0 V
+     - ``pad_vss_w``, ``pad_vss_s``, ``pad_vss_e``, ``pad_vss_n``
+     - return of VDD
+   * - IOVDD
+     - 3.3 V
+     - ``pad_iovdd_w``, ``pad_iovdd_e0``, ``pad_iovdd_e1``
+     - pad drivers and receivers
+   * - IOVSS
+     - 0 V
+     - ``pad_iovss_w``, ``pad_iovss_e0``, ``pad_iovss_e1``
+     - return of IOVDD
+
+* The four nets run as rails through every pad, corner and filler of the ring, so all pads of one
+  net are joined on the die. Each VDD and VSS pad also has its own strap to the core ring.
+* Two of the three IOVDD and IOVSS pairs sit on the east row, beside the 38 output drivers of the
+  system bus and SCLKO.
+* Every supply pad must be bonded and decoupled on the board. The static IR drop of sign-off
+  (0.75% on VDD and 1.67% on VSS against 3%, run r26) is computed with VDD and VSS fed only at
+  these eight pads.
+* Sign-off estimates 129.3 mW for the chip, of which 32.6 mW is in the pads and 49.0 mW in the
+  clock network (run r26).
+* Nothing in the design depends on the order in which VDD and IOVDD come up, since RSTN is held
+  low until both are stable. Whether the kit's pad cells need an order has not been analysed in
+  this project.
+
+Power-up and reset
+------------------
+
+RSTN must be held low while the supplies ramp and until CLK and LCLK run. It is asserted
+asynchronously, so every flop is reset at once, and it is released through a two-flop
+synchronizer in each of CLK and LCLK. While RSTN is low, SVAL, SGRP and SD are low, INTN is high
+and SMISO is low, and SPI frames are ignored.
+
+The release runs on CLK and LCLK edges counted from the rising edge of RSTN, with SCSN high:
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
-     - Does
-     - Leaves
-   * - ``make synth``
-     - Yosys synthesis at the slow corner, pads and SRAMs as black boxes
-     - ``build/flow/synth/keatite_vcat.v``
-   * - ``make floorplan``
-     - die, pad ring, banks, blockages, spine kept free of rows
-     - ``build/flow/floorplan/floorplan.odb``
-   * - ``make scan``
-     - scan replacement and supply connection
-     - ``build/flow/scan/scan.odb``
-   * - ``make pdn``
-     - core ring, pad straps, stripes, follow-pins and SRAM grids
-     - ``build/flow/pdn/pdn.odb``
-   * - ``make global-place``
-     - a tie cell for each constant pin, global placement, design repair (test nets included) and
-       legalization
-     - ``build/flow/place/global.odb``
-   * - ``make stitch``
-     - scan chains stitched by location, SD test muxes
-     - ``build/flow/stitch/stitched.odb``, ``chains.txt``
-   * - ``make place``
-     - design repair and setup repair at the slow corner, legalization, worst-path reports
-     - ``build/flow/place/placed.odb``
-   * - ``make cts``
-     - clock trees, early SRAM clocks, setup repair at slow and hold repair at both corners
-     - ``build/flow/cts/cts.odb``
-   * - ``make global-route``
-     - diodes at the macro pins, global route, antenna repair, fill cells
-     - ``build/flow/route/global.odb``
-   * - ``make route``
-     - detailed route on Metal2 to Metal5
-     - ``build/flow/route/routed.odb``
-   * - ``make views``
-     - final database, DEF, netlist, abstract LEF, SPEF, and a timing view and report for the slow
-       and the fast corner, each in a session of its own
-     - ``build/flow/final/``
-   * - ``make gds``
-     - stream-out with the kit's cell layouts, seal ring, metal and active fill
-     - ``build/flow/final/keatite_vcat.gds``
-   * - ``make signoff``
-     - all of the above, ``signoff run`` on the result, then the project's own checks
-     - ``build/signoff/keatite_vcat``
-   * - ``make ci-flow``
-     - the flow through ``stitched.odb`` and its checks (below)
-     -
-   * - ``make early``
-     - ``signoff run --early`` on ``stitched.odb``
-     - ``build/signoff-early``
-   * - ``make check-floorplan``, ``make check-scan``
-     - the floorplan check and the scan chain rules on ``stitched.odb``
-     -
-   * - ``make check-floorplan-negative``, ``make own-checks-negative``
-     - the same checks on broken copies, which must fail
-     - ``build/flow/negative``
-   * - ``make own-checks``
-     - scan rules and scan flush on the final netlist, insertion delay, utilization,
-       electromigration, four-state reset simulation (doc/verification.rst)
-     - ``build/flow/own``
-   * - ``make cell-count``
-     - cells and area by unit at PREFETCH_WORDS 1 and 0
-     - ``runs/cell_count.rst``
-   * - ``make bench``, ``make model``
-     - the testbench under sign-off, the protocol models
-     -
-   * - ``make picture``
-     - a PNG of the routed layout
-     - ``runs/routed.png``
+   * - Edge after RSTN rises
+     - Event
+   * - 3rd CLK edge
+     - one-cycle reset pulse of the SPI logic
+   * - about the 5th CLK edge
+     - SPI logic released, if SCSN (synchronized into CLK) is high
+   * - about the 6th CLK edge
+     - core and line resets of the CLK domain released
+   * - 16th LCLK edge
+     - line input released; the word at the 17th edge is the first one taken
 
-In CI, ``make ci-flow``, ``make early``, ``make check-floorplan`` and ``make check-scan`` run
-beside and after the bench with its coverage and mutants. The
-flow checks in ``make ci-flow`` fail on any of these:
+A host may therefore start its first frame 100 ns after RSTN rises, provided SCSN stayed high over
+that time. A host that holds SCSN low keeps only the SPI logic in reset. CLK must run during every
+SPI transfer.
 
-* an STA warning that a name in the SDC was not found, or an unconstrained endpoint other than
-  the SCLKO port (the generated clock's own port, which OpenSTA lists without a check);
-* a register without a clock, a combinational loop or a bad generated clock;
-* a macro that is not fixed, is off the 0.005 um grid, lies outside the core, overlaps another or
-  stands in an orientation other than R0 or MX;
-* a supply pin of any instance that is unconnected or on a signal net, a VDD or VSS pad without a
-  strap, or a failure of ``check_power_grid`` on VDD or VSS.
-
-Views
------
+Two soft resets are written over SPI. Their effect on every other domain is given in
+doc/interface.rst (Resets).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - State
-   * - synthesized netlist (sign-off's ``files.synth``)
-     - ``build/flow/synth/keatite_vcat.v``
-     - built by ``make synth``
-   * - placed database for ``signoff --early``
-     - ``build/flow/stitch/stitched.odb``
-     - built by ``make stitch``
-   * - placed and repaired database
-     - ``build/flow/place/placed.odb``
-     - built by ``make place``
-   * - clock tree database
-     - ``build/flow/cts/cts.odb``
-     - built by ``make cts``
-   * - constraints
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - committed
-   * - final database, DEF, netlist, LEF, SPEF, Liberty (slow and fast), GDS
-     - ``build/flow/final/``
-     - built by ``make views`` and ``make gds``; not yet built, since global routing has not
-       converged (runs r16 and r17)
+   * - Bit
+     - Holds in reset
+     - Seen at the pins
+     - Release
+   * - CONTROL[0], LINE_RESET
+     - line input, line FIFO, member tracker, corner turn, deskew writer
+     - the line bus is ignored; running groups stop with LOA and their output ends
+     - CLK side two CLK edges after the write that clears the bit, line input 16 LCLK edges after
+       it; lock returns within 17 frames
+   * - GROUP_RESET[g]
+     - the read side of group g
+     - group g sends at most 3 more words; other groups run on
+     - the group takes a pending commit first, then aligns again
 
-Constraints
------------
+Tables, registers and pending commits keep their values through both soft resets. Only RSTN
+returns the register map to its reset values.
 
-The functional mode holds TEST and SCAN_EN low by case analysis and the shift mode holds both
-high. Both set 0.35 ns of setup and 0.05 ns of hold uncertainty on every clock, 5% derates on
-cells and nets, a fanout limit of 8 and 10 pF on the system bus and SCLKO.
+Bring-up over SPI
+-----------------
+
+A frame is 40 bits in SPI mode 0, most significant bit first, at up to 10 MHz: a read bit, a
+15-bit address, 8 turnaround bits and 16 data bits. The first 16 bits of a read of address A are
+therefore 0x8000 + A, and those of a write are A. SCSN must stay high for at least 100 ns between
+frames. A write takes effect within 8 CLK cycles of the 40th rising edge of SCK.
+
+We bring a group up from reset in these steps:
+
+#. Read ID (0x000) and VERSION (0x001). They return 0x4B56 and 0x0001.
+#. Wait for multiframe lock, which takes up to 17 frames (about 2.1 ms) after the line input
+   leaves reset. LOCK (0x010 to 0x012) has a 1 for each locked member, and MEMBER_MFI
+   (0x100 + m) gives each member's MFI.
+#. Clear the alarms that the start-up left set, by writing 0xFFFF to LOM (0x014 to 0x016), CRC
+   (0x018 to 0x01A), SQC (0x01C to 0x01E), GROUP_LOA (0x020) and GROUP_OVR (0x021), and 1 to
+   FIFO_STATUS (0x00A). Then enable the interrupts in INT_ENABLE (0x009).
+#. Set START_DEPTH (0x003, 32 words after reset) and LCAS_MODE (0x005) if the defaults do not
+   serve.
+#. Write the shadow entry of each member m of group g with sequence number s: SHADOW (0x080 + m)
+   = 0x8000 + 256 x g + s. The N members of a group must carry the sequence numbers 0 to N-1, each
+   once.
+#. Write 1 to bit g of COMMIT (0x006). The group is stopped, so it takes the commit within
+   64 cycles when no other commit is under way. Bit g of COMMIT reads 1 until then, and bit g of
+   COMMIT_REFUSED (0x007) must read 0 afterwards.
+#. GROUP_STATUS (0x040 + g) moves from ALIGN (1) through WAIT (2) to RUN (3), with N in bits
+   [13:8]. Output begins with byte 0 of the read frame (GROUP_FRAME, 0x050 + g) within 400 CLK
+   cycles of the start point, and SVAL is high on every word, with the group on SGRP.
+
+For one group of all 48 members, for example, the host writes 0x8000 + m to 0x080 + m for m = 0
+to 47 and then 0x0001 to COMMIT. A group that stays in ALIGN without GROUP_RESET has a member that
+is not locked or lies more than 3 frames from the others.
+
+Test mode and scan
+------------------
+
+TEST high selects test mode. The reset synchronizers, the release sequence and the LCLK hold
+counter are then bypassed, so RSTN resets every flop directly, and LINE_RESET is masked. SCAN_EN
+high shifts every scan flop and holds the clock gates open. The SRAMs are not scanned. Their BIST
+pins are tied off, so the memories are tested only through the functional path.
+
+There are 32 chains of ``sg13g2_sdfrbpq`` flops, each in one clock domain. Chain n enters on LD[n]
+and leaves on SD[n], through a multiplexer behind the output delay, so shift data is not delayed.
+The chains as stitched in run r26:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Source
-     - func
-     - shift
-   * - CLK
-     - CLK port
-     - 11.428 ns
-     - 50 ns
-   * - LCLK
-     - LCLK port
-     - 12.86 ns
-     - 50 ns
-   * - SCK
-     - SCK port
-     - 100 ns
-     - 50 ns
-   * - SCLKO
-     - generated on the SCLKO port from CLK
-     - CLK forwarded
-     - CLK forwarded
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Shift cycles
+   * - 0 to 27
+     - CLK
+     - 743 or 744
+     - 743 or 744
+   * - 28, 29
+     - LCLK
+     - 561, 562
+     - 561, 562
+   * - 30
+     - SCK, rising edge
+     - 51
+     - 51
+   * - 31
+     - SCK, falling edge (SMISO shift register)
+     - 16
+     - 15
 
-Crossings between CLK, LCLK and SCK are bounded by ``set_max_delay -ignore_clock_latency`` of one
-CLK period (one shift period in shift mode) with ``set_false_path -hold``. SCSN is also
-synchronized into the CLK domain, and that path gets the 40 ns SPI budget plus one CLK period.
-RSTN and INTN are bounded by one period from and to their ports.
+The tester shifts at 20 MHz with CLK, LCLK and SCK in phase, and its drive and strobe times are
+given in doc/interface.rst (Scan shift timing). A full load takes 744 cycles, or 37.2 us. TEST,
+SCAN_EN and RSTN are held high through the shift, and SGRP, SVAL, SCLKO, SMISO and INTN must be
+masked. ``scripts/scan_flush`` shifts a pattern through every chain of the routed netlist
+(22,006 flops, 928 cycles, run r26).
 
-In shift mode the scan inputs (LD) get 20 ns of the period for the tester and board with a 2 ns
-hold, and the scan outputs (SD) 20 ns with a -2 ns hold window against SCLKO. The output pad into
-10 pF (4.4 ns at slow) and the output delay (about 2.6 ns) then leave about half the period.
+Capture cycles, with TEST high and SCAN_EN low, are timed by neither the func nor the shift
+constraints. We expect them to run at the shift rate, but their timing with TEST high has not
+been checked. This release has no ATPG pattern set.
 
-Before the clock tree the flow gives SCLKO the delay of a system bus pad as source latency,
-because the ideal clock leaves out its own pad. Sign-off times the propagated clocks and needs no
-such term.
+Pads and bond-out
+-----------------
+
+Leads are numbered counter-clockwise from the north end of the west row: the west row from north
+to south, the south row from west to east, the east row from south to north and the north row
+from east to west. The west and east rows hold their signals in the predecessor's order (LD[31:0],
+LSPE, LJ1, LCLK and SD[31:0], SGRP[3:0], SVAL, SCLKO), with the supply pads between the signal
+groups. The specification does not place the four leads that the chip leaves unused, and the
+table puts them last, at leads 97 to 100.
+
+Each of the 96 pads has one 70 x 70 um bond pad (the flow platform's ``bondpad_70x70``, a full stack from
+Metal2 to TopMetal2 under a passivation opening). It lies in the 140 um between the pad row and
+the die edge, 5 um in from the pad's sides, and its TopMetal2 abuts the pad pin on the pad's outer
+edge, so its centre is 35 um outside the pad cell, in the middle of its width. The bond pads are
+added when the GDS is streamed (flow/gds.py) and are not in the database. The package has 25 leads
+a side and the rows hold 39, 7, 44 and 6 pads, so the bond-out turns the package corners. Wire
+lengths and angles are for the assembly's bond rules and are not checked in this project.
+
+The table is generated by ``make pad-list RUN=rNN`` (scripts/pad_list.tcl) from the final database
+of the run named, here run r26. The script stops without writing it when a pad lies on no row,
+faces the wrong edge, shares a place with another pad or reaches no single port, when a signal of
+the west or east row is out of the predecessor's order or a row lacks one of its signals, or when
+the count of supply pads differs from four VDD, four VSS, three IOVDD and three IOVSS pads.
+``make pad-list-negative`` runs it without a database and on a copy with LD[4] and LD[3]
+swapped, and expects both to fail.
+
+In the table, domain I/O is the 3.3 V pad supply and core the 1.2 V core supply. The bond pad
+centres are in um from the die's lower-left corner.
+
+.. include:: pad_list.rst
 
 Die and pad ring
 ----------------
@@ -245,896 +282,301 @@ DEF and sign-off see one net for each supply. Sign-off feeds each net at the sup
      - TopMetal2
 
 The points are fixed coordinates taken from the floorplan, so a change of the pad order or the
-die size must be carried into the configuration. The grid check still passed
-with one VDD point moved off every wire, so a stale point is not caught by sign-off.
+die size must be carried into the configuration. Sign-off's grid check still passed with one VDD
+point moved off every wire, so ``make check-sources`` checks that every point lies on a shape of
+its net.
 
-Pads and bond-out
------------------
+Constraints
+-----------
 
-Pins are numbered counter-clockwise in the predecessor's order, from the north end of the west
-row. The 100-lead package has four more leads than the chip has pads: leads 97 to 100 are not
-bonded, which the specification must still confirm.
-
-Every pad cell has one 70 x 70 um bond pad (the flow platform's ``bondpad_70x70``, a full stack
-from Metal2 to TopMetal2 under a passivation opening). It lies in the 140 um between the pad row
-and the die edge, 5 um in from the pad's sides, and its TopMetal2 abuts the pad pin on the pad's
-outer edge. Its centre is therefore 125 um further out than the pad's. The bond pads are added
-when the GDS is streamed (flow/gds.py) and are not in the database, so the ports keep their pins
-on the pad pins. The table gives the centres of the current floorplan (die 4,130 x 4,162 um).
+The functional mode holds TEST and SCAN_EN low by case analysis and the shift mode holds both
+high. Both set 0.35 ns of setup and 0.05 ns of hold uncertainty on every clock, 5% derates on
+cells and nets, a fanout limit of 8 and 10 pF on the system bus and SCLKO.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
-     - Pad
-     - Signal
-     - Cell
-     - Side
-     - Pad x (um)
-     - Pad y (um)
-     - Bond pad x (um)
-     - Bond pad y (um)
-   * - 1
-     - pad_LD_31
-     - LD[31]
-     - IOPadIn
-     - west
-     - 230.0
-     - 3802.0
-     - 105.0
-     - 3802.0
-   * - 2
-     - pad_LD_30
-     - LD[30]
-     - IOPadIn
-     - west
-     - 230.0
-     - 3712.0
-     - 105.0
-     - 3712.0
-   * - 3
-     - pad_LD_29
-     - LD[29]
-     - IOPadIn
-     - west
-     - 230.0
-     - 3622.0
-     - 105.0
-     - 3622.0
-   * - 4
-     - pad_LD_28
-     - LD[28]
-     - IOPadIn
-     - west
-     - 230.0
-     - 3532.0
-     - 105.0
-     - 3532.0
-   * - 5
-     - pad_LD_27
-     - LD[27]
-     - IOPadIn
-     - west
-     - 230.0
-     - 3442.0
-     - 105.0
-     - 3442.0
-   * - 6
-     - pad_LD_26
-     - LD[26]
-     - IOPadIn
-     - west
-     - 230.0
-     - 3352.0
-     - 105.0
-     - 3352.0
-   * - 7
-     - pad_LD_25
-     - LD[25]
-     - IOPadIn
-     - west
-     - 230.0
-     - 3262.0
-     - 105.0
-     - 3262.0
-   * - 8
-     - pad_LD_24
-     - LD[24]
-     - IOPadIn
-     - west
-     - 230.0
-     - 3172.0
-     - 105.0
-     - 3172.0
-   * - 9
-     - pad_iovdd_w
-     - IOVDD
-     - IOPadIOVdd
-     - west
-     - 230.0
-     - 3082.0
-     - 105.0
-     - 3082.0
-   * - 10
-     - pad_LD_23
-     - LD[23]
-     - IOPadIn
-     - west
-     - 230.0
-     - 2992.0
-     - 105.0
-     - 2992.0
-   * - 11
-     - pad_LD_22
-     - LD[22]
-     - IOPadIn
-     - west
-     - 230.0
-     - 2902.0
-     - 105.0
-     - 2902.0
-   * - 12
-     - pad_LD_21
-     - LD[21]
-     - IOPadIn
-     - west
-     - 230.0
-     - 2812.0
-     - 105.0
-     - 2812.0
-   * - 13
-     - pad_LD_20
-     - LD[20]
-     - IOPadIn
-     - west
-     - 230.0
-     - 2722.0
-     - 105.0
-     - 2722.0
-   * - 14
-     - pad_LD_19
-     - LD[19]
-     - IOPadIn
-     - west
-     - 230.0
-     - 2632.0
-     - 105.0
-     - 2632.0
-   * - 15
-     - pad_LD_18
-     - LD[18]
-     - IOPadIn
-     - west
-     - 230.0
-     - 2542.0
-     - 105.0
-     - 2542.0
-   * - 16
-     - pad_LD_17
-     - LD[17]
-     - IOPadIn
-     - west
-     - 230.0
-     - 2452.0
-     - 105.0
-     - 2452.0
-   * - 17
-     - pad_LD_16
-     - LD[16]
-     - IOPadIn
-     - west
-     - 230.0
-     - 2352.0
-     - 105.0
-     - 2352.0
-   * - 18
-     - pad_vdd_w
-     - VDD
-     - IOPadVdd
-     - west
-     - 230.0
-     - 2262.0
-     - 105.0
-     - 2262.0
-   * - 19
-     - pad_LD_15
-     - LD[15]
-     - IOPadIn
-     - west
-     - 230.0
-     - 2172.0
-     - 105.0
-     - 2172.0
-   * - 20
-     - pad_LD_14
-     - LD[14]
-     - IOPadIn
-     - west
-     - 230.0
-     - 2082.0
-     - 105.0
-     - 2082.0
-   * - 21
-     - pad_LD_13
-     - LD[13]
-     - IOPadIn
-     - west
-     - 230.0
-     - 1992.0
-     - 105.0
-     - 1992.0
-   * - 22
-     - pad_LD_12
-     - LD[12]
-     - IOPadIn
-     - west
-     - 230.0
-     - 1902.0
-     - 105.0
-     - 1902.0
-   * - 23
-     - pad_LD_11
-     - LD[11]
-     - IOPadIn
-     - west
-     - 230.0
-     - 1812.0
-     - 105.0
-     - 1812.0
-   * - 24
-     - pad_LD_10
-     - LD[10]
-     - IOPadIn
-     - west
-     - 230.0
-     - 1722.0
-     - 105.0
-     - 1722.0
-   * - 25
-     - pad_LD_9
-     - LD[9]
-     - IOPadIn
-     - west
-     - 230.0
-     - 1632.0
-     - 105.0
-     - 1632.0
-   * - 26
-     - pad_LD_8
-     - LD[8]
-     - IOPadIn
-     - west
-     - 230.0
-     - 1542.0
-     - 105.0
-     - 1542.0
-   * - 27
-     - pad_vss_w
-     - VSS
-     - IOPadVss
-     - west
-     - 230.0
-     - 1452.0
-     - 105.0
-     - 1452.0
-   * - 28
-     - pad_LD_7
-     - LD[7]
-     - IOPadIn
-     - west
-     - 230.0
-     - 1362.0
-     - 105.0
-     - 1362.0
-   * - 29
-     - pad_LD_6
-     - LD[6]
-     - IOPadIn
-     - west
-     - 230.0
-     - 1272.0
-     - 105.0
-     - 1272.0
-   * - 30
-     - pad_LD_5
-     - LD[5]
-     - IOPadIn
-     - west
-     - 230.0
-     - 1182.0
-     - 105.0
-     - 1182.0
-   * - 31
-     - pad_LD_4
-     - LD[4]
-     - IOPadIn
-     - west
-     - 230.0
-     - 1092.0
-     - 105.0
-     - 1092.0
-   * - 32
-     - pad_LD_3
-     - LD[3]
-     - IOPadIn
-     - west
-     - 230.0
-     - 1002.0
-     - 105.0
-     - 1002.0
-   * - 33
-     - pad_LD_2
-     - LD[2]
-     - IOPadIn
-     - west
-     - 230.0
-     - 912.0
-     - 105.0
-     - 912.0
-   * - 34
-     - pad_LD_1
-     - LD[1]
-     - IOPadIn
-     - west
-     - 230.0
-     - 822.0
-     - 105.0
-     - 822.0
-   * - 35
-     - pad_LD_0
-     - LD[0]
-     - IOPadIn
-     - west
-     - 230.0
-     - 732.0
-     - 105.0
-     - 732.0
-   * - 36
-     - pad_iovss_w
-     - IOVSS
-     - IOPadIOVss
-     - west
-     - 230.0
-     - 642.0
-     - 105.0
-     - 642.0
-   * - 37
-     - pad_LSPE
-     - LSPE
-     - IOPadIn
-     - west
-     - 230.0
-     - 552.0
-     - 105.0
-     - 552.0
-   * - 38
-     - pad_LJ1
-     - LJ1
-     - IOPadIn
-     - west
-     - 230.0
-     - 462.0
-     - 105.0
-     - 462.0
-   * - 39
-     - pad_LCLK
-     - LCLK
-     - IOPadIn
-     - west
-     - 230.0
-     - 372.0
-     - 105.0
-     - 372.0
-   * - 40
-     - pad_TEST
-     - TEST
-     - IOPadIn
-     - south
-     - 560.0
-     - 230.0
-     - 560.0
-     - 105.0
-   * - 41
-     - pad_SCAN_EN
-     - SCAN_EN
-     - IOPadIn
-     - south
-     - 1060.0
-     - 230.0
-     - 1060.0
-     - 105.0
-   * - 42
-     - pad_vdd_s
-     - VDD
-     - IOPadVdd
-     - south
-     - 1560.0
-     - 230.0
-     - 1560.0
-     - 105.0
-   * - 43
-     - pad_CLK
-     - CLK
-     - IOPadIn
-     - south
-     - 2060.0
-     - 230.0
-     - 2060.0
-     - 105.0
-   * - 44
-     - pad_vss_s
-     - VSS
-     - IOPadVss
-     - south
-     - 2560.0
-     - 230.0
-     - 2560.0
-     - 105.0
-   * - 45
-     - pad_RSTN
-     - RSTN
-     - IOPadIn
-     - south
-     - 3060.0
-     - 230.0
-     - 3060.0
-     - 105.0
-   * - 46
-     - pad_INTN
-     - INTN
-     - IOPadOut16mA
-     - south
-     - 3560.0
-     - 230.0
-     - 3560.0
-     - 105.0
-   * - 47
-     - pad_SD_31
-     - SD[31]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 360.0
-     - 4025.0
-     - 360.0
-   * - 48
-     - pad_SD_30
-     - SD[30]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 440.0
-     - 4025.0
-     - 440.0
-   * - 49
-     - pad_SD_29
-     - SD[29]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 520.0
-     - 4025.0
-     - 520.0
-   * - 50
-     - pad_SD_28
-     - SD[28]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 600.0
-     - 4025.0
-     - 600.0
-   * - 51
-     - pad_SD_27
-     - SD[27]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 680.0
-     - 4025.0
-     - 680.0
-   * - 52
-     - pad_SD_26
-     - SD[26]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 760.0
-     - 4025.0
-     - 760.0
-   * - 53
-     - pad_SD_25
-     - SD[25]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 840.0
-     - 4025.0
-     - 840.0
-   * - 54
-     - pad_SD_24
-     - SD[24]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 920.0
-     - 4025.0
-     - 920.0
-   * - 55
-     - pad_iovdd_e0
-     - IOVDD
-     - IOPadIOVdd
-     - east
-     - 3900.0
-     - 1000.0
-     - 4025.0
-     - 1000.0
-   * - 56
-     - pad_SD_23
-     - SD[23]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 1080.0
-     - 4025.0
-     - 1080.0
-   * - 57
-     - pad_SD_22
-     - SD[22]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 1160.0
-     - 4025.0
-     - 1160.0
-   * - 58
-     - pad_SD_21
-     - SD[21]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 1240.0
-     - 4025.0
-     - 1240.0
-   * - 59
-     - pad_SD_20
-     - SD[20]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 1320.0
-     - 4025.0
-     - 1320.0
-   * - 60
-     - pad_SD_19
-     - SD[19]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 1400.0
-     - 4025.0
-     - 1400.0
-   * - 61
-     - pad_SD_18
-     - SD[18]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 1480.0
-     - 4025.0
-     - 1480.0
-   * - 62
-     - pad_SD_17
-     - SD[17]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 1560.0
-     - 4025.0
-     - 1560.0
-   * - 63
-     - pad_SD_16
-     - SD[16]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 1640.0
-     - 4025.0
-     - 1640.0
-   * - 64
-     - pad_iovss_e0
-     - IOVSS
-     - IOPadIOVss
-     - east
-     - 3900.0
-     - 1720.0
-     - 4025.0
-     - 1720.0
-   * - 65
-     - pad_vdd_e
-     - VDD
-     - IOPadVdd
-     - east
-     - 3900.0
-     - 1802.0
-     - 4025.0
-     - 1802.0
-   * - 66
-     - pad_SD_15
-     - SD[15]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 1882.0
-     - 4025.0
-     - 1882.0
-   * - 67
-     - pad_SD_14
-     - SD[14]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 1962.0
-     - 4025.0
-     - 1962.0
-   * - 68
-     - pad_SD_13
-     - SD[13]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 2042.0
-     - 4025.0
-     - 2042.0
-   * - 69
-     - pad_SD_12
-     - SD[12]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 2122.0
-     - 4025.0
-     - 2122.0
-   * - 70
-     - pad_SD_11
-     - SD[11]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 2202.0
-     - 4025.0
-     - 2202.0
-   * - 71
-     - pad_SD_10
-     - SD[10]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 2282.0
-     - 4025.0
-     - 2282.0
-   * - 72
-     - pad_SD_9
-     - SD[9]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 2362.0
-     - 4025.0
-     - 2362.0
-   * - 73
-     - pad_SD_8
-     - SD[8]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 2442.0
-     - 4025.0
-     - 2442.0
-   * - 74
-     - pad_vss_e
-     - VSS
-     - IOPadVss
-     - east
-     - 3900.0
-     - 2522.0
-     - 4025.0
-     - 2522.0
-   * - 75
-     - pad_iovdd_e1
-     - IOVDD
-     - IOPadIOVdd
-     - east
-     - 3900.0
-     - 2602.0
-     - 4025.0
-     - 2602.0
-   * - 76
-     - pad_SD_7
-     - SD[7]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 2682.0
-     - 4025.0
-     - 2682.0
-   * - 77
-     - pad_SD_6
-     - SD[6]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 2762.0
-     - 4025.0
-     - 2762.0
-   * - 78
-     - pad_SD_5
-     - SD[5]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 2842.0
-     - 4025.0
-     - 2842.0
-   * - 79
-     - pad_SD_4
-     - SD[4]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 2922.0
-     - 4025.0
-     - 2922.0
-   * - 80
-     - pad_SD_3
-     - SD[3]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 3002.0
-     - 4025.0
-     - 3002.0
-   * - 81
-     - pad_SD_2
-     - SD[2]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 3082.0
-     - 4025.0
-     - 3082.0
-   * - 82
-     - pad_SD_1
-     - SD[1]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 3162.0
-     - 4025.0
-     - 3162.0
-   * - 83
-     - pad_SD_0
-     - SD[0]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 3242.0
-     - 4025.0
-     - 3242.0
-   * - 84
-     - pad_iovss_e1
-     - IOVSS
-     - IOPadIOVss
-     - east
-     - 3900.0
-     - 3322.0
-     - 4025.0
-     - 3322.0
-   * - 85
-     - pad_SGRP_3
-     - SGRP[3]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 3402.0
-     - 4025.0
-     - 3402.0
-   * - 86
-     - pad_SGRP_2
-     - SGRP[2]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 3482.0
-     - 4025.0
-     - 3482.0
-   * - 87
-     - pad_SGRP_1
-     - SGRP[1]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 3562.0
-     - 4025.0
-     - 3562.0
-   * - 88
-     - pad_SGRP_0
-     - SGRP[0]
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 3642.0
-     - 4025.0
-     - 3642.0
-   * - 89
-     - pad_SVAL
-     - SVAL
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 3722.0
-     - 4025.0
-     - 3722.0
-   * - 90
-     - pad_SCLKO
-     - SCLKO
-     - IOPadOut16mA
-     - east
-     - 3900.0
-     - 3802.0
-     - 4025.0
-     - 3802.0
-   * - 91
-     - pad_vdd_n
-     - VDD
-     - IOPadVdd
-     - north
-     - 3520.0
-     - 3932.0
-     - 3520.0
-     - 4057.0
-   * - 92
-     - pad_SCK
-     - SCK
-     - IOPadIn
-     - north
-     - 2940.0
-     - 3932.0
-     - 2940.0
-     - 4057.0
-   * - 93
-     - pad_SCSN
-     - SCSN
-     - IOPadIn
-     - north
-     - 2360.0
-     - 3932.0
-     - 2360.0
-     - 4057.0
-   * - 94
-     - pad_SMOSI
-     - SMOSI
-     - IOPadIn
-     - north
-     - 1780.0
-     - 3932.0
-     - 1780.0
-     - 4057.0
-   * - 95
-     - pad_SMISO
-     - SMISO
-     - IOPadOut16mA
-     - north
-     - 1200.0
-     - 3932.0
-     - 1200.0
-     - 4057.0
-   * - 96
-     - pad_vss_n
-     - VSS
-     - IOPadVss
-     - north
-     - 620.0
-     - 3932.0
-     - 620.0
-     - 4057.0
+   * - Clock
+     - Source
+     - func
+     - shift
+   * - CLK
+     - CLK port
+     - 11.428 ns
+     - 50 ns
+   * - LCLK
+     - LCLK port
+     - 12.86 ns
+     - 50 ns
+   * - SCK
+     - SCK port
+     - 100 ns
+     - 50 ns
+   * - SCLKO
+     - generated on the SCLKO port from CLK
+     - CLK forwarded
+     - CLK forwarded
+
+Crossings between CLK, LCLK and SCK are bounded by ``set_max_delay -ignore_clock_latency`` of one
+CLK period (one shift period in shift mode) with ``set_false_path -hold``. SCSN is also
+synchronized into the CLK domain, and that path gets the 40 ns SPI budget plus one CLK period.
+RSTN and INTN are bounded by one period from and to their ports.
+
+In shift mode the tester drives LD 10 ns after the clock edge and strobes SD at 45 ns of the
+50 ns cycle, each within 1 ns (doc/interface.rst, Scan shift timing). The SDC gives this as input
+delays of 8 to 12 ns and output delays of 3 to 7 ns against each of CLK, LCLK and SCK.
+
+Before the clock tree the flow gives SCLKO the delay of a system bus pad as source latency,
+because the ideal clock leaves out its own pad. Sign-off times the propagated clocks and needs no
+such term.
+
+Views
+-----
+
+``make views`` writes every hand-off view into ``build/flow/final/``. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Target
+     - Written by
+   * - layout with seal ring, bond pads, metal and active fill
+     - ``keatite_vcat.gds``
+     - ``make gds``
+     - the kit's ``sealring.py``, flow/gds.py, flow/fill.py
+   * - abstract of the chip
+     - ``keatite_vcat.lef``
+     - final stage
+     - flow/finish.tcl
+   * - netlist, fill cells left out
+     - ``keatite_vcat.v``
+     - final stage
+     - flow/finish.tcl
+   * - placed and routed design
+     - ``keatite_vcat.odb``, ``keatite_vcat.def``
+     - final stage
+     - flow/finish.tcl
+   * - timing model of the functional mode at slow, typical and fast
+     - ``keatite_vcat_slow.lib``, ``keatite_vcat_typ.lib``, ``keatite_vcat_fast.lib``
+     - ``make views``
+     - flow/views.tcl
+   * - parasitics at slow, typical and fast
+     - ``keatite_vcat_slow.spef``, ``keatite_vcat_typ.spef``, ``keatite_vcat_fast.spef``
+     - ``make views``
+     - flow/views.tcl
+   * - constraints of each mode, as read with the clock tree built
+     - ``keatite_vcat_func.sdc``, ``keatite_vcat_shift.sdc``
+     - ``make views``
+     - flow/mode_sdc.tcl
+
+Each corner's SPEF and Liberty come from one OpenROAD session that loads only that corner's
+Liberty, because with several corners loaded a fast view takes the slow corner's clock-to-output.
+The session extracts the routed database, writes and reads back the SPEF, reads the functional
+SDC and writes the timing model, with the worst paths and a summary beside it
+(``setup_<corner>.txt``, ``hold_<corner>.txt``, ``summary_<corner>.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - Pads
+     - SRAMs
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_3p0V_125C``
+     - ``slow_1p08V_125C``
+   * - typ
+     - ``typ_1p20V_25C``
+     - ``typ_1p2V_3p3V_25C``
+     - ``typ_1p20V_25C``
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_3p6V_m40C``
+     - ``fast_1p32V_m55C``
+
+The kit gives one extraction rule file fitted to a reference extractor
+(``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``), so the three corners share it and
+their SPEF files hold the same extraction. The kit also has min, nom and max rule files made
+with open tools, which its own configuration leaves unused. On the final database of run r26
+the max file gave 2 to 3.5 times the capacitance on the five nets that we compared, and a setup
+WNS of -52.02 ns at slow against -6.19 ns with the fitted file, so we do not use them. Sign-off
+extracts its own parasitics and does not read these files.
+
+Each mode's SDC is written by ``write_sdc`` after the committed file of that mode
+(``constraints/<mode>.sdc``) has been read with ``clock_tree_built`` set, so the clocks are
+propagated and every pattern is expanded to the objects that it matches. A new file in
+``constraints/`` adds a mode. Each view is redone when the content of its inputs changes: the
+corners and modes keep their stamps in ``build/flow/views_<corner>/`` and
+``build/flow/sdc_<mode>/``, and the GDS in ``build/flow/gds/``. To write the views of a final
+database that was copied in rather than built, make is told to take it as it is:
+``make -o build/flow/final/keatite_vcat.odb views``.
+
+Building
+--------
+
+Every stage is one script under ``flow/`` and leaves a database in ``build/flow/<stage>/``. A
+stage reruns when the content of its inputs changes, not their dates: each stage keeps a hash of
+its inputs in ``inputs.sha``. The RTL file list is read from ``design.json``. OpenROAD runs on 8
+threads (``THREADS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+     - Leaves
+   * - ``make synth``
+     - Yosys synthesis at the slow corner, pads and SRAMs as black boxes
+     - ``build/flow/synth/keatite_vcat.v``
+   * - ``make floorplan``
+     - die, pad ring, banks, blockages, spine kept free of rows
+     - ``build/flow/floorplan/floorplan.odb``
+   * - ``make scan``
+     - scan replacement and supply connection
+     - ``build/flow/scan/scan.odb``
+   * - ``make pdn``
+     - core ring, pad straps, stripes, follow-pins and SRAM grids
+     - ``build/flow/pdn/pdn.odb``
+   * - ``make global-place``
+     - a tie cell for each constant pin, global placement, design repair (test nets included) and
+       legalization
+     - ``build/flow/place/global.odb``
+   * - ``make stitch``
+     - scan chains stitched by location, SD test muxes
+     - ``build/flow/stitch/stitched.odb``, ``chains.txt``
+   * - ``make place``
+     - design repair and setup repair at the slow corner, legalization, worst-path reports
+     - ``build/flow/place/placed.odb``
+   * - ``make cts``
+     - clock trees, early SRAM clocks, setup repair at slow and hold repair at both corners
+     - ``build/flow/cts/cts.odb``
+   * - ``make global-route``
+     - diodes at the macro pins, global route, antenna repair, fill cells
+     - ``build/flow/route/global.odb``
+   * - ``make route``
+     - detailed route on Metal2 to Metal5
+     - ``build/flow/route/routed.odb``
+   * - ``make antennas``
+     - antenna diodes and an incremental route of the nets that gained one
+     - ``build/flow/route/antennas.odb``
+   * - ``make eco``
+     - slew, capacitance, setup and hold repair on extracted parasitics, changed nets routed again
+     - ``build/flow/route/eco.odb``
+   * - ``make views``
+     - final database and every hand-off view (Views, above)
+     - ``build/flow/final/``
+   * - ``make gds``
+     - stream-out with the kit's cell layouts, seal ring, bond pads, metal and active fill
+     - ``build/flow/final/keatite_vcat.gds``
+   * - ``make pad-list RUN=rNN``
+     - the bond-out table of this note from the final database of run rNN
+     - ``doc/pad_list.rst``
+   * - ``make signoff``
+     - all of the above, ``signoff run`` on the result, then the project's own checks
+     - ``build/signoff/keatite_vcat``
+   * - ``make ci-flow``
+     - the flow through ``stitched.odb`` and its checks (below)
+     -
+   * - ``make early``
+     - ``signoff run --early`` on ``stitched.odb``
+     - ``build/signoff-early``
+   * - ``make check-floorplan``, ``make check-scan``
+     - the floorplan check and the scan chain rules on ``stitched.odb``
+     -
+   * - ``make check-floorplan-negative``, ``make own-checks-negative``, ``make pad-list-negative``
+     - the same checks and the pad list on broken copies, which must fail
+     - ``build/flow/negative``
+   * - ``make own-checks``
+     - scan rules and scan flush on the final netlist, insertion delay, utilization,
+       electromigration, four-state reset simulation (doc/verification.rst)
+     - ``build/flow/own``
+   * - ``make cell-count``
+     - cells and area by unit at PREFETCH_WORDS 1 and 0
+     - ``runs/cell_count.rst``
+   * - ``make bench``, ``make model``
+     - the testbench under sign-off, the protocol models
+     -
+   * - ``make picture``
+     - a PNG of the routed layout
+     - ``runs/routed.png``
+
+In CI, ``make ci-flow``, ``make early``, ``make check-floorplan`` and ``make check-scan`` run
+beside and after the bench with its coverage and mutants. The
+flow checks in ``make ci-flow`` fail on any of these:
+
+* an STA warning that a name in the SDC was not found, or an unconstrained endpoint other than
+  the SCLKO port (the generated clock's own port, which OpenSTA lists without a check);
+* a register without a clock, a combinational loop or a bad generated clock;
+* a macro that is not fixed, is off the 0.005 um grid, lies outside the core, overlaps another or
+  stands in an orientation other than R0 or MX;
+* a supply pin of any instance that is unconnected or on a signal net, a VDD or VSS pad without a
+  strap, or a failure of ``check_power_grid`` on VDD or VSS.
+
+Known limits of this release
+----------------------------
+
+The chip is not signed off, and signoff/pending lists every open item with its figure. The
+figures below are those of run r26, the last full sign-off run (commit 9b98520).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Measured
+     - Source
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, 19 checks pass
+     - run r26, ``signoff run``
+   * - setup on CLK at slow
+     - 11.428 ns (87.5 MHz)
+     - WNS -7.93 ns, 2,101 endpoints
+     - run r26, signoff slack
+   * - hold
+     - no miss at any corner
+     - -0.64 ns at fast, 1,909 endpoints
+     - run r26, signoff slack
+   * - CLK insertion delay at slow
+     - 3.5 ns
+     - 4.89 ns
+     - run r26, ``make insertion-delay``
+   * - line bus hold at the LD pins
+     - input delay of 1.0 ns min
+     - -0.144 ns at slow (LD[0])
+     - run r26, ``make io-budget``
+   * - SMOSI hold
+     - input delay of 0 ns min
+     - -0.006 ns at fast
+     - run r26, ``make io-budget``
+   * - slew and capacitance
+     - Liberty limits
+     - 592 pins over slew and 196 over capacitance at slow
+     - run r26, signoff electrical
+   * - DRC
+     - no marker
+     - 14,047 markers
+     - run r26, signoff drc
+   * - LVS
+     - clean
+     - 5,261 shorts
+     - run r26, signoff lvs
+   * - antennas
+     - ratio of 200
+     - 195 nets over, worst 763.78
+     - run r26, signoff antenna
+
+Beside these figures:
+
+* The bench shows one member region overrunning with every input inside the specification
+  (16 groups started together at D = 32, an 18-member group behind 15 small ones). The chip
+  reports OVR and LOA for that group and restarts it on the next frame.
+* The SRAMs are tested only through the functional path, capture cycles are not timed, and no
+  ATPG pattern set is delivered.
+* The specification gives the signals of the north and south rows but not their order, and does
+  not place the four unused leads. The pad list takes the rows as placed and the unused leads as
+  97 to 100.
+* A power-up order between VDD and IOVDD has not been analysed.

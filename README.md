@@ -139,7 +139,7 @@ Open (figures in signoff/pending):
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | scripts/ | the project's own checks that sign-off does not make |
-| doc/ | specification (plan.rst), pins and registers (interface.rst), design review, verification plan, models, integration notes, I/O budget sheet (io_budget.rst) |
+| doc/ | specification (plan.rst), pins and registers (interface.rst), design review, verification plan, models, integration notes with the pad list, I/O budget sheet (io_budget.rst), release notes (release.rst) |
 | runs/ | run table, run records, layout picture |
 | tests/cases/ | test inputs that the project generates |
 
@@ -158,7 +158,8 @@ off. `make model` also needs rumur (Debian package).
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, scan stitching, detailed placement |
 | `make cts`, `make global-route`, `make route` | clock trees, global and detailed routing |
 | `make eco` | setup and hold repair on the routed database, rerouting what changed |
-| `make views`, `make gds` | final database, netlist, LEF, SPEF and timing views; GDS with seal ring and fill |
+| `make views`, `make gds` | final database and every hand-off view: GDS with seal ring, bond pads and fill, LEF, netlist, SPEF and Liberty at slow, typical and fast, SDC of each mode |
+| `make pad-list RUN=rNN` | the bond-out table of doc/integration.rst from the final database of run rNN |
 | `make signoff` | the whole chip from the checkout, `signoff run` on it, then the own checks |
 | `make own-checks`, `make own-checks-negative` | the project's own checks (scan, flush, insertion delay, EM, feed points, utilization, reset, I/O budget), and each on a bad input |
 | `make io-budget` | the I/O budget sheet of each pad group at the slow and fast corners |
