@@ -191,7 +191,8 @@ picture: $(BUILD)/final/$(TOP).odb
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
 		$(BUILD)/global $(BUILD)/stitch $(BUILD)/detail $(BUILD)/cts \
-		$(BUILD)/groute $(BUILD)/droute $(BUILD)/antennas $(BUILD)/route $(BUILD)/final $(BUILD)/count_0 $(BUILD)/count_1
+		$(BUILD)/groute $(BUILD)/droute $(BUILD)/antennas $(BUILD)/route $(BUILD)/final $(BUILD)/count_0 $(BUILD)/count_1 \
+		$(BUILD)/gds $(BUILD)/views_* $(BUILD)/sdc_*
 
 # CI
 # The test command: the bench with its mutants through sign-off beside the flow
