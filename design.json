@@ -63,7 +63,6 @@
       "+test=mixed",
       "+test=resets",
       "+test=spi",
-      "+test=retry",
       "+test=overrun"
     ]
   },

@@ -2016,6 +2016,7 @@ module keatite_vcat_tb;
     spi_expect(REG_INT_STATUS, 16'h0000, 16'hFFFF, "INT_STATUS");
   endtask
 
+  // The commit cases T2 and T8 and the register fields use the port while no group can start.
   // P3: 16 groups start on one frame at D = 32. Group 0 has 18 members, three of them 3 frames
   // ahead of the others, and the 15 groups of 2 have one member 3 frames behind, so every group
   // waits for line frame 5. While the small groups drain their backlog of D rows, group 0 gets one
@@ -2031,8 +2032,11 @@ module keatite_vcat_tb;
       for (j = 0; j < 2; j = j + 1)
         plan(16 + 2 * g + j, g, j, (12'h100 * g) & 12'hF00, 3 * j);
     chip_start();
+    retry_cases();
     program_plan();
     host_commit(16'hFFFF);
+    register_fields();
+    note($sformatf("register cases done %0d bytes into line frame %0d", payload_bytes, line_frame));
     for (g = 0; g < group_total; g = g + 1)
       wait_start(g, 1, 5);
     wait_line(5, 0.8);
@@ -2582,8 +2586,11 @@ module keatite_vcat_tb;
   // writer by one word and meet the writes of their own bank.
   task automatic run_resets();
     integer    frame;
+    integer    m;
     real       edge40;
     reg [15:0] unused;
+    integer    table_members [0:7];
+    table_members = '{3, 5, 20, 21, 22, 30, 31, 42};
 
     // J1 in mid-row, so that an SPE word comes in the first cycle after RSTN and the J1 group next
     first_j1 = RSTN_WORD + LINE_RESET_CYCLES;
@@ -2593,10 +2600,17 @@ module keatite_vcat_tb;
     plan(16, 1, 0, 12'h200, 0);
     plan(24, 7, 0, 12'h4A0, 0);
     plan(43, -1, 1, 12'h4A0, 0);
+
+    // The members of the table cases send MFI1 = 8 in line frame 0 and lock only in line frame 9,
+    // so that their groups never start.
+    for (m = 0; m < 8; m = m + 1)
+      mfi_offset[table_members[m]] = 12'h018;
     chip_start();
     host_depth(1);
     program_plan();
     host_commit(16'h0082);
+    spi_tables();
+    note($sformatf("table cases done %0d bytes into line frame %0d", payload_bytes, line_frame));
 
     // group 7 waits for its start point with member 24 alone, and a commit that adds member 43
     // takes effect half a word before the earliest start point
@@ -2630,6 +2644,10 @@ module keatite_vcat_tb;
     mfi_offset[43] = 12'hC50 - frame;
     line_reset_end(frame, 1'b1);
     spi_expect(REG_CONTROL, 16'h0000, 16'hFFFF, "first access after LINE_RESET was cleared");
+
+    // while the members lock again, with the LOA of groups 1 and 7 standing
+    lower_refusal(16'h0008);
+    note($sformatf("refusal cases done %0d bytes into line frame %0d", payload_bytes, line_frame));
 
     // members lock again at the H4 of the next frame, with no LOM
     wait_line(frame + 1, 0.6);
@@ -2687,9 +2705,8 @@ module keatite_vcat_tb;
   endtask
 
   task automatic spi_registers();
-    reg [15:0] value;
 
-    // reset values and unused addresses
+    // reset values
     spi_expect(REG_CONTROL, 16'h0000, 16'hFFFF, "CONTROL reset value");
     spi_expect(REG_GROUP_RESET, 16'h0000, 16'hFFFF, "GROUP_RESET reset value");
     spi_expect(REG_LCAS_MODE, 16'h0000, 16'hFFFF, "LCAS_MODE reset value");
@@ -2697,37 +2714,9 @@ module keatite_vcat_tb;
     spi_expect(REG_GROUP_STATUS + 15'd15, 16'h0000, 16'hFFFF, "GROUP_STATUS reset value");
     spi_expect(REG_SHADOW + 15'd47, 16'h0000, 16'hFFFF, "SHADOW reset value");
     spi_expect(REG_MEMBER_MFI + 15'd17, 16'h0000, 16'hFFFF, "MEMBER_MFI reset value");
-    spi_write(15'h00B, 16'hFFFF);
-    spi_expect(15'h00B, 16'h0000, 16'hFFFF, "unused address 00B");
-    spi_expect(15'h060, 16'h0000, 16'hFFFF, "unused address 060");
-    spi_expect(15'h1FF, 16'h0000, 16'hFFFF, "unused address 1FF");
-
-    // read and write fields
-    spi_write(REG_START_DEPTH, 16'hFFFF);
-    spi_expect(REG_START_DEPTH, 16'h003F, 16'hFFFF, "START_DEPTH written FFFF");
     spi_write(REG_GROUP_RESET, 16'hA5A5);
     spi_expect(REG_GROUP_RESET, 16'hA5A5, 16'hFFFF, "GROUP_RESET");
     spi_write(REG_GROUP_RESET, 16'h0000);
-    spi_write(REG_LCAS_MODE, 16'h5A5A);
-    spi_expect(REG_LCAS_MODE, 16'h5A5A, 16'hFFFF, "LCAS_MODE");
-    spi_write(REG_LCAS_MODE, 16'h0000);
-    spi_write(REG_INT_ENABLE, 16'hFFFF);
-    spi_expect(REG_INT_ENABLE, 16'h007F, 16'hFFFF, "INT_ENABLE written FFFF");
-    spi_write(REG_INT_ENABLE, 16'h0000);
-    spi_write(REG_SHADOW + 15'd17, 16'hFFFF);
-    spi_expect(REG_SHADOW + 15'd17, 16'h8F3F, 16'hFFFF, "SHADOW written FFFF");
-    spi_write(REG_SHADOW + 15'd17, 16'h0000);
-    spi_write(REG_ID, 16'h1234);
-    spi_expect(REG_ID, 16'h4B56, 16'hFFFF, "ID after a write");
-
-    // bits past the 40th are ignored, short frames are dropped
-    spi_frame(1'b0, REG_START_DEPTH, 16'h0011, 44, EFFECT_NONE, value);
-    spi_frame(1'b1, REG_START_DEPTH, 16'h0000, 44, EFFECT_NONE, value);
-    if (value !== 16'h0011)
-      fail($sformatf("44-bit read after a 44-bit write returns %04x, expected 0011", value));
-    spi_frame(1'b0, REG_START_DEPTH, 16'h0007, 39, EFFECT_NONE, value);
-    spi_frame(1'b0, REG_START_DEPTH, 16'h0007, 20, EFFECT_NONE, value);
-    spi_expect(REG_START_DEPTH, 16'h0011, 16'hFFFF, "START_DEPTH after frames of 39 and 20 bits");
 
     // commits of stopped groups: a valid set, a gap in the SQ, a refusal and its retry
     host_shadow(3, 1'b1, 4, 0);
@@ -2760,8 +2749,45 @@ module keatite_vcat_tb;
     expect_refused[6] = 1'b0;
     expect_loa[4] = 1'b0;
     spi_expect(REG_INT_STATUS, 16'h0000, 16'hFFFF, "INT_STATUS after clearing");
+  endtask
 
-    // lower group refused, then retried
+  // Fields, unused addresses and frame lengths, on a chip whose groups wait for their start
+  // point. START_DEPTH, LCAS_MODE, INT_ENABLE and the SHADOW entry of member 17 are put back.
+  task automatic register_fields();
+    reg [15:0] value;
+    spi_write(15'h00B, 16'hFFFF);
+    spi_expect(15'h00B, 16'h0000, 16'hFFFF, "unused address 00B");
+    spi_expect(15'h060, 16'h0000, 16'hFFFF, "unused address 060");
+    spi_expect(15'h1FF, 16'h0000, 16'hFFFF, "unused address 1FF");
+    spi_write(REG_START_DEPTH, 16'hFFFF);
+    spi_expect(REG_START_DEPTH, 16'h003F, 16'hFFFF, "START_DEPTH written FFFF");
+    spi_write(REG_LCAS_MODE, 16'h5A5A);
+    spi_expect(REG_LCAS_MODE, 16'h5A5A, 16'hFFFF, "LCAS_MODE");
+    host_lcas(16'h0000);
+    spi_write(REG_INT_ENABLE, 16'hFFFF);
+    spi_expect(REG_INT_ENABLE, 16'h007F, 16'hFFFF, "INT_ENABLE written FFFF");
+    host_int_enable(16'h0000);
+    spi_write(REG_SHADOW + 15'd17, 16'hFFFF);
+    spi_expect(REG_SHADOW + 15'd17, 16'h8F3F, 16'hFFFF, "SHADOW written FFFF");
+    host_shadow(17, shadow_enable[17], shadow_group[17], shadow_seq[17]);
+    spi_write(REG_ID, 16'h1234);
+    spi_expect(REG_ID, 16'h4B56, 16'hFFFF, "ID after a write");
+
+    // bits past the 40th are ignored, short frames are dropped
+    spi_frame(1'b0, REG_START_DEPTH, 16'h0011, 44, EFFECT_NONE, value);
+    spi_frame(1'b1, REG_START_DEPTH, 16'h0000, 44, EFFECT_NONE, value);
+    if (value !== 16'h0011)
+      fail($sformatf("44-bit read after a 44-bit write returns %04x, expected 0011", value));
+    spi_frame(1'b0, REG_START_DEPTH, 16'h0007, 39, EFFECT_NONE, value);
+    spi_frame(1'b0, REG_START_DEPTH, 16'h0007, 20, EFFECT_NONE, value);
+    spi_expect(REG_START_DEPTH, 16'h0011, 16'hFFFF, "START_DEPTH after frames of 39 and 20 bits");
+    host_depth(32);
+  endtask
+
+  // A lower group is refused and retried after a commit of another group. The chip's other
+  // alarms stand in INT_STATUS as given.
+  task automatic lower_refusal(input [15:0] standing);
+    host_int_enable(16'h0020);
     host_shadow(21, 1'b1, 13, 0);
     host_shadow(20, 1'b1, 13, 1);
     host_commit(16'h2000);
@@ -2784,12 +2810,18 @@ module keatite_vcat_tb;
     spi_expect(REG_COMMIT_REFUSED, 16'h0100, 16'hFFFF, "COMMIT_REFUSED of group 8 after its retry");
     spi_write(REG_COMMIT_REFUSED, 16'h0100);
     expect_refused[8] = 1'b0;
-    spi_expect(REG_INT_STATUS, 16'h0000, 16'hFFFF, "INT_STATUS after clearing group 8");
+    spi_expect(REG_INT_STATUS, standing, 16'hFFFF, "INT_STATUS after clearing group 8");
+    host_int_enable(16'h0000);
   endtask
 
   // T3 and T6 of the table-switch model on stopped groups, unused member slots, and a
   // repeated sequence number
   task automatic spi_tables();
+
+    // member 3 in group 6 and member 5 in group 4
+    host_shadow(3, 1'b1, 6, 0);
+    host_shadow(5, 1'b1, 4, 0);
+    host_commit(16'h0050);
 
     // member slots 48 to 63 of the per-member registers
     spi_write(REG_SHADOW + 15'd48, 16'hFFFF);
@@ -2799,13 +2831,13 @@ module keatite_vcat_tb;
     spi_expect(REG_MEMBER_RX + 15'd63, 16'h0000, 16'hFFFF, "unused address 17F");
 
     // two members with sequence number 0: the group does not start and reports LOA
-    host_shadow(30, 1'b1, 7, 0);
-    host_shadow(31, 1'b1, 7, 0);
-    host_commit(16'h0080);
-    spi_expect(REG_GROUP_LOA, 16'h0080, 16'hFFFF, "GROUP_LOA with SQ 0 twice");
-    check_group(7);
-    spi_write(REG_GROUP_LOA, 16'h0080);
-    expect_loa[7] = 1'b0;
+    host_shadow(30, 1'b1, 2, 0);
+    host_shadow(31, 1'b1, 2, 0);
+    host_commit(16'h0004);
+    spi_expect(REG_GROUP_LOA, 16'h0004, 16'hFFFF, "GROUP_LOA with SQ 0 twice");
+    check_group(2);
+    spi_write(REG_GROUP_LOA, 16'h0004);
+    expect_loa[2] = 1'b0;
 
     // T3: member 3 is enabled in group 6 and its shadow entry names group 12 disabled
     host_shadow(3, 1'b0, 12, 0);
@@ -2814,26 +2846,26 @@ module keatite_vcat_tb;
     spi_expect(REG_COMMIT_REFUSED, 16'h0000, 16'h1000, "COMMIT_REFUSED of group 12");
     host_shadow(3, 1'b1, 6, 0);
 
-    // T6: members 3 and 43 swap groups 6 and 4, so each commit is refused by the other
-    host_shadow(43, 1'b1, 4, 1);
+    // T6: members 3 and 42 swap groups 6 and 4, so each commit is refused by the other
+    host_shadow(42, 1'b1, 4, 1);
     host_commit(16'h0010);
     host_shadow(3, 1'b1, 4, 1);
-    host_shadow(43, 1'b1, 6, 0);
+    host_shadow(42, 1'b1, 6, 0);
     host_commit(16'h0050);
     spi_expect(REG_COMMIT, 16'h0050, 16'hFFFF, "COMMIT of a swap");
     spi_expect(REG_COMMIT_REFUSED, 16'h0050, 16'hFFFF, "COMMIT_REFUSED of a swap");
 
-    // the host splits the swap: member 43 is removed from group 4 first, and a commit of
+    // the host splits the swap: member 42 is removed from group 4 first, and a commit of
     // another group retries both
-    host_shadow(43, 1'b0, 6, 0);
+    host_shadow(42, 1'b0, 6, 0);
     host_commit(16'h0800);
     spi_expect(REG_COMMIT, 16'h0000, 16'hFFFF, "COMMIT after the removal");
     check_active(3, 16'h8401, 16'hFFFF);
-    check_active(43, 16'h0000, 16'h8000);
+    check_active(42, 16'h0000, 16'h8000);
     check_active(5, 16'h8400, 16'hFFFF);
-    host_shadow(43, 1'b1, 6, 0);
+    host_shadow(42, 1'b1, 6, 0);
     host_commit(16'h0040);
-    check_active(43, 16'h8600, 16'hFFFF);
+    check_active(42, 16'h8600, 16'hFFFF);
     check_group(4);
     check_group(6);
     spi_write(REG_COMMIT_REFUSED, 16'h0050);
@@ -2904,10 +2936,7 @@ module keatite_vcat_tb;
     spi_expect(REG_ID, 16'h4B56, 16'hFFFF, "ID");
     spi_expect(REG_VERSION, 16'h0001, 16'hFFFF, "VERSION");
     fork
-      begin
-        spi_registers();
-        spi_tables();
-      end
+      spi_registers();
       spi_line_resets();
     join
 
@@ -2931,10 +2960,8 @@ module keatite_vcat_tb;
 
   // T8: a refused stopped group is tried again after the SHADOW write that withdraws the move.
   // T2: SHADOW writes that land while queued commits walk the table.
-  task automatic run_retry();
+  task automatic retry_cases();
     real queue_write;
-    line_enable = 1'b0;
-    chip_start();
     host_shadow(3, 1'b1, 6, 0);
     host_commit(16'h0040);
     host_shadow(5, 1'b1, 4, 0);
@@ -2997,6 +3024,17 @@ module keatite_vcat_tb;
     check_group(11);
     clear_refused(16'h0200);
     check_refused();
+
+    // Clear the entries before the P3 plan. Member 22 locks at the H4 of line frame 1, so group
+    // 11 would begin line frame 2, and members 3 and 5 would hold up the commit of group 0.
+    host_shadow(3, 1'b0, 6, 0);
+    host_shadow(5, 1'b0, 4, 0);
+    host_shadow(22, 1'b0, 11, 0);
+    host_commit(16'h0850);
+    if (line_frame > 2 || (line_frame == 2 && payload_bytes >= 8 * depth_words))
+      fail("bench: the commit cases ran past the start point of line frame 2");
+    check_group(11);
+    note($sformatf("commit cases done %0d bytes into line frame %0d", payload_bytes, line_frame));
   endtask
 
   // MAIN
@@ -3051,8 +3089,7 @@ module keatite_vcat_tb;
       "groups16": watchdog_frames = 5;
       "mixed":    watchdog_frames = 24;
       "resets":   watchdog_frames = 7;
-      "spi":      watchdog_frames = 8;
-      "retry":    watchdog_frames = 3;
+      "spi":      watchdog_frames = 3;
       "overrun":  watchdog_frames = 7;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
@@ -3111,14 +3148,6 @@ module keatite_vcat_tb;
     @(run_begin);
     if (test_name == "overrun") begin
       run_overrun();
-      run_end();
-    end
-  end
-
-  initial begin : retry
-    @(run_begin);
-    if (test_name == "retry") begin
-      run_retry();
       run_end();
     end
   end
