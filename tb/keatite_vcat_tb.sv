@@ -53,6 +53,7 @@ module keatite_vcat_tb;
   localparam integer SPI_RSTN_WORD = 420;      // the same in the SPI run, during a write
   localparam integer LINE_RESET_CYCLES = 16;   // the line reset ends this many LCLK cycles after RSTN or its CONTROL write
   localparam integer NEVER = 32'h3FFF_FFFF;
+  localparam real    CLK_HALF = 5.714;         // the specification's 11.428 ns
   localparam real    LCLK_HALF = 6.43;
   localparam real    LCLK_PERIOD = 12.86;
   localparam real    SCK_HALF = 50.0;
@@ -140,13 +141,26 @@ module keatite_vcat_tb;
     $display("%10.3f us  %s", $realtime / 1000.0, text);
   endtask
 
+  // A delay computed at run time makes Verilator schedule the register updates of the whole
+  // design in its active region, which costs a quarter of the simulation time. Every delay in the
+  // bench is therefore a constant, and a computed wait is made of constant steps of 1 ps to 1 us.
+  task automatic wait_ns(input real span);
+    longint ps;
+    ps = longint'(span * 1000.0);
+    repeat (ps / 1000000) #(1000.0);
+    repeat (ps / 100000 % 10) #(100.0);
+    repeat (ps / 10000 % 10) #(10.0);
+    repeat (ps / 1000 % 10) #(1.0);
+    repeat (ps / 100 % 10) #(0.1);
+    repeat (ps / 10 % 10) #(0.01);
+    repeat (ps % 10) #(0.001);
+  endtask
+
   // CLOCKS
 
   initial begin : core_clock
-    if (!$value$plusargs("period_ns=%f", clk_period))
-      clk_period = 11.428;
     forever begin
-      #(clk_period / 2.0);
+      #(CLK_HALF);
       CLK = ~CLK;
     end
   end
@@ -1220,10 +1234,10 @@ module keatite_vcat_tb;
     integer waited;
     @(start_limit);
     frame = line_frame;
-    #(LCLK_PERIOD + START_CYCLES * clk_period);
+    wait_ns(LCLK_PERIOD + START_CYCLES * clk_period);
     waited = 0;
     while (waited < share_count(frame) - 1) begin
-      #(SHARE_CYCLES * clk_period);
+      wait_ns(SHARE_CYCLES * clk_period);
       waited = waited + 1;
     end
     for (g = 0; g < group_total; g = g + 1) begin
@@ -1468,7 +1482,7 @@ module keatite_vcat_tb;
         // 1 ns past the window, so that no LCLK edge meets the end of it
         fork
           begin
-            #(WRITE_CYCLES * clk_period + 1.0);
+            wait_ns(WRITE_CYCLES * clk_period + 1.0);
             write_effect(effect, effect_data);
           end
         join_none
@@ -1497,7 +1511,7 @@ module keatite_vcat_tb;
       if ($realtime > start)
         fail($sformatf("bench: SPI frame due at %0.3f us could not start in time", start / 1000.0));
       else
-        #(start - $realtime);
+        wait_ns(start - $realtime);
     end
     spi_read_bit = read;
     spi_address = address;
@@ -1592,7 +1606,7 @@ module keatite_vcat_tb;
         commit_pending[g] = 1'b1;
         count = count + 1;
       end
-    #((64.0 + 56.0 * count) * clk_period);
+    wait_ns((64.0 + 56.0 * count) * clk_period);
     model_update();
   endtask
 
@@ -1663,7 +1677,7 @@ module keatite_vcat_tb;
     if (taken && spe_offset % SPE_ROW_WORDS == 0)
       fail("bench: a taken J1 group after LINE_RESET needs an SPE word right before it");
     if (edge40 - SPI_EDGE40 - 5000.0 > $realtime)
-      #(edge40 - SPI_EDGE40 - 5000.0 - $realtime);
+      wait_ns(edge40 - SPI_EDGE40 - 5000.0 - $realtime);
     spi_frame_at(edge40 - SPI_EDGE40, 1'b0, REG_CONTROL, 16'h0000, 40, EFFECT_LINE_RELEASE, unused);
   endtask
 
@@ -2619,7 +2633,7 @@ module keatite_vcat_tb;
     spi_frame_at(edge40 - SPI_EDGE40, 1'b0, REG_COMMIT, 16'h0080, 40, EFFECT_NONE, unused);
     note_alignment(7, edge40_time);
     commit_pending[7] = 1'b1;
-    #(120.0 * clk_period);
+    wait_ns(120.0 * clk_period);
     model_update();
     wait_start(1, 1, 2);
     wait_start(7, 1, 3);
@@ -2670,7 +2684,7 @@ module keatite_vcat_tb;
       spi_write(REG_COMMIT, 16'h0020);
       begin
         @(spi_edge40);
-        #(24.0 * clk_period);
+        wait_ns(24.0 * clk_period);
         RSTN = 1'b0;
       end
     join
@@ -2970,7 +2984,7 @@ module keatite_vcat_tb;
     spi_expect(REG_COMMIT, 16'h0010, 16'hFFFF, "COMMIT of group 4 refused");
     spi_expect(REG_COMMIT_REFUSED, 16'h0010, 16'hFFFF, "COMMIT_REFUSED of group 4");
     host_shadow(3, 1'b1, 6, 0);
-    #(120.0 * clk_period);
+    wait_ns(120.0 * clk_period);
     spi_expect(REG_COMMIT, 16'h0000, 16'hFFFF, "COMMIT after the move was withdrawn by a SHADOW write");
     check_active(5, 16'h8400, 16'hFFFF);
     check_active(3, 16'h8600, 16'hFFFF);
@@ -2983,7 +2997,7 @@ module keatite_vcat_tb;
     queue_commits(16'hFFFF);
     queue_write = queue_edge40 + (QUEUE_STEP_CYCLES * 7 + QUEUE_CHECK_CYCLES + 24) * clk_period - SPI_EDGE40;
     host_shadow_at(queue_write, 22, 1'b1, 9, 0);
-    #((64.0 + 56.0 * 17.0) * clk_period);
+    wait_ns((64.0 + 56.0 * 17.0) * clk_period);
     check_commit(16'hFFFF);
     check_refused();
     check_tables(22);
@@ -3007,7 +3021,7 @@ module keatite_vcat_tb;
     queue_commits(16'h03FF);
     queue_write = queue_edge40 + (QUEUE_STEP_CYCLES * 9 + QUEUE_CHECK_CYCLES + 32) * clk_period - SPI_EDGE40;
     host_shadow_at(queue_write, 22, 1'b1, 9, 0);
-    #((64.0 + 56.0 * 10.0) * clk_period);
+    wait_ns((64.0 + 56.0 * 10.0) * clk_period);
     check_commit(16'hFFFF);
     check_refused();
     check_tables(22);
@@ -3017,7 +3031,7 @@ module keatite_vcat_tb;
     check_commit(16'hFFFF);
     check_refused();
     host_shadow(22, 1'b1, 11, 0);
-    #(120.0 * clk_period);
+    wait_ns(120.0 * clk_period);
     check_commit(16'hFFFF);
     check_tables(22);
     check_group(9);
@@ -3058,10 +3072,17 @@ module keatite_vcat_tb;
   initial begin : main
     integer g;
     integer m;
-    if (!$value$plusargs("period_ns=%f", clk_period))
-      clk_period = 11.428;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+
+    // CLK has a constant half period (see wait_ns)
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 2.0 * CLK_HALF;
+    if (clk_period < 1.999 * CLK_HALF || clk_period > 2.001 * CLK_HALF) begin
+      $display("BENCH FAIL %s: +period_ns=%0.3f, but the bench runs CLK at %0.3f ns only", test_name, clk_period, 2.0 * CLK_HALF);
+      $finish;
+    end
+    clk_period = 2.0 * CLK_HALF;
     source_defaults();
     model_reset();
     for (m = 0; m < member_total; m = m + 1) begin
@@ -3099,7 +3120,7 @@ module keatite_vcat_tb;
     note($sformatf("run %s, CLK period %0.3f ns", test_name, clk_period));
     #(1.0);
     -> run_begin;
-    #(watchdog_frames * 125000.0);
+    wait_ns(watchdog_frames * 125000.0);
     $display("BENCH FAIL %s watchdog at %0.3f us", test_name, $realtime / 1000.0);
     $finish;
   end
