@@ -14,11 +14,12 @@ Testbench
 Clocks and reset
 ~~~~~~~~~~~~~~~~
 
-CLK runs at the period given by ``+period_ns`` (11.428 ns), LCLK at 12.86 ns and SCK at 100 ns
-during SPI frames only, idle low. Every run starts with RSTN low. RSTN rises on a falling LCLK
-edge, half a cycle away from the edges that sample the line, so that the line reset ends in a
-known cycle (1.03 us into the run, 5.40 us in test=spi). SCLKO is compared with CLK at every LCLK
-edge, since the two clocks never share an edge.
+CLK runs at 11.428 ns, LCLK at 12.86 ns and SCK at 100 ns during SPI frames only, idle low. The
+bench stops with ``BENCH FAIL`` when ``+period_ns`` gives another CLK period, because its CLK
+half period is a constant (see Simulation time). Every run starts with RSTN low. RSTN rises on
+a falling LCLK edge, half a cycle away from the edges that sample the line, so that the line
+reset ends in a known cycle (1.03 us into the run, 5.40 us in test=spi). SCLKO is compared with
+CLK at every LCLK edge, since the two clocks never share an edge.
 
 Line source
 ~~~~~~~~~~~
@@ -97,8 +98,8 @@ data field. Writes that act on the bench's model (GROUP_RESET, LINE_RESET) are a
 model 8 CLK cycles after the 40th SCK edge, where the specification says they take effect at the
 latest. A commit of stopped groups is given 64 cycles plus 56 for each commit queued with it
 before the model applies it. Scenarios take the port one frame at a time, in turn. A frame can
-be given a start time, which the timed releases of LINE_RESET and the SHADOW writes of test=retry
-use.
+be given a start time, which the timed releases of LINE_RESET and the SHADOW writes of the commit
+cases in test=overrun use.
 
 Model
 ~~~~~
@@ -206,7 +207,7 @@ failures, and a watchdog ends it with ``BENCH FAIL`` after a fixed number of fra
 Runs
 ----
 
-The bench has seven runs, named by their plusarg. The scenarios of the mixed run use their own
+The bench has six runs, named by their plusarg. The scenarios of the mixed run use their own
 members and groups and run side by side, because the LCAS change and the SQC alarm each need a
 second control packet 16 frames after the first, which holds that run to line frame 17.6. The
 late lock of group 13 holds its start to line frame 18.3, and the second boundary of group 9
@@ -298,56 +299,90 @@ ends the run in line frame 22.1. Chip time is the simulated time at which the ru
        commit of group 1 pending for its boundary and falling 24 cycles after the write that
        commits stopped group 5. After it a read of ID 100 ns after RSTN rises, then COMMIT,
        ACTIVE, GROUP_STATUS and other reset values.
+
+       The table cases use the port while the groups wait. Their members (3, 5, 20, 21, 22,
+       30, 31 and 42) send MFI1 = 8 in line frame 0, so they lock only in line frame 9 and
+       their groups never start. Before the first start point: member slots 48 to 63 of
+       SHADOW, ACTIVE, MEMBER_MFI and MEMBER_RX, two members with SQ 0 in group 2, a disabled
+       shadow entry naming another group, and members 3 and 42 swapping groups 4 and 6, split
+       by the host into a removal and an addition. While the members lock again after
+       LINE_RESET, a refusal where the refused group is the lower one: member 20 is active in
+       group 13 and its shadow entry moves to group 8, whose commit is refused. An unrelated
+       commit of group 11 must then complete while group 8 stays refused and pending, and so
+       must the commit of group 13 that releases member 20, after which group 8's retry goes
+       through. INT_STATUS then shows the LOA of groups 1 and 7 alone.
      - 0.70 ms
-     - S5, T1
+     - S5, T1, T3, T5, T6
    * - test=spi
      - The line runs until the H4 of line frame 1 and is idle after it, and no member locks.
        A read while RSTN is low, and RSTN rising in the middle of a write (the write is ignored
        and the next frame is taken), placed so that the first J1 group comes in the first cycle
        after the line reset and must be dropped. LINE_RESET set by a write of FFFF and cleared
-       so that the next J1 group is dropped as well. Beside these, reset values, unused
-       addresses (member slots 48 to 63 of SHADOW, ACTIVE, MEMBER_MFI and MEMBER_RX too),
-       field widths, frames of 20, 39 and 44 bits, and commits of stopped groups including a
-       refusal and its retry after another group's commit. A second refusal where the refused group is the lower one:
-       member 20 is active in group 13 and its shadow entry moves to group 8, whose commit is
-       refused. An unrelated commit of group 11 must then complete while group 8 stays refused
-       and pending, and so must the commit of group 13 that releases member 20, after which
-       group 8's retry goes through. Two members with SQ 0 in group 7. A disabled shadow entry
-       naming another group, and members 3 and 43 swapping groups 4 and 6, split by the host
-       into a removal and an addition. RSTN rising in the middle of a write once more. The
-       reference model's words are compared with the output rule at time zero.
-     - 0.57 ms
-     - R9, T3, T5, T6
-   * - test=retry
-     - The line is idle. A refused stopped group whose entering member is withdrawn by a SHADOW
-       write must take its pending commit at once. Member 22, enabled in group 11, is moved to
-       group 9 by a SHADOW write in group 7's walk while 16 commits queue. Group 9 is refused,
-       group 11 lets the member go and group 9 then takes it. The member is moved back through
-       a refused commit of group 11 and a commit of group 9. A second move to group 9 lands in
-       group 9's own walk and leaves the member in group 11, and group 9's next commit is
-       refused. COMMIT, COMMIT_REFUSED, ACTIVE, SHADOW and GROUP_STATUS are read at each step.
-     - 0.26 ms
-     - T2, T5, T8
+       so that the next J1 group is dropped as well. Beside these, reset values, the
+       GROUP_RESET field, and commits of stopped groups including a refusal and its retry after
+       another group's commit. RSTN rising in the middle of a write once more. The reference
+       model's words are compared with the output rule at time zero.
+     - 0.24 ms
+     - R9, T5
    * - test=overrun
-     - 16 groups committed together at D = 32: group 0 with 18 members, of which members 0, 6
-       and 12 are 3 frames ahead of the others, and 15 groups of 2 with one member 3 frames
-       behind the other, so that every group starts on line frame 5. While the small groups
-       drain their D rows, group 0 gets one output word in 16, falls behind and overruns the
-       region of a member ahead. Its words are taken unchecked once the line is 337 words ahead
-       of its output, it must stop within 256 words, and GROUP_OVR, GROUP_LOA, INT_STATUS and
-       its restart on line frame 6 are checked.
+     - Commit cases first, while no group can start. A refused stopped group whose entering
+       member is withdrawn by a SHADOW write must take its pending commit at once. Member 22,
+       enabled in group 11, is moved to group 9 by a SHADOW write in group 7's walk while 16
+       commits queue. Group 9 is refused, group 11 lets the member go and group 9 then takes
+       it. The member is moved back through a refused commit of group 11 and a commit of group
+       9. A second move to group 9 lands in group 9's own walk and leaves the member in group
+       11, and group 9's next commit is refused. COMMIT, COMMIT_REFUSED, ACTIVE, SHADOW and
+       GROUP_STATUS are read at each step. The entries are cleared by 280 us, before member 22,
+       which locks in line frame 1, could start group 11.
+
+       Then 16 groups committed together at D = 32: group 0 with 18 members, of which members
+       0, 6 and 12 are 3 frames ahead of the others, and 15 groups of 2 with one member 3
+       frames behind the other, so that every group starts on line frame 5. While they wait,
+       unused addresses, field widths and frames of 20, 39 and 44 bits, with START_DEPTH,
+       LCAS_MODE, INT_ENABLE and the SHADOW entry of member 17 put back. While the small
+       groups drain their D rows, group 0 gets one output word in 16, falls behind and overruns
+       the region of a member ahead. Its words are taken unchecked once the line is 337 words
+       ahead of its output, it must stop within 256 words, and GROUP_OVR, GROUP_LOA, INT_STATUS
+       and its restart on line frame 6 are checked.
      - 0.80 ms
-     - P3
+     - T2, T5, T8, P3
 
-The set simulates about 5.80 ms of chip time. The model cases T4, P1 and the load preview of
-member 43 fit into test=mixed, and so does the second boundary of group 9, which ends that run
-0.47 ms after the start of group 13. P3 needs a run of its own, because every group must wait
-for members that lock in line frame 4 and start with a full backlog. The runs end as soon as their last check is done, and
-register reads are made while traffic runs or while the chip waits for lock.
+The set simulates 5.21 ms of chip time. The model cases T4, P1 and the load preview of member
+43 fit into test=mixed, and so does the second boundary of group 9, which ends that run 0.47 ms
+after the start of group 13. P3 needs a run of its own, because every group must wait for
+members that lock in line frame 4 and start with a full backlog. The host cases that need no
+line traffic (T2, T8, the table cases and the register fields) use the port in test=overrun and
+test=resets while their groups wait, so they add no chip time. The runs end as soon as their
+last check is done, and register reads are made while traffic runs or while the chip waits for
+lock.
 
-The time in Verilator depends mostly on the load of the machine. The design runs at 80 to 150 us
-of chip time per second. Sign-off runs the bench in parallel and reports the sum of the runs'
-wall times as rtl_simulation_s:
+Simulation time
+~~~~~~~~~~~~~~~
+
+The longest run is test=mixed, which is held to line frame 22.1 by the second boundary of group
+9. No run can reach that case sooner. A member locks at MFI1 = 1, so the first boundary a
+running group can meet is its MFI1 = 8 in line frame 8, and the group must then read 14 more
+frames (see Coverage).
+
+Verilator spends its time in the design, not in the bench. The bench's own code is under 1% of
+a profile of test=mixed, and the cost follows chip time whether the line carries traffic or not
+(21.9 M instructions per us of chip time in test=workload and 22.0 M in the idle-line run of
+commit 93a5e0f, counted with callgrind). Most of it goes to the clock gates, whose latches and
+gated clocks are evaluated in Verilator's active region at every clock edge, and to the 625
+triggers that are evaluated at every pass of that region.
+
+Every delay in the bench is a constant. A single delay computed at run time, such as a CLK half
+period taken from ``+period_ns`` or a wait of N cycles of it, makes Verilator copy the design's
+registers into NBA shadow variables in the active region. That gave 2,518 shadow variables and
+15,859 lines of code evaluated at every pass, against 342 and 44 lines with constant delays.
+Computed waits therefore go through ``wait_ns``, which is made of constant steps from 1 ps to
+1 us, and CLK has a constant half period. Every run prints the same lines as before the change,
+to the ns. Instructions fell by 18% (17.95 M per us of chip time in test=overrun), and the
+processor time fell much further, because the shorter code path suffers far less from a loaded
+machine.
+
+Sign-off runs the bench and reports the sum of the runs' processor times, as Verilator prints
+them, as rtl_simulation_s:
 
 .. list-table::
    :header-rows: 1
@@ -376,19 +411,26 @@ wall times as rtl_simulation_s:
      - 5.33 ms
      - 31.8 s
      - about 11
-   * - all seven runs, with the second boundary of group 9
+   * - all seven runs, with the second boundary of group 9 (commit 2f0dd46)
      - 5.80 ms
      - 48.4 s and 58.5 s
      - about 10 and about 16
+   * - the same seven runs (commit 93a5e0f)
+     - 5.80 ms
+     - 34.0 s
+     - about 5
+   * - six runs, retry and table cases folded (commit 3f05de7)
+     - 5.21 ms
+     - 35.8 s and 41.3 s
+     - about 6 and about 9
+   * - six runs, constant delays (commit 62b917b)
+     - 5.21 ms
+     - 14.9 s
+     - about 10
 
-The last row comes from commit 2f0dd46 (``make bench`` and the sign-off run below) on a machine
-busier than before, where the design ran at 80 to 125 us of chip time per second. Both took
-longer than the 40 s allowed, which sign-off reports as a note. At the speed of the row before
-it the set would take about 35 s. Built from commits 49aa665 and 2f0dd46 and run side by side,
-test=mixed took 13.4 s before the change and 18.1 s after it. The longest run is test=mixed, which is held to line frame
-22.1 by the second boundary of group 9. No run can reach that case sooner. A member locks at
-MFI1 = 1, so the first boundary a running group can meet is its MFI1 = 8 in line frame 8, and
-the group must then read 14 more frames (see Coverage).
+The rows up to commit 2f0dd46 were measured as the set grew. Every row up to commit 3f05de7 ran
+with a computed CLK half period. The last three rows come from ``signoff run --only
+lock,design,bench`` with one job.
 
 Read cover
 ~~~~~~~~~~
@@ -410,19 +452,19 @@ block of 8 bytes a member while the next block arrives. Every run prints the cou
    * - Run
      - Member words read at the writer
    * - test=groups16 (D = 1)
-     - 1,152 of 1,179
+     - 1,149 of 1,179
    * - test=resets (D = 1)
      - 208 of 208
    * - test=mixed (D = 32, after each group has drained its backlog)
-     - 24,882 of 48,736
+     - 33,047 of 63,674
    * - test=overrun
-     - 940 of 4,062
+     - 939 of 4,060
    * - test=workload (the window ends before the backlog of 32 rows drains)
      - 0 of 5,036
 
-The figures come from the sign-off run on commit c755774. The count shows that the runs keep
+The figures come from the sign-off run on commit 62b917b. The count shows that the runs keep
 reads at the writer, not that a read took the bank while the write of its word waited. We
-checked that with a debug build (not kept) that recorded, for each bank, the last write to leave
+checked that on commit c755774 with a debug build (not kept) that recorded, for each bank, the last write to leave
 its queue. In test=groups16 586 reads came within 10 cycles of the write of their own word, and
 26 of those followed a write that had waited in its queue while a read took the bank, in banks
 1, 2, 5, 6 and 7. In test=resets the count was 120 and 0, because its two groups leave the banks
@@ -451,7 +493,7 @@ Each counterexample of the protocol models is driven at the pins where a run can
        walk runs and must begin with both members, on F or, if the commit ends after the start
        point, on F + 1. It began on F with both.
    * - T2
-     - test=retry
+     - test=overrun
      - A write that lands before a group's commit begins is part of that group's table. Member
        22 is enabled in group 11, COMMIT is written with all 16 bits, and SHADOW moves the
        member to group 9 in group 7's walk, about 380 cycles into the queue. Group 9 is refused
@@ -465,9 +507,9 @@ Each counterexample of the protocol models is driven at the pins where a run can
        COMMIT_REFUSED, which read 0200. The chip's check came between 466 and 468 cycles after
        the COMMIT write against 461 by the sequencer's figures.
    * - T3
-     - test=spi, test=mixed
+     - test=resets, test=mixed
      - A member enabled in one group has its shadow entry written disabled in another, without
-       LCAS (spi) and with LCAS and an IDLE packet (mixed). The other group commits, and the
+       LCAS (resets) and with LCAS and an IDLE packet (mixed). The other group commits, and the
        member keeps its entry and its output.
    * - T4
      - test=mixed
@@ -483,12 +525,12 @@ Each counterexample of the protocol models is driven at the pins where a run can
        MFI 558 have left. Group 5 stays stopped after the walk and starts again in the new
        order once released.
    * - T5
-     - test=spi
-     - A refused stopped group is retried after another group's commit, both with the refused
-       group above and below the other.
+     - test=spi, test=resets
+     - A refused stopped group is retried after another group's commit, with the refused group
+       above the other (spi) and below it (resets).
    * - T6
-     - test=spi
-     - Members 3 and 43 swap groups 4 and 6 and both commits are refused. The host removes one
+     - test=resets
+     - Members 3 and 42 swap groups 4 and 6 and both commits are refused. The host removes one
        member from its group, a commit of another group retries both, and the member is added
        after.
    * - T7
@@ -497,7 +539,7 @@ Each counterexample of the protocol models is driven at the pins where a run can
        its packet sends FIXED. Group 0's commit is refused with COMMIT_REFUSED[0] and group 11
        keeps the member.
    * - T8
-     - test=retry
+     - test=overrun
      - Group 4 is refused because member 3 is still in group 6, and a SHADOW write withdraws
        the move. The pending commit must be taken without any other commit. The case of a new
        good packet is not driven, since it needs locked members and a 16-frame packet.
@@ -543,8 +585,9 @@ file.
 Coverage
 ~~~~~~~~
 
-Coverage and mutants are measured over all seven runs, with no exclusions (``signoff run --only lock,design,bench,coverage,mutants``
-on commit 2f0dd46, 32 min with two cores on a machine with a load of about 16):
+Coverage and mutants are measured over all six runs, with no exclusions (``signoff run --only
+lock,design,bench,coverage,mutants`` on commit 62b917b, 9 min with three jobs on a machine with a
+load of about 10, in which the bench item reported rtl_simulation_s 17.5 s):
 
 .. list-table::
    :header-rows: 1
@@ -553,10 +596,10 @@ on commit 2f0dd46, 32 min with two cores on a machine with a load of about 16):
      - Result
      - Bar
    * - Lines
-     - 1,359 of 1,361 (99.85%)
+     - 1,396 of 1,398 (99.86%)
      - 90%
    * - Branches
-     - 595 of 600 (99.17%)
+     - 607 of 612 (99.18%)
      - 90%
    * - Mutants over all modules
      - 28 of 30 (93.3%), one more set aside
@@ -585,9 +628,10 @@ The places not reached are these:
    * - reset_sync, the test arm of the reset select
      - As above.
 
-The SPE gaps catch the line FIFO's Gray pointer bit stuck at 0. The mutant report names
-test=retry as the catching run for six mutants, among them the sequencer's refusal flag
-(job_refused) and list end (list_last). The table lists the mutants that survived run r26 or
+The SPE gaps catch the line FIFO's Gray pointer bit stuck at 0. The mutant report names one
+catching run for each mutant. On commit 62b917b it names test=spi for the sequencer's refusal
+flag (job_refused) and list end (list_last), which it gave to test=retry before that run was
+folded into test=overrun. The table lists the mutants that survived run r26 or
 the run on commit 38bd810. Three stay listed, because no input sequence can tell them from the
 design:
 

@@ -48,9 +48,9 @@ r26 comes from commit 9b98520 with the RTL of ee692ab and the floorplan of r24.
 | Throughput | 6N - 5M >= 0 over 10,000 cycles (48 members, D = 32) | N = 9,952, M = 10,000, margin 9,712 | bench test=workload, commit b23ad5a; r26 |
 | Deskew read request to reassembly buffer | at most 5 cycles | 5 cycles (RTL assertion in every run) | commit 9f4d5a2 |
 | Crossbar select to output register | at most 4 cycles | 4 cycles (RTL assertion in every run) | commit 1231249 |
-| Bench | at most 12 runs, under 40 s | 7 runs, all pass; 49.2 s in CI beside other runs, 48.4 s at a machine load of about 10 | commit ec2c25b (CI), commit 2f0dd46 |
-| Coverage | 90% of lines and branches | 99.85% of lines, 99.17% of branches | run r26, signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 (3 survivors, each argued in doc/verification.rst; one set aside by rule) | commit ec2c25b (CI), signoff mutants |
+| Bench | at most 12 runs, under 40 s | 6 runs, all pass; 14.9 s at a machine load of about 10 (was 48.4 to 49.2 s for 7 runs) | commit 62b917b, `signoff run --only lock,design,bench` |
+| Coverage | 90% of lines and branches | 99.86% of lines, 99.18% of branches | commit 62b917b, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 (3 survivors, each argued in doc/verification.rst; one set aside by rule) | commit 62b917b (as in CI at ec2c25b), signoff mutants |
 | Gate-level bench | passes on the routed netlist | passes | run r26, signoff gatesim |
 | Size | planned about 103,000 cells at PREFETCH_WORDS = 1 (first synthesis); ceiling 206,000 | 102,770 cells, buffers and ties aside; 22,006 flops | run r26, signoff size |
 | Die | fixed at RTL freeze: 4,130 x 4,162 um (at most 17,189,060 um2) | 4,130 x 4,162 um, core 3,419.52 x 3,451.14 um; 57.6% with cells and macros | run r26 |
@@ -78,10 +78,11 @@ Closed:
 - Specification (doc/plan.rst, doc/interface.rst) and the design review table (doc/design_review.rst).
 - Full RTL at full size: 48 members, 16 groups, eight 2048x64 banks, two 256x32 corner-turn macros,
   the 96-pad ring.
-- The self-checking testbench: seven runs, all passing through sign-off with coverage (in CI) and
-  mutants above their bars. The Murphi counterexamples T1 to T8, P1, P2 and P3 are bench cases,
-  every run prints a cover count of reads at the writer (S5), and test=spi compares the output
-  rule with the reference model's vectors.
+- The self-checking testbench: six runs, all passing through sign-off with coverage and mutants
+  above their bars, in 14.9 s against the 40 s budget (commit 62b917b). The Murphi
+  counterexamples T1 to T8, P1, P2 and P3 are bench cases, every run prints a cover count of
+  reads at the writer (S5), and test=spi compares the output rule with the reference model's
+  vectors.
 - Constraints for the `func` and `shift` modes, with every clock crossing listed in the sign-off
   configuration. The shift budgets follow from the tester timing in doc/interface.rst.
 - The flow from the checkout to a routed GDS with seal ring, fill and bond pads (`make gds`), and
@@ -119,9 +120,6 @@ Open (figures in signoff/pending):
 - Mutants: host_regs commit_set reset, the sequencer's walk_held[1] and walk_record_valid reset
   survive, each with its argument in doc/verification.rst that no input sequence tells them from
   the design.
-- Bench time: the case that catches job_frame[1] into group 9's cursor start costs 0.47 ms of chip
-  time, and the seven runs took 48.4 to 49.2 s against the 40 s budget on a loaded machine. The
-  budget is not shown met.
 - The bench's test=overrun shows a region overrunning with every input inside the specification
   (16 groups starting together at D = 32, an 18-member group behind 15 small ones). The chip
   reports it as specified (OVR and LOA, restart on the next frame), and the design question stays
