@@ -141,9 +141,10 @@ module keatite_vcat_tb;
     $display("%10.3f us  %s", $realtime / 1000.0, text);
   endtask
 
-  // A delay computed at run time makes Verilator schedule the register updates of the whole
-  // design in its active region, which costs a quarter of the simulation time. Every delay in the
-  // bench is therefore a constant, and a computed wait is made of constant steps of 1 ps to 1 us.
+  // A delay computed at run time makes Verilator copy the design's registers into shadow
+  // variables in its active region, which made every run two to three times slower. Every delay
+  // in the bench is therefore a constant, and a computed wait is made of constant steps of 1 ps
+  // to 1 us.
   task automatic wait_ns(input real span);
     longint ps;
     ps = longint'(span * 1000.0);
