@@ -618,7 +618,8 @@ The places not reached are these:
      - Reason
    * - line_fifo, the write into a full FIFO (``else if (wr_en & full)`` and the line after it)
      - The FIFO is sized so that the specified clocks never fill it, and the RTL asserts that it
-       never overflows, so a run that slows CLK to reach it stops on the assertion.
+       never overflows. The bench runs CLK at 11.428 ns only, so no run can reach it, and a CLK
+       slow enough to fill the FIFO would stop on the assertion.
        FIFO_STATUS reads zero in every alarm check.
    * - output_stage, the test arm of the SD select
      - TEST is static low in functional operation. Scan shift is simulated through every chain
