@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/port_pins.tcl
 
 read_libraries
 read_db $build/route/routed.odb
@@ -23,8 +24,10 @@ while {$antenna_nets > 0 && $rounds < 3} {
     global_connect
     check_placement
     incr rounds
+    set port_nets [hold_port_nets]
     detailed_route -output_drc $reports/drc_antenna_$rounds.rpt -droute_end_iter 64 -verbose 1
     set violations [detailed_route_num_drvs]
+    release_port_nets $port_nets
     puts "antenna round $rounds: $violations routing violations"
     set antenna_nets [check_antennas -report_file $reports/antenna_route_$rounds.txt]
 }

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/port_pins.tcl
 
 read_corner_libraries
 read_db $build/route/antennas.odb
@@ -121,8 +122,11 @@ foreach net [dict values $dirty] {
 puts "eco: [expr {[llength [array names before]]}] cells before, [llength [$block getInsts]] after, [dict size $dirty] nets rerouted"
 global_route -end_incremental
 
+set port_nets [hold_port_nets]
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
-puts "eco: [detailed_route_num_drvs] routing violations"
+set violations [detailed_route_num_drvs]
+release_port_nets $port_nets
+puts "eco: $violations routing violations"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
