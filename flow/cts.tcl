@@ -777,7 +777,7 @@ foreach pin $macro_pins {
     [$leaf findITerm X] connect $leaf_net
     $pin connect $leaf_net
     puts [format "%s: registers from %.3f ns, tapped on %s" [$macro getName] $earliest [$sram_tap getName]]
-    set first_register($pin) $first
+    set sram_registers($pin) $registers
     set sram_leaf($pin) $leaf
     incr index
 }
@@ -786,32 +786,39 @@ foreach pin $macro_pins {
 # The leaf's wire from a shared delay chain net can be long: bank 5 hung on
 # channel B's chain from across the middle gap and led by 0.69 ns (r28). A
 # macro that leads its earliest register by less than 1.0 ns at slow is moved
-# up the tree by the shortfall.
+# up the tree by the shortfall. The check runs again after timing repair:
+# in r34 the balance and repair that followed it left bank 5 only 0.738 ns
+# ahead of a register that had not been its earliest when it was hung.
 set least_lead 1.0
-for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
-    set moved 0
-    foreach pin $macro_pins {
-        set leaf_input [$sram_leaf($pin) findITerm A]
-        set lead [expr {[arrival [pin_name [$first_register($pin) findITerm CLK]]] - [arrival [pin_name $pin]]}]
-        if {$lead >= $least_lead} {
-            continue
+proc lead_srams {} {
+    global macro_pins sram_leaf sram_registers least_lead
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set moved 0
+        foreach pin $macro_pins {
+            set leaf_input [$sram_leaf($pin) findITerm A]
+            set earliest [tcl::mathfunc::min {*}[lmap register $sram_registers($pin) {arrival [$register getName]/CLK}]]
+            set lead [expr {$earliest - [arrival [pin_name $pin]]}]
+            if {$lead >= $least_lead} {
+                continue
+            }
+            set time [expr {[arrival [pin_name $leaf_input]] - ($least_lead - $lead)}]
+            set higher [tap_above $leaf_input $time]
+            if {$higher eq ""} {
+                puts [format "%s: leads by %.3f ns, no earlier tap" [[$pin getInst] getName] $lead]
+                continue
+            }
+            $leaf_input disconnect
+            $leaf_input connect $higher
+            puts [format "%s: leads by %.3f ns, tapped on %s" [[$pin getInst] getName] $lead [$higher getName]]
+            incr moved
         }
-        set time [expr {[arrival [pin_name $leaf_input]] - ($least_lead - $lead)}]
-        set higher [tap_above $leaf_input $time]
-        if {$higher eq ""} {
-            puts [format "%s: leads by %.3f ns, no earlier tap" [[$pin getInst] getName] $lead]
-            continue
+        if {!$moved} {
+            return
         }
-        $leaf_input disconnect
-        $leaf_input connect $higher
-        puts [format "%s: leads by %.3f ns, tapped on %s" [[$pin getInst] getName] $lead [$higher getName]]
-        incr moved
-    }
-    if {!$moved} {
-        break
     }
 }
+lead_srams
 global_connect
 detailed_placement -max_displacement $max_displacement
 check_placement
@@ -1029,6 +1036,7 @@ repair_timing -setup -sequence sizeup,swap,buffer -repair_tns 0 -skip_last_gasp 
 repair_timing -setup -repair_tns 0 -max_utilization 70
 repair_timing -hold -hold_margin 0.15 -max_utilization 70 -max_buffer_percent 20
 source $::env(FLOW_DIR)/shift_hold.tcl
+lead_srams
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
