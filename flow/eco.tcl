@@ -37,11 +37,12 @@ if {$violations > $route_violation_limit} {
 
 # PARASITICS
 # The routed wires are extracted, and both corners read the same file.
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-proc read_extraction {spef} {
-    global rcx_rules
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $spef
+# Extraction runs in a session of its own, because it merges the router's
+# short jogs into diagonal segments, which then stopped the incremental
+# route with DRT-1010 (run r30).
+proc read_extraction {db spef} {
+    exec env FLOW_EXTRACT_DB=$db FLOW_EXTRACT_SPEF=$spef openroad -no_init -exit \
+        $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }
@@ -57,7 +58,7 @@ proc report_eco {file} {
     report_check_types -max_slew -max_capacitance -violators >> $file
 }
 set_parasitics
-read_extraction $reports/before.spef
+read_extraction $build/route/antennas.odb $reports/before.spef
 report_eco $reports/before.txt
 
 # CELLS BEFORE
@@ -90,7 +91,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
@@ -132,8 +133,8 @@ global_connect
 check_placement
 check_antennas -report_file $reports/antenna.txt
 
-# REPORTS
-read_extraction $reports/after.spef
-report_eco $reports/after.txt
-
 write_db $build/route/eco.odb
+
+# REPORTS
+read_extraction $build/route/eco.odb $reports/after.spef
+report_eco $reports/after.txt
