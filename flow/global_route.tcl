@@ -89,13 +89,15 @@ pin_access
 
 # Metal2 is left mostly to pin access. In r25 the router found 90% of its
 # violations on Metal2 in rows of dense logic, where Via1 landings and short
-# hops between neighbouring pins fill the layer. The guides therefore take
-# about a third of Metal2. With 0.6 on Metal2 and 0.4 on Metal3 the route
-# still overflowed after 50 rounds, and 0.65 with 0.25 cleared in 23.
-set_global_routing_layer_adjustment Metal2 0.65
+# hops between neighbouring pins fill the layer, so the guides take half of
+# Metal2. At 0.65 the vertical layers ran short beside the corner-turn
+# macros, and the rounds that cleared the overflow sent nets round: in r34 a
+# clock leaf there carried 0.80 pF and a 2-load signal net 0.85 pF. Metal4
+# and Metal5 are only a quarter used, so they give back more.
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 set reports $build/route
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
