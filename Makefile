@@ -121,7 +121,7 @@ $(BUILD)/route/routed.odb: $(BUILD)/droute/inputs.sha
 route: $(BUILD)/route/routed.odb
 
 # ANTENNAS
-$(eval $(call stamp,antennas,$(BUILD)/route/routed.odb flow/antennas.tcl flow/port_pins.tcl $(SETTINGS)))
+$(eval $(call stamp,antennas,$(BUILD)/route/routed.odb flow/antennas.tcl flow/antenna_rounds.tcl flow/port_pins.tcl $(SETTINGS)))
 $(BUILD)/route/antennas.odb: $(BUILD)/antennas/inputs.sha
 	$(OPENROAD) flow/antennas.tcl 2>&1 | tee $(BUILD)/route/antennas.log
 antennas: $(BUILD)/route/antennas.odb
@@ -129,7 +129,7 @@ antennas: $(BUILD)/route/antennas.odb
 # ECO
 # Slew, capacitance, setup and hold are repaired on extracted parasitics, and
 # the changed nets are routed again.
-$(eval $(call stamp,eco,$(BUILD)/route/antennas.odb flow/eco.tcl flow/extract.tcl flow/port_pins.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
+$(eval $(call stamp,eco,$(BUILD)/route/antennas.odb flow/eco.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/port_pins.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
 $(BUILD)/route/eco.odb: $(BUILD)/eco/inputs.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
 eco: $(BUILD)/route/eco.odb

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/port_pins.tcl
+source $::env(FLOW_DIR)/antenna_rounds.tcl
 
 read_corner_libraries
 read_db $build/route/antennas.odb
@@ -128,6 +129,10 @@ detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 release_port_nets $port_nets
 puts "eco: $violations routing violations"
+
+# ANTENNAS
+# Rerouted nets broke the ratio again: 59 nets after the ECO's route on r30.
+lassign [repair_antenna_rounds $reports $violations] rounds antenna_nets violations
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
