@@ -32,3 +32,8 @@ r30_merged_global_route,2026-12-23,49aa665,detailed route of the merged flow to 
 r33_route_pin_density,2026-12-23,402e4f2,detailed route iteration 1 of the stepped stage (stopped by hand; padded placement and pin access on the r25 floorplan; Metal2 0.25),-1.13,-296.88,-0.47,0,66450,6792147
 r31_clock_tree_second,2026-12-23,484ca66,clock tree (channels tapped per bank column; leaf nets split to a 120 um span; shift-mode hold repair); quick global route estimate only,-0.42,-4.07,0.10,,,6981916
 r32_rtl_paths,2026-12-23,e37f9ab,placement (crossbar block stage; sequencer lists of four places; tracker one-hot select; corner turn output register; writer head copy),-0.36,-4.41,,,,6508000
+r34_main_global_route,2026-12-23,93a5e0f,global route of main (r32 RTL; r31 tree; Metal2 0.65): nets sent round beside the corner-turn macros,-11.06,-6080.72,-2.25,0,,7162761
+r35_antenna_eco_stages,2026-12-23,dbd0b34,antenna stage and ECO on r30's converged route (port nets held special; extraction in its own session): 0 router violations each,-4.12,-479.23,-0.09,0,0,
+r36_sram_lead,2026-12-23,d2d8c00,clock tree on r34's placement (SRAM lead checked against all registers and again after repair),-0.43,-4.42,0.10,,,
+r37_route_adjustments,2026-12-23,31b59e8,global route of r34's tree with Metal2/Metal4/Metal5 adjusted 0.5/0.1/0.1,-0.71,-62.40,0.05,0,,7115584
+r38_main_route,2026-12-23,31b59e8,clock tree and global route of main (r36 and r37 changes); detailed route started,-2.11,-69.17,0.04,0,,7119917

@@ -25,18 +25,18 @@ r26 comes from commit 9b98520 with the RTL of ee692ab and the floorplan of r24.
 | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing, drc, lvs, antenna, slack, clocks, electrical and size miss (grid and ir failed only on their stale pending rows) | run r26, `signoff run` |
 | Core clock CLK, setup | 87.5 MHz (11.428 ns) | WNS -7.93 ns, TNS -1,843 ns, 2,101 of 45,271 endpoints | run r26, signoff slack |
 | Hold | no miss at any corner | -0.64 ns at fast (1,909 endpoints), -0.57 ns at slow | run r26, signoff slack |
-| Core clock CLK, global route (estimate) | sign-off | WNS -2.71 ns, TNS -386.00 ns, hold -0.03 ns (Metal2 adjusted 0.65); -1.26 ns, TNS -80.41 ns with 0.45 | run r30, commits 49aa665 and 38bd810 |
-| Global route | no overflow | 0 overflow after 23 rounds with Metal2 adjusted 0.65 (10 rounds with 0.45) | run r30, commit 49aa665 |
-| Detailed route | no violation | 0 router violations after 22 iterations (73 min); r26's route had stopped after two at 73,644 | run r30, commit 49aa665 |
+| Core clock CLK, global route (estimate) | sign-off | WNS -2.11 ns (one weak gate on a long wire), TNS -69.17 ns, hold +0.04 ns with Metal2 adjusted 0.5; r34 at 0.65: -11.06 ns, TNS -6,080.72 ns, hold -2.25 ns | run r38, commit 31b59e8; run r34, commit 93a5e0f |
+| Global route | no overflow | 0 overflow after 12 rounds with Metal2 adjusted 0.5 (21 rounds at 0.65 in r34) | run r38, commit 31b59e8 |
+| Detailed route | no violation | 0 router violations after 22 iterations (73 min), then 0 after the antenna stage and 0 after the ECO's route; main's RTL and tree (r38) not yet routed in detail | run r30, commit 49aa665; run r35, commit dbd0b34 |
 | DRC | no marker | 14,047 markers in 17 rule items, most from the route | run r26, signoff drc |
 | LVS | clean | 5,261 shorts from the route; every other item passes | run r26, signoff lvs |
-| Antennas | ratio at most 200 | 195 nets over, worst 763.78 | run r26, signoff antenna |
+| Antennas | ratio at most 200 | 195 nets over, worst 763.78 (sign-off); the antenna stage leaves 0 nets over on r30's route after 3 rounds (flow check, not sign-off) | run r26, signoff antenna; run r35 |
 | IR drop | at most 3% | 0.75% on VDD, 1.67% on VSS | run r26, signoff ir |
 | Electromigration | DCCURRENTDENSITY of the technology LEF | every wire and via passes; worst pad strap cut 0.041 of its limit with the redrawn arrays (r26: 1.01) | run r29 on r26's route, scripts/check_em.py |
 | Power | (none) | 129.3 mW, of which clock 49.0 mW and pads 32.6 mW | run r26, signoff power |
 | CLK insertion delay | at most 3.5 ns | 4.89 ns max, 3.27 ns mean at slow; 2.57 ns max at fast. On the new tree at global route: 4.00 ns max, 2.92 ns mean at slow | run r26, scripts/insertion_delay.tcl; run r30 (global-route estimate) |
 | CLK port registers | within 0.5 ns (sign-off) | 0.78 ns at slow, 0.58 ns at typ | run r26, signoff clocks |
-| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | at least 0.91 ns slow, 0.35 ns fast | run r26, scripts/insertion_delay.tcl |
+| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | at least 0.91 ns slow, 0.35 ns fast; on main's tree at least 1.032 ns slow and 0.425 ns fast (placement parasitics) | run r26 and run r36, scripts/insertion_delay.tcl |
 | System bus to SCLKO | 4.6 ns max, -1.0 ns min, 10 pF | setup +1.011 ns (slow), hold +0.112 ns (fast) | run r26, `make io-budget` |
 | Line bus to LCLK | 5.8 ns max, 1.0 ns min | setup +5.157 ns, hold -0.144 ns (slow) | run r26, `make io-budget` |
 | SPI to SCK | 40 ns in and out | SMISO setup +1.085 ns (slow), SMOSI hold -0.006 ns (fast) | run r26, `make io-budget` |
@@ -58,13 +58,13 @@ r26 comes from commit 9b98520 with the RTL of ee692ab and the floorplan of r24.
 ## Status
 
 The sign-off figures above come from run r26 on commit 9b98520 (runs/r26_full_signoff.rst), the
-last full run. Main has moved on since then, and its newer figures name their runs: r27 (the
-sequencer's refill pick and bank select copies), r28 (the clock tree), r29 (pad strap arrays,
-fill and bond pads on r26's route), r30 (the merged flow through detailed route, commit 49aa665),
-r31 (a second clock tree pass, judged at a quick global route), r32 (the crossbar, sequencer,
-tracker and writer paths in the RTL, judged at placement) and r33 (the Metal2 violations against
-pin density). None of these has been through a full sign-off yet, and the RTL of r32 and the
-tree of r31 have not yet been through a route.
+last full run. Main has moved on since then, and its newer figures name their runs: r27 to r33
+(RTL paths, clock tree, pad straps, fill and bond pads, the merged flow, pin density), r34 (main
+to global route, where nets went round beside the corner-turn macros), r35 (the antenna stage
+and the ECO made to run on r30's converged route), r36 (the SRAM lead check), r37 (the global
+route adjustments) and r38 (main at commit 31b59e8 through global route, detailed route
+started). None of these has been through a full sign-off yet, and the RTL of r32 with the tree
+of r36 has not yet been routed in detail.
 
 The chip is not signed off. signoff/pending lists every miss with its figure.
 
@@ -96,23 +96,22 @@ Closed:
 - `make model`: both Murphi models pass (doc/models.rst).
 
 Open (figures in signoff/pending):
-- The merged flow's detailed route converges to 0 router violations (r30), but its antenna
-  stage stops with DRT-0206 on 16 input port nets (stubs at the pads' outer edge that the
-  router cannot reach), so the ECO, GDS and sign-off have not run on that route. Sign-off's
-  routing, drc, lvs and antenna misses in signoff/pending are r26's, from the route that stopped
-  after two iterations.
-- Timing: at global route of r30 setup is -2.71 ns with Metal2 adjusted 0.65 (-1.26 ns with
-  0.45), led by the crossbar's logic spread over 2 mm of the east strip and the sequencer's
-  word_member paths. The RTL of r32 takes those paths back at placement (WNS -0.45 to -0.36 ns,
-  TNS -23.78 to -4.41 ns, 203 failing endpoints to 36, 106,373 cells), not yet routed. r26's sign-off figures (setup -7.93 ns, hold -0.64 ns, removal -0.26 ns,
-  slew on 592 pins) stand until the next full run.
-- Clock tree: insertion 4.00 ns at slow at global route of r30 (limit 3.5 ns). The tree now on
-  main (r31, commit 484ca66, not yet routed) reads 3.48 ns on a quick global route, with clock
-  pin slew up to 338 ps at typ (limit 150 ps) and banks 4 and 5's SRAMs under their 0.35 ns lead
-  at fast (0.336 and 0.255 ns). The port registers spread 0.04 ns (r28).
+- Route: the detailed route, antenna stage and ECO have not yet run on main's RTL and tree. On
+  r30's route the antenna stage now ends with 0 nets over the ratio and 0 router violations, and
+  the ECO runs to its end (r35), but its setup repair gained nothing there (-4.01 to -4.12 ns, old
+  RTL). Sign-off's routing, drc, lvs and antenna misses in signoff/pending are still r26's.
+- Timing: at global route of r38 setup is -2.11 ns on one weak gate driving a long wire in the
+  sequencer (one of 42 slew misses left after repair), then -0.72 ns on the clock gate enables of
+  the member tracker and the sequencer, which take their clock about 1 ns before the leaves that
+  launch them. The setup repair at global route takes only the worst endpoint a pass. r26's
+  sign-off figures (setup -7.93 ns, hold -0.64 ns, removal -0.26 ns, slew on 592 pins) stand until
+  the next full run.
+- Clock tree: insertion 4.00 ns at slow at global route of r30 (limit 3.5 ns); the tree on main
+  reads up to 3.35 ns at slow on placement parasitics (r36), not yet routed. Clock pin slew at typ
+  reached 338 ps on a quick global route of r31 (limit 150 ps) and has not been measured since.
 - I/O budget: line input hold at LD is not yet met at global route (ld_q[30], -0.16 ns within the
-  0.1 ns margin), since LCLK's pad stands at the south-west corner and the registers along 2.7 mm
-  of the west edge.
+  0.1 ns margin, r30), since LCLK's pad stands at the south-west corner and the registers along
+  2.7 mm of the west edge.
 - Sign-off's drc and lvs have not yet read the bond pads and the new fill.
 - Sign-off's grid check accepts a feed point that lies on no wire of its net, so
   `make check-sources` checks the points of `power.sources` itself (pending row
