@@ -64,5 +64,14 @@ Results
 r30 carries the old RTL and tree, with -2.71 ns at global route, so its timing says little about
 the ECO's reach. The setup repair's -0.73 ns on the old wires became -4.12 ns once the changed
 nets were routed again; that was not traced. The 59 antenna nets after the ECO's route led to
-the antenna rounds in the ECO itself (``flow/antenna_rounds.tcl``), which were then run on this
-ECO database (below).
+the antenna rounds in the ECO itself (``flow/antenna_rounds.tcl``). We ran those rounds on this
+ECO database through ``flow/antennas.tcl`` (commit 943c0f5)::
+
+    antenna round 1: 0 routing violations
+    antenna round 2: 0 routing violations
+    antenna round 3: 0 routing violations
+    antennas: 0 nets over the ratio after 3 rounds, 0 routing violations
+
+The nets over the ratio went from 59 to 3, 1 and 0, with 100, 3 and 1 diodes. The ECO stage with
+the rounds inside it has not run as one piece, and sign-off's antenna check has not read the
+result.
