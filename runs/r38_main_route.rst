@@ -49,3 +49,16 @@ packet gates). The setup repair at global route takes only the worst endpoint ea
 The global route does not meet the -0.1 ns aim. The detailed route was started anyway, since the
 route count at Metal2 0.5 is the open question of r37, and the slew misses and the ICG paths
 are for the ECO and the next tree and RTL changes.
+
+Detailed route
+--------------
+
+``flow/detail_route.tcl`` converged in 3,289 s (8 threads), with these counts per iteration
+(``route/iterations.txt``)::
+
+    64999 22712 21203 1183 123 95 65 50 49 49 33 32 32 4 4 3 3 2 2 2 1 1 0
+
+r30 at Metal2 0.65 gave 61,803 and 14,769 in its first two iterations and 0 after 22, in
+73 minutes. So the wider Metal2 share at global route costs about 8,000 violations in the second
+iteration and one iteration in all, and the route is 18 minutes shorter. ``check_antennas`` on
+the routed database finds 270 nets over the ratio (293 pins).

@@ -8,15 +8,15 @@ differential delay in eight 2048x64 SRAM banks, and delivers up to 16 reassemble
 sequence tables and reads alarms over SPI. The chip is one flat level, `keatite_vcat`, with a
 96-pad ring, ten SRAMs and the core logic.
 
-![routed layout of run r30](runs/routed.png)
+![routed layout of run r38](runs/routed.png)
 
 ## Targets and results
 
 Each row names the run and commit its figure comes from. The picture (flow/layout_png.py) is the
-routed database of r30 (commit 49aa665), whose detailed route converged: banks in blue, the
-corner-turn macros against the west core edge, the west strip (line receiver, member tracker,
-writer) and the east strip (sequencer, reassembly buffer, crossbar, output registers), the two
-bank channels, and the empty middle gap and bands. Sign-off figures are on the routed layout of
+routed database of r38 (commit 31b59e8), whose detailed route converged: banks in blue, the
+corner-turn macros against the west core edge, buffers in orange, the west strip (line receiver,
+member tracker, writer) and the east strip (sequencer, reassembly buffer, crossbar, output
+registers), the two bank channels, and the blocked middle gap and bands in sand. Sign-off figures are on the routed layout of
 r26, extracted by `signoff`, at the slow corner (1.08 V, 125 C) unless a row says otherwise. Run
 r26 comes from commit 9b98520 with the RTL of ee692ab and the floorplan of r24.
 
@@ -27,7 +27,7 @@ r26 comes from commit 9b98520 with the RTL of ee692ab and the floorplan of r24.
 | Hold | no miss at any corner | -0.64 ns at fast (1,909 endpoints), -0.57 ns at slow | run r26, signoff slack |
 | Core clock CLK, global route (estimate) | sign-off | WNS -2.11 ns (one weak gate on a long wire), TNS -69.17 ns, hold +0.04 ns with Metal2 adjusted 0.5; r34 at 0.65: -11.06 ns, TNS -6,080.72 ns, hold -2.25 ns | run r38, commit 31b59e8; run r34, commit 93a5e0f |
 | Global route | no overflow | 0 overflow after 12 rounds with Metal2 adjusted 0.5 (21 rounds at 0.65 in r34) | run r38, commit 31b59e8 |
-| Detailed route | no violation | 0 router violations after 22 iterations (73 min), then 0 after the antenna stage and 0 after the ECO's route; main's RTL and tree (r38) not yet routed in detail | run r30, commit 49aa665; run r35, commit dbd0b34 |
+| Detailed route | no violation | 0 router violations after 23 iterations (55 min) with Metal2 adjusted 0.5 (64,999 and 22,712 in the first two); r30 at 0.65: 0 after 22, then 0 after the antenna stage and 0 after the ECO's route | run r38, commit 31b59e8; runs r30 and r35 |
 | DRC | no marker | 14,047 markers in 17 rule items, most from the route | run r26, signoff drc |
 | LVS | clean | 5,261 shorts from the route; every other item passes | run r26, signoff lvs |
 | Antennas | ratio at most 200 | 195 nets over, worst 763.78 (sign-off); the antenna stage leaves 0 nets over on r30's route after 3 rounds (flow check, not sign-off) | run r26, signoff antenna; run r35 |
