@@ -83,7 +83,10 @@ global_route -start_incremental
 unset_case_analysis [get_ports TEST]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports TEST]
-repair_timing -setup -repair_tns 0 -max_utilization 70
+# Every failing endpoint is worked on, not the worst alone: on r38's extracted
+# route the clock gate enables of the member tracker fail by 1.7 ns through
+# buf_1 fanout buffers and a nand3_1 of 1.85 ns that no earlier pass sized.
+repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 5
 source $::env(FLOW_DIR)/shift_hold.tcl
 foreach inst [$block getInsts] {

@@ -62,3 +62,42 @@ r30 at Metal2 0.65 gave 61,803 and 14,769 in its first two iterations and 0 afte
 73 minutes. So the wider Metal2 share at global route costs about 8,000 violations in the second
 iteration and one iteration in all, and the route is 18 minutes shorter. ``check_antennas`` on
 the routed database finds 270 nets over the ratio (293 pins).
+
+Extracted, before antennas and ECO
+----------------------------------
+
+We extracted the routed database in a session of its own (``flow/extract.tcl``, the kit's
+OpenRCX rules) and timed it with both corners loaded, then ran ``make insertion-delay`` on it
+with that SPEF. These are the flow's figures, not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - CLK insertion max / mean (ns), limit 3.5
+     - 3.081 / 2.408
+     - 1.569 / 1.130
+   * - CLK port registers, spread (ns), limit 0.5
+     - 0.368
+     - 0.171
+   * - least SRAM lead (ns), limits 0.8 and 0.35
+     - 0.932 (bank 4)
+     - 0.371 (bank 4)
+   * - ``insertion_delay.tcl``
+     - all passed
+     - all passed
+
+Setup is -2.92 ns (the same sequencer gate), TNS -211.45 ns, with 103 slew and 68 capacitance
+misses. The clock gate enables of the member tracker read -1.72 ns, worse than at global route:
+the gate takes its clock at 1.51 ns and the lane select that launches its enable at 2.78 ns,
+and the 10.9 ns between them run through ``buf_1`` fanout buffers and a ``nand3_1`` of 1.85 ns.
+Internal hold is -0.05 ns at fast. The system bus ports read -3.6 ns of hold here only because
+SCLKO's latency mixes the two corners in one session, as the flow stages note; sign-off times
+them one corner at a time.
+
+The ECO's setup repair now works on every failing endpoint (``-repair_tns 100``), since the
+earlier passes never sized these paths. The enable path itself is an RTL matter: the packet
+gate's enable waits for the decoder's ``packet_write``, which could instead select the data of
+registers clocked by the state gate.
