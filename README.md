@@ -34,9 +34,9 @@ r26 comes from commit 9b98520 with the RTL of ee692ab and the floorplan of r24.
 | IR drop | at most 3% | 0.75% on VDD, 1.67% on VSS | run r26, signoff ir |
 | Electromigration | DCCURRENTDENSITY of the technology LEF | every wire and via passes; worst pad strap cut 0.041 of its limit with the redrawn arrays (r26: 1.01) | run r29 on r26's route, scripts/check_em.py |
 | Power | (none) | 129.3 mW, of which clock 49.0 mW and pads 32.6 mW | run r26, signoff power |
-| CLK insertion delay | at most 3.5 ns | 4.89 ns max, 3.27 ns mean at slow; 2.57 ns max at fast. On the new tree at global route: 4.00 ns max, 2.92 ns mean at slow | run r26, scripts/insertion_delay.tcl; run r30 (global-route estimate) |
+| CLK insertion delay | at most 3.5 ns | 3.081 ns max, 2.408 ns mean at slow; 1.569 ns max at fast (flow extraction of the routed database, before ECO). Sign-off's last figure: 4.89 ns (r26) | run r38, scripts/insertion_delay.tcl; run r26 |
 | CLK port registers | within 0.5 ns (sign-off) | 0.78 ns at slow, 0.58 ns at typ | run r26, signoff clocks |
-| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | at least 0.91 ns slow, 0.35 ns fast; on main's tree at least 1.032 ns slow and 0.425 ns fast (placement parasitics) | run r26 and run r36, scripts/insertion_delay.tcl |
+| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | at least 0.932 ns slow, 0.371 ns fast (bank 4), flow extraction of the routed database | run r38, scripts/insertion_delay.tcl |
 | System bus to SCLKO | 4.6 ns max, -1.0 ns min, 10 pF | setup +1.011 ns (slow), hold +0.112 ns (fast) | run r26, `make io-budget` |
 | Line bus to LCLK | 5.8 ns max, 1.0 ns min | setup +5.157 ns, hold -0.144 ns (slow) | run r26, `make io-budget` |
 | SPI to SCK | 40 ns in and out | SMISO setup +1.085 ns (slow), SMOSI hold -0.006 ns (fast) | run r26, `make io-budget` |
@@ -62,9 +62,8 @@ last full run. Main has moved on since then, and its newer figures name their ru
 (RTL paths, clock tree, pad straps, fill and bond pads, the merged flow, pin density), r34 (main
 to global route, where nets went round beside the corner-turn macros), r35 (the antenna stage
 and the ECO made to run on r30's converged route), r36 (the SRAM lead check), r37 (the global
-route adjustments) and r38 (main at commit 31b59e8 through global route, detailed route
-started). None of these has been through a full sign-off yet, and the RTL of r32 with the tree
-of r36 has not yet been routed in detail.
+route adjustments) and r38 (main at commit 31b59e8 through detailed route, 0 violations, and
+its antenna stage). None of these has been through a full sign-off yet.
 
 The chip is not signed off. signoff/pending lists every miss with its figure.
 
@@ -96,19 +95,21 @@ Closed:
 - `make model`: both Murphi models pass (doc/models.rst).
 
 Open (figures in signoff/pending):
-- Route: the detailed route, antenna stage and ECO have not yet run on main's RTL and tree. On
-  r30's route the antenna stage now ends with 0 nets over the ratio and 0 router violations, and
+- Route: main's RTL and tree route to 0 violations (r38); the ECO has not yet run on that route.
+  On r30's route the antenna stage now ends with 0 nets over the ratio and 0 router violations, and
   the ECO runs to its end (r35), but its setup repair gained nothing there (-4.01 to -4.12 ns, old
   RTL). Sign-off's routing, drc, lvs and antenna misses in signoff/pending are still r26's.
-- Timing: at global route of r38 setup is -2.11 ns on one weak gate driving a long wire in the
-  sequencer (one of 42 slew misses left after repair), then -0.72 ns on the clock gate enables of
-  the member tracker and the sequencer, which take their clock about 1 ns before the leaves that
-  launch them. The setup repair at global route takes only the worst endpoint a pass. r26's
+- Timing: on the flow's extraction of r38's route, before the ECO, setup is -2.92 ns on one weak
+  gate driving a long wire in the sequencer, then -1.72 ns on the member tracker's clock gate
+  enables, which take their clock about 1.3 ns before the leaves that launch them, through 10.9 ns
+  of decoder logic; TNS -211.45 ns, internal hold -0.05 ns at fast, 103 slew and 68 capacitance
+  misses. The enable path needs an RTL change (the packet registers behind the state gate). r26's
   sign-off figures (setup -7.93 ns, hold -0.64 ns, removal -0.26 ns, slew on 592 pins) stand until
   the next full run.
-- Clock tree: insertion 4.00 ns at slow at global route of r30 (limit 3.5 ns); the tree on main
-  reads up to 3.35 ns at slow on placement parasitics (r36), not yet routed. Clock pin slew at typ
-  reached 338 ps on a quick global route of r31 (limit 150 ps) and has not been measured since.
+- Clock tree: on r38's extracted route insertion is 3.081 ns at slow and every SRAM leads its
+  registers by the plan's margins (flow figures); sign-off's clocks check has not read this tree.
+  Clock pin slew at typ reached 338 ps on a quick global route of r31 (limit 150 ps) and has not
+  been measured since.
 - I/O budget: line input hold at LD is not yet met at global route (ld_q[30], -0.16 ns within the
   0.1 ns margin, r30), since LCLK's pad stands at the south-west corner and the registers along
   2.7 mm of the west edge.
