@@ -1624,27 +1624,21 @@ module group_sequencer #(
             // In RUN the frame being read, in WAIT the target, in ALIGN the oldest frame of the last
             // round. A round that sees its frame change is not used, so the frame does not follow a
             // round in which the group became ready, to keep the next round usable.
-            wire        frame_clk;
             wire        rebase_here;
-            wire        frame_write;
-            wire [11:0] frame_next;
 
             assign rebase_here = rebase & (ref_group == GROUP) & ~align_go;
-            assign frame_write = word_here | rebase_here | round_write;
-            assign frame_next = word_here ? frame_bus : (rebase_here ? walk_record_mfi : round_frame);
 
-            clock_gate u_frame_gate (
-                .clk     (clk),
-                .enable  (frame_write | ~rst_n),
-                .scan_en (scan_en),
-                .gclk    (frame_clk)
-            );
-
-            always @(posedge frame_clk or negedge rst_n) begin
+            // A rebase is known only after the frame distance of the walked member, too late for
+            // the early clock of a gate, so the frame is held on the free clock.
+            always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     frame <= 12'd0;
-                else
-                    frame <= frame_next;
+                else if (word_here)
+                    frame <= frame_bus;
+                else if (rebase_here)
+                    frame <= walk_record_mfi;
+                else if (round_write)
+                    frame <= round_frame;
             end
 
             always @(posedge clk or negedge rst_n) begin

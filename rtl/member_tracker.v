@@ -152,6 +152,7 @@ module member_tracker (
     wire [3:0]  next_sq_valid;
     wire [3:0]  packet_write;
     wire [79:0] packet;
+    wire [83:0] next_packet;
     wire [3:0]  lane_lom;
     wire [3:0]  lane_crc_error;
     wire [3:0]  lane_sq_change;
@@ -164,6 +165,7 @@ module member_tracker (
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
             reg  [11:0] select;
             reg  [44:0] state;
+            reg  [20:0] stored;            // last good packet of the member
             integer     index;
 
             (* keep *)
@@ -176,8 +178,11 @@ module member_tracker (
 
             always @(*) begin
                 state = 45'd0;
-                for (index = 0; index < 12; index = index + 1)
+                stored = 21'd0;
+                for (index = 0; index < 12; index = index + 1) begin
                     state = state | (state_flat[(4*index + lane)*45 +: 45] & {45{select[index]}});
+                    stored = stored | (packet_flat[(4*index + lane)*21 +: 21] & {21{select[index]}});
+                end
             end
 
             h4_decoder u_decoder (
@@ -209,6 +214,11 @@ module member_tracker (
                 .crc_error        (lane_crc_error[lane]),
                 .sq_change        (lane_sq_change[lane])
             );
+
+            // The last good packet goes round the lane like the state. packet_write comes late
+            // out of the decoder, so it drives one 21-bit hold here and no clock gate, whose
+            // clock would come well ahead of the registers that launch it.
+            assign next_packet[lane*21 +: 21] = packet_write[lane] ? {1'b1, packet[lane*20 +: 20]} : stored;
         end
     endgenerate
 
@@ -220,9 +230,7 @@ module member_tracker (
             localparam       QUAD = member / 4;
 
             wire        state_enable;
-            wire        packet_enable;
             wire        state_clk;
-            wire        packet_clk;
             reg         locked_q;
             reg  [11:0] mfi_q;
             reg  [1:0]  miss_q;
@@ -235,23 +243,15 @@ module member_tracker (
             reg         sq_valid_q;
             reg  [20:0] packet_q;
 
-            // The gates are open during reset, so the reset value is also
+            // The gate is open during reset, so the reset value is also
             // clocked in where a simulation starts with the reset already low.
-            assign state_enable  = ~rst_n | (decode_valid & (decode_quad == QUAD[3:0]));
-            assign packet_enable = ~rst_n | (decode_valid & (decode_quad == QUAD[3:0]) & packet_write[LANE]);
+            assign state_enable = ~rst_n | (decode_valid & (decode_quad == QUAD[3:0]));
 
             clock_gate u_state_gate (
                 .clk     (clk),
                 .enable  (state_enable),
                 .scan_en (scan_en),
                 .gclk    (state_clk)
-            );
-
-            clock_gate u_packet_gate (
-                .clk     (clk),
-                .enable  (packet_enable),
-                .scan_en (scan_en),
-                .gclk    (packet_clk)
             );
 
             // MFI1 of the last H4 resets to 15 so that no pair can complete
@@ -268,6 +268,7 @@ module member_tracker (
                     ctrl_q        <= 4'd0;
                     sq_q          <= 8'd0;
                     sq_valid_q    <= 1'b0;
+                    packet_q      <= 21'd0;
                 end else begin
                     locked_q      <= next_locked[LANE];
                     mfi_q         <= next_mfi[LANE*12 +: 12];
@@ -279,14 +280,8 @@ module member_tracker (
                     ctrl_q        <= next_ctrl[LANE*4 +: 4];
                     sq_q          <= next_sq[LANE*8 +: 8];
                     sq_valid_q    <= next_sq_valid[LANE];
+                    packet_q      <= next_packet[LANE*21 +: 21];
                 end
-            end
-
-            always @(posedge packet_clk or negedge rst_n) begin
-                if (!rst_n)
-                    packet_q <= 21'd0;
-                else
-                    packet_q <= {1'b1, packet[LANE*20 +: 20]};
             end
 
             assign locked_flat[member]                 = locked_q;
