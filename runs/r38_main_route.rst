@@ -98,6 +98,9 @@ SCLKO's latency mixes the two corners in one session, as the flow stages note; s
 them one corner at a time.
 
 The ECO's setup repair now works on every failing endpoint (``-repair_tns 100``), since the
-earlier passes never sized these paths. The enable path itself is an RTL matter: the packet
-gate's enable waits for the decoder's ``packet_write``, which could instead select the data of
-registers clocked by the state gate.
+earlier passes never sized these paths. The enable path itself is an RTL matter. Commit 8363b0b
+clocks the packet registers by the member's state gate, with ``packet_write`` selecting between
+the new and the stored packet in each lane, and clocks the sequencer's group frames on the free
+clock with a hold, so that neither late signal drives a clock gate enable. The bench, coverage and
+mutants pass on it (28 of 30, 19 of 20), and synthesis gives 108,133 cells (106,373 before) with
+533 clock gates (597). It has not been placed or routed.

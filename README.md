@@ -69,8 +69,8 @@ The chip is not signed off. signoff/pending lists every miss with its figure.
 
 **RTL freeze.** The RTL was frozen at commit ee692ab with the first full pass. Since then an RTL
 change needs a reason from a report, a review or a failing test, written in its commit. The
-changes so far are 0061506 (the sequencer paths of r25 and r26) and those of r32 (the paths of
-r30's global route), each commit naming its path. The die is fixed at
+changes so far are 0061506 (the sequencer paths of r25 and r26), those of r32 (the paths of
+r30's global route) and 8363b0b (the clock gate enables of r38), each commit naming its path. The die is fixed at
 4,130 x 4,162 um.
 
 Closed:
@@ -103,7 +103,9 @@ Open (figures in signoff/pending):
   gate driving a long wire in the sequencer, then -1.72 ns on the member tracker's clock gate
   enables, which take their clock about 1.3 ns before the leaves that launch them, through 10.9 ns
   of decoder logic; TNS -211.45 ns, internal hold -0.05 ns at fast, 103 slew and 68 capacitance
-  misses. The enable path needs an RTL change (the packet registers behind the state gate). r26's
+  misses. Commit 8363b0b takes the packet gates and the sequencer's frame gates out (the packet
+  registers now load behind the state gate, the frames on the free clock), which passes the bench,
+  coverage and mutants (28 of 30, 19 of 20; 108,133 cells) but has not been placed or routed. r26's
   sign-off figures (setup -7.93 ns, hold -0.64 ns, removal -0.26 ns, slew on 592 pins) stand until
   the next full run.
 - Clock tree: on r38's extracted route insertion is 3.081 ns at slow and every SRAM leads its
