@@ -104,3 +104,33 @@ the new and the stored packet in each lane, and clocks the sequencer's group fra
 clock with a hold, so that neither late signal drives a clock gate enable. The bench, coverage and
 mutants pass on it (28 of 30, 19 of 20), and synthesis gives 108,133 cells (106,373 before) with
 533 clock gates (597). It has not been placed or routed.
+
+Antenna stage
+-------------
+
+``make antennas`` on the routed database (2,307 s, 8 threads, the port nets held special):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets over the ratio before
+     - Diodes
+     - Router violations after
+   * - 1
+     - 270
+     - 420
+     - 0
+   * - 2
+     - 22
+     - 43
+     - 0
+   * - 3
+     - 5
+     - 5
+     - 0
+
+Two nets are still over after the third round: ``net36732`` at a cumulative ratio of 1,127.37
+and ``reset_buffer_2274`` (to ``u_line_rx.ld_q[17]``) at 260.30, against 200. The ECO runs the
+same rounds after its own route. The ECO, GDS and sign-off were not run on this route, since main
+moved on to the RTL of 8363b0b, and the databases of r38 are kept outside the build folder.

@@ -36,4 +36,4 @@ r34_main_global_route,2026-12-23,93a5e0f,global route of main (r32 RTL; r31 tree
 r35_antenna_eco_stages,2026-12-23,dbd0b34,antenna stage and ECO on r30's converged route (port nets held special; extraction in its own session): 0 router violations each,-4.12,-479.23,-0.09,0,0,
 r36_sram_lead,2026-12-23,d2d8c00,clock tree on r34's placement (SRAM lead checked against all registers and again after repair),-0.43,-4.42,0.10,,,
 r37_route_adjustments,2026-12-23,31b59e8,global route of r34's tree with Metal2/Metal4/Metal5 adjusted 0.5/0.1/0.1,-0.71,-62.40,0.05,0,,7115584
-r38_main_route,2026-12-23,31b59e8,clock tree and global route of main (r36 and r37 changes); detailed route started,-2.11,-69.17,0.04,0,,7119917
+r38_main_route,2026-12-23,31b59e8,clock tree; global route; detailed route to 0 violations in 23 iterations; antenna stage (2 nets left); flow extraction,-2.11,-69.17,0.04,0,,7119917
