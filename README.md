@@ -30,7 +30,7 @@ r26 comes from commit 9b98520 with the RTL of ee692ab and the floorplan of r24.
 | Detailed route | no violation | 0 router violations after 23 iterations (55 min) with Metal2 adjusted 0.5 (64,999 and 22,712 in the first two); r30 at 0.65: 0 after 22, then 0 after the antenna stage and 0 after the ECO's route | run r38, commit 31b59e8; runs r30 and r35 |
 | DRC | no marker | 14,047 markers in 17 rule items, most from the route | run r26, signoff drc |
 | LVS | clean | 5,261 shorts from the route; every other item passes | run r26, signoff lvs |
-| Antennas | ratio at most 200 | 195 nets over, worst 763.78 (sign-off); the antenna stage leaves 0 nets over on r30's route after 3 rounds (flow check, not sign-off) | run r26, signoff antenna; run r35 |
+| Antennas | ratio at most 200 | 195 nets over, worst 763.78 (sign-off); the antenna stage leaves 2 nets over on r38's route (worst 1,127.37) and 0 on r30's, after 3 rounds each (flow check, not sign-off) | run r26, signoff antenna; runs r38 and r35 |
 | IR drop | at most 3% | 0.75% on VDD, 1.67% on VSS | run r26, signoff ir |
 | Electromigration | DCCURRENTDENSITY of the technology LEF | every wire and via passes; worst pad strap cut 0.041 of its limit with the redrawn arrays (r26: 1.01) | run r29 on r26's route, scripts/check_em.py |
 | Power | (none) | 129.3 mW, of which clock 49.0 mW and pads 32.6 mW | run r26, signoff power |
@@ -95,7 +95,9 @@ Closed:
 - `make model`: both Murphi models pass (doc/models.rst).
 
 Open (figures in signoff/pending):
-- Route: main's RTL and tree route to 0 violations (r38); the ECO has not yet run on that route.
+- Route: main's tree with the RTL before 8363b0b routes to 0 violations (r38), and its antenna
+  stage leaves 2 nets over the ratio (1,127.37 and 260.30 against 200) after three rounds with 0
+  router violations; the ECO has not yet run on that route.
   On r30's route the antenna stage now ends with 0 nets over the ratio and 0 router violations, and
   the ECO runs to its end (r35), but its setup repair gained nothing there (-4.01 to -4.12 ns, old
   RTL). Sign-off's routing, drc, lvs and antenna misses in signoff/pending are still r26's.
