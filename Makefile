@@ -129,7 +129,7 @@ antennas: $(BUILD)/route/antennas.odb
 # ECO
 # Slew, capacitance, setup and hold are repaired on extracted parasitics, and
 # the changed nets are routed again.
-$(eval $(call stamp,eco,$(BUILD)/route/antennas.odb flow/eco.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/port_pins.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
+$(eval $(call stamp,eco,$(BUILD)/route/antennas.odb flow/eco.tcl flow/extract.tcl flow/spef_corner.tcl flow/antenna_rounds.tcl flow/port_pins.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
 $(BUILD)/route/eco.odb: $(BUILD)/eco/inputs.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
 eco: $(BUILD)/route/eco.odb

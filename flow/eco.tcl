@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/port_pins.tcl
 source $::env(FLOW_DIR)/antenna_rounds.tcl
+source $::env(FLOW_DIR)/spef_corner.tcl
 
 read_corner_libraries
 read_db $build/route/antennas.odb
@@ -37,15 +38,18 @@ if {$violations > $route_violation_limit} {
 }
 
 # PARASITICS
-# The routed wires are extracted, and both corners read the same file.
-# Extraction runs in a session of its own, because it merges the router's
-# short jogs into diagonal segments, which then stopped the incremental
-# route with DRT-1010 (run r30).
+# The routed wires are extracted, and each corner reads the nominal file with
+# its own capacitance scale (flow/spef_corner.tcl). Extraction runs in a
+# session of its own, because it merges the router's short jogs into diagonal
+# segments, which then stopped the incremental route with DRT-1010 (run r30).
 proc read_extraction {db spef} {
     exec env FLOW_EXTRACT_DB=$db FLOW_EXTRACT_SPEF=$spef openroad -no_init -exit \
         $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    foreach corner {slow fast} {
+        set scaled [file rootname $spef]_$corner.spef
+        write_corner_spef $spef $corner $scaled
+        read_spef -corner $corner $scaled
+    }
 }
 proc report_eco {file} {
     report_worst_slack -max > $file

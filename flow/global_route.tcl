@@ -121,9 +121,12 @@ set_case_analysis 0 [get_ports TEST]
 # Setup reads about 0.6 ns worse here than after the tree, mostly on weak
 # gates driving long wires across the bank array (-1.26 ns before this
 # repair, a22oi_1 and nand3b_1 at 1.2 to 2.3 ns of slew), so the cells on
-# those nets are sized and buffered on these parasitics. Hold is repaired at
-# both corners again, in both modes.
-repair_timing -setup -sequence sizeup,swap,buffer -repair_tns 0 -skip_last_gasp -max_utilization 70
+# those nets are sized and buffered on these parasitics. Every failing
+# endpoint is taken (-repair_tns 100): with the worst one only, r38 went to
+# the detailed route with TNS -69.17 ns over many endpoints. Hold is repaired
+# at both corners again, in both modes.
+repair_timing -setup -sequence sizeup,swap,buffer -repair_tns 100 -skip_last_gasp -max_utilization 70
+repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.1 -max_utilization 70 -max_buffer_percent 5
 source $::env(FLOW_DIR)/shift_hold.tcl
 detailed_placement -max_displacement $max_displacement

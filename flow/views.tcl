@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/spef_corner.tcl
 
 # One corner to a session: with several loaded, a fast view would take the
 # slow corner's clock-to-output.
@@ -20,9 +21,12 @@ read_db $final/$top.odb
 # PARASITICS
 # Every corner takes the kit's one rule file fitted to a reference extractor.
 # Its min, nom and max files, which the kit's own configuration leaves unused,
-# read 2 to 3.5 times the capacitance on the same nets.
+# read 2 to 3.5 times the capacitance on the same nets. The corner's
+# capacitance scale goes into the SPEF's unit (flow/spef_corner.tcl).
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $final/${top}_$view.spef
+write_spef $final/${top}_$view.nominal.spef
+write_corner_spef $final/${top}_$view.nominal.spef $view $final/${top}_$view.spef
+file delete $final/${top}_$view.nominal.spef
 read_spef $final/${top}_$view.spef
 
 read_constraints 1

@@ -10,7 +10,7 @@ HANDOFF := $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).lef $(FINAL)/$(TOP).v \
 
 .PHONY: views pad-list pad-list-negative
 
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,views_$(corner),$(FINAL)/$(TOP).odb flow/views.tcl $(SETTINGS) $(SDC),$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,views_$(corner),$(FINAL)/$(TOP).odb flow/views.tcl flow/spef_corner.tcl $(SETTINGS) $(SDC),$(corner))))
 $(FINAL)/$(TOP)_%.lib $(FINAL)/$(TOP)_%.spef: $(BUILD)/views_%/inputs.sha
 	FLOW_VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FINAL)/views_$*.log
 
