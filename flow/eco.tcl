@@ -128,7 +128,14 @@ foreach net [dict values $dirty] {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [expr {[llength [array names before]]}] cells before, [llength [$block getInsts]] after, [dict size $dirty] nets rerouted"
+# Fillers are out at this point, so they are left out of both counts.
+set cells_before 0
+foreach name [array names before] {
+    if {![string match sg13g2_fill_* [lindex $before($name) 0]]} {
+        incr cells_before
+    }
+}
+puts "eco: $cells_before cells before, [llength [$block getInsts]] after (fillers aside), [dict size $dirty] nets rerouted"
 global_route -end_incremental
 
 set port_nets [hold_port_nets]
@@ -150,3 +157,20 @@ write_db $build/route/eco.odb
 # REPORTS
 read_extraction $build/route/eco.odb $reports/after.spef
 report_eco $reports/after.txt
+
+# GUARD
+# The ECO must not hand on a database that times worse than the one it read.
+# In r39 the ECO's incremental route sent rerouted nets up to 1.2 mm round,
+# and setup went from -2.75 ns to -14.44 ns. The stage then fails, and make
+# deletes its database.
+proc worst_setup {file} {
+    if {![regexp -line {^worst slack max (\S+)$} [exec cat $file] -> slack] || ![string is double -strict $slack]} {
+        error "eco: no setup slack in $file"
+    }
+    return $slack
+}
+set setup_before [worst_setup $reports/before.txt]
+set setup_after [worst_setup $reports/after.txt]
+if {$setup_after < $setup_before - 0.05} {
+    error "eco: setup after the ECO ($setup_after ns) is worse than before it ($setup_before ns)"
+}

@@ -8,12 +8,12 @@ differential delay in eight 2048x64 SRAM banks, and delivers up to 16 reassemble
 sequence tables and reads alarms over SPI. The chip is one flat level, `keatite_vcat`, with a
 96-pad ring, ten SRAMs and the core logic.
 
-![routed layout of run r38](runs/routed.png)
+![routed layout of run r39](runs/routed.png)
 
 ## Targets and results
 
 Each row names the run and commit its figure comes from. The picture (flow/layout_png.py) is the
-routed database of r38 (commit 31b59e8), whose detailed route converged: banks in blue, the
+routed database of r39 after its antenna stage (commit 7c08944, RTL of 8363b0b), whose detailed route converged: banks in blue, the
 corner-turn macros against the west core edge, buffers in orange, the west strip (line receiver,
 member tracker, writer) and the east strip (sequencer, reassembly buffer, crossbar, output
 registers), the two bank channels, and the blocked middle gap and bands in sand. Sign-off figures are on the routed layout of
@@ -23,20 +23,20 @@ r26 comes from commit 9b98520 with the RTL of ee692ab and the floorplan of r24.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing, drc, lvs, antenna, slack, clocks, electrical and size miss (grid and ir failed only on their stale pending rows) | run r26, `signoff run` |
-| Core clock CLK, setup | 87.5 MHz (11.428 ns) | WNS -7.93 ns, TNS -1,843 ns, 2,101 of 45,271 endpoints | run r26, signoff slack |
+| Core clock CLK, setup | 87.5 MHz (11.428 ns) | WNS -7.93 ns, TNS -1,843 ns, 2,101 of 45,271 endpoints (sign-off). Flow extraction of r39 with sign-off's capacitance scale: -2.75 ns before the ECO, -14.44 ns after its route (detours) | run r26, signoff slack; run r39, commit 7c08944 |
 | Hold | no miss at any corner | -0.64 ns at fast (1,909 endpoints), -0.57 ns at slow | run r26, signoff slack |
-| Core clock CLK, global route (estimate) | sign-off | WNS -2.11 ns (one weak gate on a long wire), TNS -69.17 ns, hold +0.04 ns with Metal2 adjusted 0.5; r34 at 0.65: -11.06 ns, TNS -6,080.72 ns, hold -2.25 ns | run r38, commit 31b59e8; run r34, commit 93a5e0f |
-| Global route | no overflow | 0 overflow after 12 rounds with Metal2 adjusted 0.5 (21 rounds at 0.65 in r34) | run r38, commit 31b59e8 |
-| Detailed route | no violation | 0 router violations after 23 iterations (55 min) with Metal2 adjusted 0.5 (64,999 and 22,712 in the first two); r30 at 0.65: 0 after 22, then 0 after the antenna stage and 0 after the ECO's route | run r38, commit 31b59e8; runs r30 and r35 |
+| Core clock CLK, global route (estimate) | sign-off | WNS -0.86 ns, TNS -90.55 ns, hold -0.06 ns; setup repair over every endpoint reached -0.30 ns before hold repair and the incremental route (r38: -2.11 ns, TNS -69.17 ns) | run r39, commit 7c08944; run r38, commit 31b59e8 |
+| Global route | no overflow | 0 overflow after 18 rounds with Metal2 adjusted 0.5 (r38: 12 rounds; r34 at 0.65: 21) | run r39, commit 7c08944 |
+| Detailed route | no violation | 2 router violations after 19 iterations (54 min; 72,670 and 25,008 in the first two), 0 after the antenna stage's first route, 0 after the ECO's route; r38: 0 after 23 | run r39, commit 7c08944; run r38 |
 | DRC | no marker | 14,047 markers in 17 rule items, most from the route | run r26, signoff drc |
 | LVS | clean | 5,261 shorts from the route; every other item passes | run r26, signoff lvs |
-| Antennas | ratio at most 200 | 195 nets over, worst 763.78 (sign-off); the antenna stage leaves 2 nets over on r38's route (worst 1,127.37) and 0 on r30's, after 3 rounds each (flow check, not sign-off) | run r26, signoff antenna; runs r38 and r35 |
+| Antennas | ratio at most 200 | 195 nets over, worst 763.78 (sign-off); the antenna stage leaves 0 nets over on r39's route after 3 rounds (316, 22, 2), and the ECO's rounds 0 (flow check, not sign-off) | run r26, signoff antenna; run r39 |
 | IR drop | at most 3% | 0.75% on VDD, 1.67% on VSS | run r26, signoff ir |
 | Electromigration | DCCURRENTDENSITY of the technology LEF | every wire and via passes; worst pad strap cut 0.041 of its limit with the redrawn arrays (r26: 1.01) | run r29 on r26's route, scripts/check_em.py |
 | Power | (none) | 129.3 mW, of which clock 49.0 mW and pads 32.6 mW | run r26, signoff power |
-| CLK insertion delay | at most 3.5 ns | 3.081 ns max, 2.408 ns mean at slow; 1.569 ns max at fast (flow extraction of the routed database, before ECO). Sign-off's last figure: 4.89 ns (r26) | run r38, scripts/insertion_delay.tcl; run r26 |
+| CLK insertion delay | at most 3.5 ns | 3.357 ns max, 2.516 ns mean at slow; 1.694 ns max at fast (flow extraction of the routed database before the ECO, sign-off's capacitance scale). Sign-off's last figure: 4.89 ns (r26) | run r39, scripts/insertion_delay.tcl; run r26 |
 | CLK port registers | within 0.5 ns (sign-off) | 0.78 ns at slow, 0.58 ns at typ | run r26, signoff clocks |
-| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | at least 0.932 ns slow, 0.371 ns fast (bank 4), flow extraction of the routed database | run r38, scripts/insertion_delay.tcl |
+| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | fails at fast: corner-turn u_sram_0 leads by 0.318 ns (0.805 ns at slow); the banks lead by at least 1.066 ns slow, 0.479 ns fast | run r39, scripts/insertion_delay.tcl |
 | System bus to SCLKO | 4.6 ns max, -1.0 ns min, 10 pF | setup +1.011 ns (slow), hold +0.112 ns (fast) | run r26, `make io-budget` |
 | Line bus to LCLK | 5.8 ns max, 1.0 ns min | setup +5.157 ns, hold -0.144 ns (slow) | run r26, `make io-budget` |
 | SPI to SCK | 40 ns in and out | SMISO setup +1.085 ns (slow), SMOSI hold -0.006 ns (fast) | run r26, `make io-budget` |
@@ -62,8 +62,10 @@ last full run. Main has moved on since then, and its newer figures name their ru
 (RTL paths, clock tree, pad straps, fill and bond pads, the merged flow, pin density), r34 (main
 to global route, where nets went round beside the corner-turn macros), r35 (the antenna stage
 and the ECO made to run on r30's converged route), r36 (the SRAM lead check), r37 (the global
-route adjustments) and r38 (main at commit 31b59e8 through detailed route, 0 violations, and
-its antenna stage). None of these has been through a full sign-off yet.
+route adjustments), r38 (main at commit 31b59e8 through detailed route, 0 violations, and
+its antenna stage) and r39 (main at 7c08944 with the RTL of 8363b0b, placement to ECO; the ECO's
+route made long detours and the stage now refuses such a result). None of these has been through
+a full sign-off yet.
 
 The chip is not signed off. signoff/pending lists every miss with its figure.
 
@@ -95,25 +97,28 @@ Closed:
 - `make model`: both Murphi models pass (doc/models.rst).
 
 Open (figures in signoff/pending):
-- Route: main's tree with the RTL before 8363b0b routes to 0 violations (r38), and its antenna
-  stage leaves 2 nets over the ratio (1,127.37 and 260.30 against 200) after three rounds with 0
-  router violations; the ECO has not yet run on that route.
-  On r30's route the antenna stage now ends with 0 nets over the ratio and 0 router violations, and
-  the ECO runs to its end (r35), but its setup repair gained nothing there (-4.01 to -4.12 ns, old
-  RTL). Sign-off's routing, drc, lvs and antenna misses in signoff/pending are still r26's.
-- Timing: on the flow's extraction of r38's route, before the ECO, setup is -2.92 ns on one weak
-  gate driving a long wire in the sequencer, then -1.72 ns on the member tracker's clock gate
-  enables, which take their clock about 1.3 ns before the leaves that launch them, through 10.9 ns
-  of decoder logic; TNS -211.45 ns, internal hold -0.05 ns at fast, 103 slew and 68 capacitance
-  misses. Commit 8363b0b takes the packet gates and the sequencer's frame gates out (the packet
-  registers now load behind the state gate, the frames on the free clock), which passes the bench,
-  coverage and mutants (28 of 30, 19 of 20; 108,133 cells) but has not been placed or routed. r26's
-  sign-off figures (setup -7.93 ns, hold -0.64 ns, removal -0.26 ns, slew on 592 pins) stand until
-  the next full run.
-- Clock tree: on r38's extracted route insertion is 3.081 ns at slow and every SRAM leads its
-  registers by the plan's margins (flow figures); sign-off's clocks check has not read this tree.
-  Clock pin slew at typ reached 338 ps on a quick global route of r31 (limit 150 ps) and has not
-  been measured since.
+- Route (r39, commit 7c08944, RTL of 8363b0b): the detailed route stops at 2 violations after 19
+  iterations, the antenna stage's first route clears them, and its three rounds leave 0 nets over
+  the ratio with 0 router violations. The ECO then repairs well on the extracted wires (setup
+  -2.75 to -0.22 ns, 477 buffers for slew and capacitance, hold met), but its route of 2,168 nets
+  adds about 580 mm of wire, with detours of up to 1.2 mm from the west strip through the bank
+  array's middle channel, and extraction after it reads -14.44 ns (TNS -6,232.19 ns, 684 slew
+  misses). A session that repeats the ECO's buffering alone gives the new nets local guides, so the
+  step that sends them round is not yet found (runs/r39_main_reflow.rst). The ECO stage now fails
+  when setup after its route is worse than before it, so make stops there. Sign-off's routing,
+  drc, lvs and antenna misses in signoff/pending are still r26's.
+- Timing: on the flow's extraction of r39's route before the ECO, with sign-off's capacitance
+  scale (1.12 at slow, 0.88 at fast; the flow's earlier figures used the nominal file), setup is
+  -2.75 ns, TNS -1,909.37 ns, internal hold -0.16 ns, 289 slew and 168 capacitance misses. The
+  clock gate enables of r38 are gone with 8363b0b. At global route, setup repair over every
+  endpoint reached -0.30 ns (SMISO alone), and the stage ended at -0.86 ns after hold repair and
+  the incremental route, on weak gates driving long wires. r26's sign-off figures (setup -7.93 ns,
+  hold -0.64 ns, removal -0.26 ns, slew on 592 pins) stand until the next full run.
+- Clock tree: on r39's routed wires (flow extraction, before the ECO) insertion is 3.357 ns at slow,
+  and the corner-turn macro u_sram_0 leads its address registers by only 0.318 ns at fast (limit
+  0.35), though the tree stage's check on placement parasitics gave 0.992 ns; sign-off's clocks
+  check has not read this tree. Clock pin slew at typ reached 338 ps on a quick global route of
+  r31 (limit 150 ps) and has not been measured since.
 - I/O budget: line input hold at LD is not yet met at global route (ld_q[30], -0.16 ns within the
   0.1 ns margin, r30), since LCLK's pad stands at the south-west corner and the registers along
   2.7 mm of the west edge.
