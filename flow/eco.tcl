@@ -122,12 +122,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach net [dict values $dirty] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
 # Fillers are out at this point, so they are left out of both counts.
 set cells_before 0
 foreach name [array names before] {
@@ -136,7 +130,18 @@ foreach name [array names before] {
     }
 }
 puts "eco: $cells_before cells before, [llength [$block getInsts]] after (fillers aside), [dict size $dirty] nets rerouted"
-global_route -end_incremental
+global_route -end_incremental -verbose
+# The wires go only after the global route's incremental end. Destroyed
+# before it (r39), they sent the rerouted nets' guides up to 1.2 mm round
+# through the bank array's middle channel (82 nets over 700 um beyond their
+# pins); destroyed after it, on the same repair, none (worst 646 um, as the
+# detailed route of the main flow).
+foreach net [dict values $dirty] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 
 set port_nets [hold_port_nets]
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
@@ -160,8 +165,8 @@ report_eco $reports/after.txt
 
 # GUARD
 # The ECO must not hand on a database that times worse than the one it read.
-# In r39 the ECO's incremental route sent rerouted nets up to 1.2 mm round,
-# and setup went from -2.75 ns to -14.44 ns. The stage then fails, and make
+# In r39 the ECO's route sent rerouted nets up to 1.2 mm round, and setup
+# went from -2.75 ns to -14.44 ns. The stage then fails, and make
 # deletes its database.
 proc worst_setup {file} {
     if {![regexp -line {^worst slack max (\S+)$} [exec cat $file] -> slack] || ![string is double -strict $slack]} {
