@@ -138,10 +138,32 @@ line FIFO's write enables (LCLK, -3.78 ns). A count over the databases (nets who
      - 1,223
 
 The antenna stage, a session of its own, adds 7 such nets; the ECO adds 269 and doubles the
-worst. In a session that repeats the ECO's steps on ``antennas.odb`` (its SPEF, the same
-``repair_design``: 271 new nets, 786 rerouted), the global route's incremental end gives every
-new net guides within 100 um of its pins, so the detours come later in the stage, in its detailed
-route or its antenna rounds. Which of the two is open.
+worst. The ECO's own route, before its antenna rounds, added the wire: the router's total went
+from 15,020,642 um after the main route to 15,626,740 um in the ECO's first iteration and
+15,598,207 um at its end.
+
+Two sessions then repeated the ECO's steps on ``antennas.odb`` up to the global route's
+incremental end (the same SPEFs and repair; 1,470 nets rerouted by the global router in each),
+and counted the nets whose guides reach beyond their pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dirty nets' wires destroyed
+     - guides over 300 um beyond the pins
+     - over 700 um
+     - worst (um)
+   * - before ``global_route -end_incremental`` (the ECO of r39)
+     - 262
+     - 82
+     - 1,225 (``net27049``, as in ``eco.odb``)
+   * - after it
+     - 93
+     - 0
+     - 646 (``net26896``, as in ``routed.odb``)
+
+So the detours come from destroying the wires before the incremental end, and commit f86990a
+destroys them after it, just before the detailed route. That run is r40.
 
 The ECO now ends with a guard: it fails, and make deletes its database, when setup after its route
 is more than 0.05 ns worse than before it. On r39's reports the guard fails ("setup after the
