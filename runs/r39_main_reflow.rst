@@ -200,3 +200,40 @@ so its lead over its address registers, 0.992 ns in the tree stage's check on pl
 parasitics, is 0.805 ns at slow and 0.318 ns at fast on the routed wires. The tree stage's lead
 check needs either the routed margin or an earlier tap for this macro; not changed in this run.
 The west gated branch is the latest (3.357 ns against r38's 3.081 ns on nominal parasitics).
+
+r40: the ECO with the wires destroyed after the incremental end
+---------------------------------------------------------------
+
+``make eco`` on r39's ``antennas.odb`` with f86990a (4,105 s, 8 threads). The repair is the same
+as r39's (477 buffers, setup -2.53 to -0.22 ns, 81 hold buffers). The ECO's route of 2,168 nets
+ended at 0 violations with a total of 15,083,909 um (r39's ECO: 15,598,207 um; the main route:
+15,020,642 um), and its antenna rounds went 132, 15, 0 nets with 0 router violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before the ECO
+     - r39 after
+     - r40 after
+   * - setup WNS / TNS at slow (ns)
+     - -2.75 / -1,909.37
+     - -14.44 / -6,232.19
+     - -5.01 / -1,925.67
+   * - hold WNS (ns)
+     - -0.16
+     - +0.05
+     - +0.03
+   * - slew / capacitance misses
+     - 289 / 168
+     - 684 / 231
+     - 162 / 111
+
+The detours are gone, but setup after the route is still worse than before it, so the guard
+failed the stage and make deleted its database. The capacitance misses left sit on buffers that
+the ECO's ``repair_design`` inserted (``wire49734`` 0.80 pF, ``fanout49718`` 0.73 pF, limit
+0.30), which it sized on wire-load models (EST-0027: the new nets have no parasitics in that
+session). The worst path was not read, since the database is gone; the reports
+``eco/after.txt`` and the SPEF stay in the build folder. Next: give the new nets estimated
+parasitics in the ECO (or repair in rounds with an extraction between them), and read the worst
+path of a kept database.

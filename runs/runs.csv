@@ -38,3 +38,4 @@ r36_sram_lead,2026-12-23,d2d8c00,clock tree on r34's placement (SRAM lead checke
 r37_route_adjustments,2026-12-23,31b59e8,global route of r34's tree with Metal2/Metal4/Metal5 adjusted 0.5/0.1/0.1,-0.71,-62.40,0.05,0,,7115584
 r38_main_route,2026-12-23,31b59e8,clock tree; global route; detailed route to 0 violations in 23 iterations; antenna stage (2 nets left); flow extraction,-2.11,-69.17,0.04,0,,7119917
 r39_main_reflow,2026-12-23,7c08944,"placement to ECO with the RTL of 8363b0b: global route -0.86 ns; detailed route 2 violations then 0 after the antenna stage; ECO route detours (flow extraction, slow x1.12)",-14.44,-6232.19,0.05,0,0,7176120
+r40_eco_wires_after,2026-12-23,f86990a,"ECO on r39 with the wires destroyed after the incremental end: no detours (+63 mm of wire, was +578 mm); setup still worse than before, guard failed",-5.01,-1925.67,0.03,0,0,

@@ -23,7 +23,7 @@ r26 comes from commit 9b98520 with the RTL of ee692ab and the floorplan of r24.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing, drc, lvs, antenna, slack, clocks, electrical and size miss (grid and ir failed only on their stale pending rows) | run r26, `signoff run` |
-| Core clock CLK, setup | 87.5 MHz (11.428 ns) | WNS -7.93 ns, TNS -1,843 ns, 2,101 of 45,271 endpoints (sign-off). Flow extraction of r39 with sign-off's capacitance scale: -2.75 ns before the ECO, -14.44 ns after its route (detours) | run r26, signoff slack; run r39, commit 7c08944 |
+| Core clock CLK, setup | 87.5 MHz (11.428 ns) | WNS -7.93 ns, TNS -1,843 ns, 2,101 of 45,271 endpoints (sign-off). Flow extraction of r39 with sign-off's capacitance scale: -2.75 ns before the ECO, -14.44 ns after its route (detours), -5.01 ns with the detours fixed (r40) | run r26, signoff slack; runs r39 and r40, commits 7c08944 and f86990a |
 | Hold | no miss at any corner | -0.64 ns at fast (1,909 endpoints), -0.57 ns at slow | run r26, signoff slack |
 | Core clock CLK, global route (estimate) | sign-off | WNS -0.86 ns, TNS -90.55 ns, hold -0.06 ns; setup repair over every endpoint reached -0.30 ns before hold repair and the incremental route (r38: -2.11 ns, TNS -69.17 ns) | run r39, commit 7c08944; run r38, commit 31b59e8 |
 | Global route | no overflow | 0 overflow after 18 rounds with Metal2 adjusted 0.5 (r38: 12 rounds; r34 at 0.65: 21) | run r39, commit 7c08944 |
@@ -103,9 +103,12 @@ Open (figures in signoff/pending):
   -2.75 to -0.22 ns, 477 buffers for slew and capacitance, hold met), but its route of 2,168 nets
   adds about 580 mm of wire, with detours of up to 1.2 mm from the west strip through the bank
   array's middle channel, and extraction after it reads -14.44 ns (TNS -6,232.19 ns, 684 slew
-  misses). A session that repeats the ECO's buffering alone gives the new nets local guides, so the
-  step that sends them round is not yet found (runs/r39_main_reflow.rst). The ECO stage now fails
-  when setup after its route is worse than before it, so make stops there. Sign-off's routing,
+  misses). Destroying the rerouted nets' wires before the global route's incremental end caused
+  the detours; f86990a destroys them after it, and the rerun (r40) adds only 63 mm of wire, but
+  still reads -5.01 ns after the route (TNS -1,925.67 ns, 162 slew and 111 capacitance misses, on
+  buffers that the ECO sized on wire-load models). The ECO stage fails when setup after its route
+  is worse than before it, so make stops there and no final database or GDS of main exists yet
+  (runs/r39_main_reflow.rst). Sign-off's routing,
   drc, lvs and antenna misses in signoff/pending are still r26's.
 - Timing: on the flow's extraction of r39's route before the ECO, with sign-off's capacitance
   scale (1.12 at slow, 0.88 at fast; the flow's earlier figures used the nominal file), setup is
