@@ -61,6 +61,12 @@ proc report_eco {file} {
     close $channel
     puts [exec cat $file]
     report_check_types -max_slew -max_capacitance -violators >> $file
+    # The worst setup paths, with slew, load and fanout on every pin, for
+    # reading where a round gains or loses.
+    set paths [file rootname $file]_paths.txt
+    report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $paths
+    report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+        -fields {slew cap fanout input_pins} -digits 3 >> $paths
 }
 set_parasitics
 read_extraction $build/route/antennas.odb $reports/before.spef
@@ -105,6 +111,30 @@ foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
 }
+# MOVES
+# r40's legalisation moved some cell 267 um. Every resized cell that moved
+# more than 10 um is listed, with its distance, for reading against the
+# slack after the route.
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)]} {
+        continue
+    }
+    lassign [lindex $before($name) 1] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+    if {$distance > 10.0} {
+        lappend moved [list $distance $name [[$inst getMaster] getName]]
+    }
+}
+set channel [open $reports/moved.txt w]
+puts $channel "cells moved over 10 um by the ECO's legalisation: [llength $moved]"
+foreach entry [lsort -real -decreasing -index 0 $moved] {
+    puts $channel [format "%8.1f um  %s  %s" {*}$entry]
+}
+close $channel
+puts "eco: [llength $moved] resized cells moved over 10 um (moved.txt)"
 
 # DIRTY NETS
 # A net loses its wires when a cell on it is new, resized or moved, so that
@@ -157,17 +187,21 @@ global_connect
 check_placement
 check_antennas -report_file $reports/antenna.txt
 
-write_db $build/route/eco.odb
+# The ECO's database is a candidate until the guard below has read it.
+set candidate $reports/candidate.odb
+write_db $candidate
 
 # REPORTS
-read_extraction $build/route/eco.odb $reports/after.spef
+read_extraction $candidate $reports/after.spef
 report_eco $reports/after.txt
 
 # GUARD
 # The ECO must not hand on a database that times worse than the one it read.
 # In r39 the ECO's route sent rerouted nets up to 1.2 mm round, and setup
-# went from -2.75 ns to -14.44 ns. The stage then fails, and make
-# deletes its database.
+# went from -2.75 ns to -14.44 ns; in r40, -5.01 ns. A worse candidate is
+# rejected: the stage then hands on the antenna stage's database unchanged,
+# and says so in eco/verdict.txt and the log. The candidate stays in
+# eco/candidate.odb for reading. A slack that cannot be read stops the stage.
 proc worst_setup {file} {
     if {![regexp -line {^worst slack max (\S+)$} [exec cat $file] -> slack] || ![string is double -strict $slack]} {
         error "eco: no setup slack in $file"
@@ -177,5 +211,13 @@ proc worst_setup {file} {
 set setup_before [worst_setup $reports/before.txt]
 set setup_after [worst_setup $reports/after.txt]
 if {$setup_after < $setup_before - 0.05} {
-    error "eco: setup after the ECO ($setup_after ns) is worse than before it ($setup_before ns)"
+    set verdict "rejected: setup after the ECO's route $setup_after ns, before it $setup_before ns; eco.odb is the antenna stage's database"
+    file copy -force $build/route/antennas.odb $build/route/eco.odb
+} else {
+    set verdict "accepted: setup after the ECO's route $setup_after ns, before it $setup_before ns"
+    file copy -force $candidate $build/route/eco.odb
 }
+set channel [open $reports/verdict.txt w]
+puts $channel $verdict
+close $channel
+puts "eco: $verdict"
