@@ -40,7 +40,7 @@ $(BUILD)/$(1)/inputs.sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/settings.tcl flow/layer_rc.tcl
 
 # SYNTHESIS
 # The RTL list is hashed through the file names, so the rest of design.json
@@ -144,6 +144,7 @@ include mk/gds.mk
 include mk/scripts.mk
 include mk/budget.mk
 include mk/views.mk
+include mk/rc_fit.mk
 
 # SIGN-OFF
 # The whole chip from the checkout to GDS, the sign-off command on it, then

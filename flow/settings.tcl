@@ -18,8 +18,9 @@ proc read_libraries {} {
 
 # From the clock tree on, hold is repaired at the fast corner as well.
 proc read_corner_libraries {} {
-    global kit macros
+    global kit macros flow_corners
     define_corners slow fast
+    set flow_corners {slow fast}
     foreach {corner cells pads memories} {
         slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
         fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
@@ -53,21 +54,47 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_sdfbbp_1 sg13g2
 set max_displacement {1000 1000}
 
 # PARASITICS
-# Layer values are the kit's fit for the router's estimate.
+# Metal2 to Metal5 and their vias take the values fitted to the extraction
+# of a routed run (flow/layer_rc.tcl, written by scripts/rc_fit.py), each
+# corner with the capacitance scale that sign-off applies to the nominal
+# rules. With the kit's values for the router's estimate, r39's global route
+# read -0.86 ns and TNS -90.55 ns where its extraction read -2.75 ns and
+# -1,909 ns; the fitted values read -2.79 ns and -2,261 ns on the same global
+# route. The kit's values put Metal5 at 0.086 fF/um (extraction 0.185) and a
+# via at 2 ohm (extraction 20). Metal1 and the top metals carry no signal
+# route and keep the kit's values. A session that reads one corner takes
+# that corner's values: flow_rc_corner, slow unless a script that reads the
+# fast Liberty alone sets it.
+source $::env(FLOW_DIR)/layer_rc.tcl
+set flow_corners {}
+set flow_rc_corner slow
 proc set_parasitics {} {
+    global layer_rc_fit flow_corners flow_rc_corner
     set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-    set_layer_rc -via Via1 -resistance 2.0E-3
-    set_layer_rc -via Via2 -resistance 2.0E-3
-    set_layer_rc -via Via3 -resistance 2.0E-3
-    set_layer_rc -via Via4 -resistance 2.0E-3
     set_layer_rc -via TopVia1 -resistance 0.4E-3
     set_layer_rc -via TopVia2 -resistance 0.22E-3
-    set_wire_rc -signal -layers {Metal2 Metal3}
-    set_wire_rc -clock -layers {Metal4 Metal5}
+    if {$flow_corners eq {}} {
+        set targets [list $flow_rc_corner {}]
+    } else {
+        set targets {}
+        foreach corner $flow_corners {
+            lappend targets $corner [list -corner $corner]
+        }
+    }
+    foreach {corner option} $targets {
+        if {![dict exists $layer_rc_fit $corner]} {
+            error "set_parasitics: no fitted values for corner $corner in layer_rc.tcl"
+        }
+        dict for {layer values} [dict get $layer_rc_fit $corner] {
+            if {[string match Via* $layer]} {
+                set_layer_rc {*}$option -via $layer -resistance [lindex $values 0]
+            } else {
+                set_layer_rc {*}$option -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+            }
+        }
+        set_wire_rc {*}$option -signal -layers {Metal2 Metal3}
+        set_wire_rc {*}$option -clock -layers {Metal4 Metal5}
+    }
 }
 
 # ROUTING LAYERS

@@ -46,6 +46,7 @@ if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
     read_spef $::env(FLOW_SPEF)
     puts "parasitics from $::env(FLOW_SPEF)"
 } else {
+    set ::flow_rc_corner $::env(FLOW_CORNER)
     set_parasitics
     estimate_parasitics -placement
     puts "parasitics estimated from placement"

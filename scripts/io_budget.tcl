@@ -81,6 +81,7 @@ if {$spef ne ""} {
     read_spef $spef
     set parasitics "extracted parasitics ([file tail $spef])"
 } else {
+    set ::flow_rc_corner $corner
     set_parasitics
     estimate_parasitics -placement
     set parasitics "parasitics estimated from placement"
