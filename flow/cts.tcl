@@ -789,7 +789,11 @@ foreach pin $macro_pins {
 # up the tree by the shortfall. The check runs again after timing repair:
 # in r34 the balance and repair that followed it left bank 5 only 0.738 ns
 # ahead of a register that had not been its earliest when it was hung.
-set least_lead 1.0
+# The check times the slow corner. On r39's routed wires the corner-turn
+# macro led by 0.805 ns at slow and 0.318 ns at fast (limits 0.8 and 0.35),
+# a ratio of 0.395: a least lead of 1.1 ns at slow leaves about 0.43 ns at
+# fast, where 1.0 ns left 0.395.
+set least_lead 1.1
 proc lead_srams {} {
     global macro_pins sram_leaf sram_registers least_lead
     for {set round 0} {$round < 3} {incr round} {
