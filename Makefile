@@ -129,13 +129,13 @@ antennas: $(BUILD)/route/antennas.odb
 # ECO
 # Slew, capacitance, setup and hold are repaired on extracted parasitics, and
 # the changed nets are routed again.
-$(eval $(call stamp,eco,$(BUILD)/route/antennas.odb flow/eco.tcl flow/extract.tcl flow/spef_corner.tcl flow/antenna_rounds.tcl flow/port_pins.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
+$(eval $(call stamp,eco,$(BUILD)/route/antennas.odb flow/eco.tcl flow/rename_clashes.tcl flow/extract.tcl flow/spef_corner.tcl flow/antenna_rounds.tcl flow/port_pins.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
 $(BUILD)/route/eco.odb: $(BUILD)/eco/inputs.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
 eco: $(BUILD)/route/eco.odb
 
 # FINAL DATABASE
-$(eval $(call stamp,final,$(BUILD)/route/eco.odb flow/finish.tcl $(SETTINGS)))
+$(eval $(call stamp,final,$(BUILD)/route/eco.odb flow/finish.tcl flow/rename_clashes.tcl $(SETTINGS)))
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/final/finish.log
 $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).lef: $(BUILD)/final/$(TOP).odb

@@ -1,27 +1,11 @@
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/rename_clashes.tcl
 
 read_libraries
 read_db $build/route/eco.odb
 
-# NAME CLASHES
-# A cell that has the name of a net makes the netlist unreadable to Yosys.
-# The clock tree of run r21 named the system bus buffers like the nets that
-# they drive.
+rename_clashing_cells
 set block [ord::get_db_block]
-set renamed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$block findNet $name] eq "NULL"} {
-        continue
-    }
-    set new_name ${name}_cell
-    if {[$block findInst $new_name] ne "NULL" || [$block findNet $new_name] ne "NULL"} {
-        error "cannot rename $name: $new_name is taken"
-    }
-    $inst rename $new_name
-    incr renamed
-}
-puts "cells renamed: $renamed"
 
 # PAD RING SUPPLIES
 # connect_by_abutment puts the pad ring's four rails on nets of their own,
