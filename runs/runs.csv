@@ -39,3 +39,5 @@ r37_route_adjustments,2026-12-23,31b59e8,global route of r34's tree with Metal2/
 r38_main_route,2026-12-23,31b59e8,clock tree; global route; detailed route to 0 violations in 23 iterations; antenna stage (2 nets left); flow extraction,-2.11,-69.17,0.04,0,,7119917
 r39_main_reflow,2026-12-23,7c08944,"placement to ECO with the RTL of 8363b0b: global route -0.86 ns; detailed route 2 violations then 0 after the antenna stage; ECO route detours (flow extraction, slow x1.12)",-14.44,-6232.19,0.05,0,0,7176120
 r40_eco_wires_after,2026-12-23,f86990a,"ECO on r39 with the wires destroyed after the incremental end: no detours (+63 mm of wire, was +578 mm); setup still worse than before, guard failed",-5.01,-1925.67,0.03,0,0,
+r41_signoff_rc_fit,2026-12-23,bb95845,"full sign-off of r39's antenna stage database (no ECO): SIGNOFF FAIL; routing, lvs, antenna clean; drc without verdict (main deck killed for memory); rtl fails on unmatched registers; wire estimate fitted to r39's extraction",-2.68,-1734,-0.136,0,,
+r42_fitted_estimate,2026-12-23,7019f5c,"placement to global route with the fitted wire estimate: setup repair -2.00 to -0.02 ns, stage end -1.81 ns; CLK registers up to 3.724 ns on the tree's estimate",-1.81,-249.94,0.03,0,,

@@ -202,7 +202,9 @@ def check_file(path, block, limits, via_layers):
                 continue
             ratio = density / limits[layer]
             record = over.setdefault(("wire", shape), [0.0, None])
-            if ratio > record[0]:
+            # A shape that carries no current still gets its detail: on r41's
+            # currents such a shape left none, and the report crashed.
+            if record[1] is None or ratio > record[0]:
                 record[0] = ratio
                 record[1] = (density, milliamps, width, x0, y0, x1, y1)
 

@@ -16,56 +16,58 @@ Each row names the run and commit its figure comes from. The picture (flow/layou
 routed database of r39 after its antenna stage (commit 7c08944, RTL of 8363b0b), whose detailed route converged: banks in blue, the
 corner-turn macros against the west core edge, buffers in orange, the west strip (line receiver,
 member tracker, writer) and the east strip (sequencer, reassembly buffer, crossbar, output
-registers), the two bank channels, and the blocked middle gap and bands in sand. Sign-off figures are on the routed layout of
-r26, extracted by `signoff`, at the slow corner (1.08 V, 125 C) unless a row says otherwise. Run
-r26 comes from commit 9b98520 with the RTL of ee692ab and the floorplan of r24.
+registers), the two bank channels, and the blocked middle gap and bands in sand. Sign-off figures are from run r41: the
+full `signoff run` on r39's routed database after its antenna stage (the flow of 7c08944 with the
+RTL of 8363b0b; views built at bb95845, no ECO in it), extracted by `signoff`, at the slow corner
+(1.08 V, 125 C) unless a row says otherwise. Older figures name run r26 (commit 9b98520, RTL of
+ee692ab, unconverged route).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing, drc, lvs, antenna, slack, clocks, electrical and size miss (grid and ir failed only on their stale pending rows) | run r26, `signoff run` |
-| Core clock CLK, setup | 87.5 MHz (11.428 ns) | WNS -7.93 ns, TNS -1,843 ns, 2,101 of 45,271 endpoints (sign-off). Flow extraction of r39 with sign-off's capacitance scale: -2.75 ns before the ECO, -14.44 ns after its route (detours), -5.01 ns with the detours fixed (r40) | run r26, signoff slack; runs r39 and r40, commits 7c08944 and f86990a |
-| Hold | no miss at any corner | -0.64 ns at fast (1,909 endpoints), -0.57 ns at slow | run r26, signoff slack |
-| Core clock CLK, global route (estimate) | sign-off | WNS -0.86 ns, TNS -90.55 ns, hold -0.06 ns; setup repair over every endpoint reached -0.30 ns before hold repair and the incremental route (r38: -2.11 ns, TNS -69.17 ns) | run r39, commit 7c08944; run r38, commit 31b59e8 |
+| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, lvs and antenna pass but fail on their stale pending rows (now removed); rtl fails (unmatched registers, see Status); drc has no verdict (its main deck was killed for memory); slack, clocks and electrical stay open (r26: 19 pass) | run r41, `signoff run` |
+| Core clock CLK, setup | 87.5 MHz (11.428 ns) | WNS -2.68 ns, 2,141 of 47,086 endpoints, 1,734 ns in all (sign-off; the flow's own extraction read -2.75 ns); worst member tracker lane select through its decoder to a member's sequence register (r26: -7.93 ns). The ECO of r40 read -5.01 ns after its route and is not in this database | run r41, signoff slack; run r40, commit f86990a |
+| Hold | no miss at any corner | -0.136 ns at fast on 6 endpoints, -0.014 ns at typ on 3 (line receiver FIFO to the tracker's decode_data); met at slow (r26: -0.64 ns on 1,909) | run r41, signoff slack |
+| Slew and capacitance | Liberty limits, none left at sign-off | 242 pins over slew at slow (worst 4.68 ns, limit 2.51 ns), 121 over capacitance (worst 826.9 fF, limit 600 fF); 3 and 42 at typ, 0 and 9 at fast (r26: 592 and 196) | run r41, signoff electrical |
+| Core clock CLK, global route (estimate) | sign-off | r42 with the wire estimate fitted to extraction: setup repair -2.00 ns (1,957 endpoints) to -0.02 ns, stage end -1.81 ns, TNS -249.94 ns, hold +0.03 ns. r39's -0.86 ns used the earlier layer values, which read a median 1.19 ns better than extraction over its failing endpoints (fitted: 0.065 ns worse) | run r42, commit 7019f5c; run r41 |
 | Global route | no overflow | 0 overflow after 18 rounds with Metal2 adjusted 0.5 (r38: 12 rounds; r34 at 0.65: 21) | run r39, commit 7c08944 |
-| Detailed route | no violation | 2 router violations after 19 iterations (54 min; 72,670 and 25,008 in the first two), 0 after the antenna stage's first route, 0 after the ECO's route; r38: 0 after 23 | run r39, commit 7c08944; run r38 |
-| DRC | no marker | 14,047 markers in 17 rule items, most from the route | run r26, signoff drc |
-| LVS | clean | 5,261 shorts from the route; every other item passes | run r26, signoff lvs |
-| Antennas | ratio at most 200 | 195 nets over, worst 763.78 (sign-off); the antenna stage leaves 0 nets over on r39's route after 3 rounds (316, 22, 2), and the ECO's rounds 0 (flow check, not sign-off) | run r26, signoff antenna; run r39 |
-| IR drop | at most 3% | 0.75% on VDD, 1.67% on VSS | run r26, signoff ir |
-| Electromigration | DCCURRENTDENSITY of the technology LEF | every wire and via passes; worst pad strap cut 0.041 of its limit with the redrawn arrays (r26: 1.01) | run r29 on r26's route, scripts/check_em.py |
-| Power | (none) | 129.3 mW, of which clock 49.0 mW and pads 32.6 mW | run r26, signoff power |
-| CLK insertion delay | at most 3.5 ns | 3.357 ns max, 2.516 ns mean at slow; 1.694 ns max at fast (flow extraction of the routed database before the ECO, sign-off's capacitance scale). Sign-off's last figure: 4.89 ns (r26) | run r39, scripts/insertion_delay.tcl; run r26 |
-| CLK port registers | within 0.5 ns (sign-off) | 0.78 ns at slow, 0.58 ns at typ | run r26, signoff clocks |
-| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | fails at fast: corner-turn u_sram_0 leads by 0.318 ns (0.805 ns at slow); the banks lead by at least 1.066 ns slow, 0.479 ns fast | run r39, scripts/insertion_delay.tcl |
-| System bus to SCLKO | 4.6 ns max, -1.0 ns min, 10 pF | setup +1.011 ns (slow), hold +0.112 ns (fast) | run r26, `make io-budget` |
-| Line bus to LCLK | 5.8 ns max, 1.0 ns min | setup +5.157 ns, hold -0.144 ns (slow) | run r26, `make io-budget` |
-| SPI to SCK | 40 ns in and out | SMISO setup +1.085 ns (slow), SMOSI hold -0.006 ns (fast) | run r26, `make io-budget` |
-| Scan shift ports | tester timing of doc/interface.rst (inputs at 10 ns, strobe at 45 ns of 50 ns) | output setup +8.72 ns, SD hold +9.07 ns, LD[19] hold +3.97 ns at slow (r26: -4.02, -2.86, -2.00) | r26's routed database with the budgets of 3cd3173, signoff slack |
-| Scan | at most 32 chains, one clock domain each; flush at 20 MHz | 32 chains, 22,006 flops; flush of the routed netlist passes (928 cycles) | run r26, scripts/check_scan.tcl, scripts/scan_flush |
-| Reset | no control output unknown after reset | passes on the RTL and the routed netlist (424 cycles) | run r26, scripts/reset_sim |
-| Utilization | at most 70% of the free core | 40.3% | run r26, scripts/utilization.tcl |
-| Crossings | every crossing listed with its method | 10 of 10 | run r26, signoff crossings |
+| Detailed route | no violation | sign-off's routing check passes on r39's route (r41); 2 router violations after 19 iterations (54 min; 72,670 and 25,008 in the first two), 0 after the antenna stage's first route, 0 after the ECO's route; r38: 0 after 23 | run r39, commit 7c08944; run r38 |
+| DRC | no marker | no verdict: the main deck was killed by the out-of-memory killer; the other decks give NW.b1 627 (one column at x 2684 to 2691 um), bond pad exit length Pad.fR 1,063 (a recommended rule), Metal2 coverage M2Fil.h 10 windows in the east strip (r26: 14,047 markers) | run r41, signoff drc |
+| LVS | clean | clean (r26: 5,261 shorts) | run r41, signoff lvs |
+| Antennas | ratio at most 200 | no net over (sign-off; r26: 195, worst 763.78) | run r41, signoff antenna |
+| IR drop | at most 3% | 0.66% on VDD, 0.67% on VSS | run r41, signoff ir |
+| Electromigration | DCCURRENTDENSITY of the technology LEF | every wire and via passes on sign-off's currents of r39's route; worst 0.018 of its limit (a VSS via array); the check's crash on a shape with no current fixed in this run | run r41, scripts/check_em.py |
+| Power | (none) | 126.0 mW (100% of pins annotated), of which clock 42.7 mW and pads 32.6 mW | run r41, signoff power |
+| CLK insertion delay | at most 3.5 ns | 4.033 ns max, 3.208 ns mean at slow on sign-off's parasitics, at the member tracker's gated registers (west strip); 2.019 ns at fast. The flow's own extraction read 3.357 ns, missing the clock nets that share a cell's name | run r41, scripts/insertion_delay.tcl |
+| CLK port registers | within 0.5 ns (sign-off) | 0.373 ns at slow, 0.262 ns at typ (r26: 0.78 ns); clock pin slew at typ 195 ps on 19 of 22,922 pins (limit 150 ps) | run r41, signoff clocks |
+| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | fails at fast: bank 5 leads by 0.258 ns, bank 1 by 0.280 ns, corner-turn u_sram_0 by 0.323 ns (0.825, 0.854 and 0.819 ns at slow) | run r41, scripts/insertion_delay.tcl on sign-off's parasitics |
+| System bus to SCLKO | 4.6 ns max, -1.0 ns min, 10 pF | setup +0.981 ns (slow), hold +0.120 ns (fast) | run r41, `make io-budget` |
+| Line bus to LCLK | 5.8 ns max, 1.0 ns min | setup +5.005 ns (slow), hold +0.292 ns (slow), +0.591 ns (fast) (r26: hold -0.144 ns) | run r41, `make io-budget` |
+| SPI to SCK | 40 ns in and out | SMISO setup +0.648 ns (slow), SMOSI hold -0.020 ns (fast) | run r41, `make io-budget` |
+| Scan shift ports | tester timing of doc/interface.rst (inputs at 10 ns, strobe at 45 ns of 50 ns) | every shift-mode port check passes; shift mode's only misses are the internal hold paths of the func rows (r26: -4.02, -2.86, -2.00 ns before the tester timing) | run r41, signoff slack |
+| Scan | at most 32 chains, one clock domain each; flush at 20 MHz | 32 chains, 22,922 flops; flush of the final netlist passes (961 cycles) | run r41, scripts/check_scan.tcl, scripts/scan_flush |
+| Reset | no control output unknown after reset | passes on the RTL and the final netlist (424 cycles) | run r41, scripts/reset_sim |
+| Utilization | at most 70% of the free core | 46.0% | run r41, scripts/utilization.tcl |
+| Crossings | every crossing listed with its method | 10 of 10 | run r41, signoff crossings |
 | Throughput | 6N - 5M >= 0 over 10,000 cycles (48 members, D = 32) | N = 9,952, M = 10,000, margin 9,712 | bench test=workload, commit b23ad5a; r26 |
 | Deskew read request to reassembly buffer | at most 5 cycles | 5 cycles (RTL assertion in every run) | commit 9f4d5a2 |
 | Crossbar select to output register | at most 4 cycles | 4 cycles (RTL assertion in every run) | commit 1231249 |
 | Bench | at most 12 runs, under 40 s | 6 runs, all pass; 14.9 s at a machine load of about 10 (was 48.4 to 49.2 s for 7 runs) | commit 62b917b, `signoff run --only lock,design,bench` |
 | Coverage | 90% of lines and branches | 99.86% of lines, 99.18% of branches | commit 62b917b, signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 (3 survivors, each argued in doc/verification.rst; one set aside by rule) | commit 62b917b (as in CI at ec2c25b), signoff mutants |
-| Gate-level bench | passes on the routed netlist | passes | run r26, signoff gatesim |
-| Size | planned about 103,000 cells at PREFETCH_WORDS = 1 (first synthesis); ceiling 206,000 | 102,770 cells, buffers and ties aside; 22,006 flops | run r26, signoff size |
+| Gate-level bench | passes on the routed netlist | passes | run r41, signoff gatesim |
+| Size | planned about 103,000 cells at PREFETCH_WORDS = 1 (first synthesis); ceiling 206,000 | 107,765 cells, buffers and ties aside; 22,922 flops | run r41, signoff size |
 | Die | fixed at RTL freeze: 4,130 x 4,162 um (at most 17,189,060 um2) | 4,130 x 4,162 um, core 3,419.52 x 3,451.14 um; 57.6% with cells and macros | run r26 |
 
 ## Status
 
-The sign-off figures above come from run r26 on commit 9b98520 (runs/r26_full_signoff.rst), the
-last full run. Main has moved on since then, and its newer figures name their runs: r27 to r33
-(RTL paths, clock tree, pad straps, fill and bond pads, the merged flow, pin density), r34 (main
-to global route, where nets went round beside the corner-turn macros), r35 (the antenna stage
-and the ECO made to run on r30's converged route), r36 (the SRAM lead check), r37 (the global
-route adjustments), r38 (main at commit 31b59e8 through detailed route, 0 violations, and
-its antenna stage) and r39 (main at 7c08944 with the RTL of 8363b0b, placement to ECO; the ECO's
-route made long detours and the stage now refuses such a result). None of these has been through
-a full sign-off yet.
+The sign-off figures above come from run r41 (runs/r41_signoff_rc_fit.rst): the full sign-off of
+r39's route, the first on a converged route. It found the route, LVS and antennas clean, setup at
+-2.68 ns, hold at fast on 6 endpoints, and the rtl check failing on registers it cannot match.
+The same run showed why every stage before the detailed route read 1 to 2 ns better than the
+routed chip: the layer values of the wire estimate were far from the extraction (Metal5
+capacitance half, via resistance a tenth). Since 6622075 the flow estimates with values fitted to
+r39's extraction (flow/layer_rc.tcl from scripts/rc_fit.py). Run r42 reflows main with them from
+placement (runs/r42_fitted_estimate.rst); it has not yet been through a detailed route.
 
 The chip is not signed off. signoff/pending lists every miss with its figure.
 
@@ -90,43 +92,38 @@ Closed:
   `make signoff` around it. The detailed route is its own stage, which runs the router until its
   count stops falling.
 - Scan: 32 chains by clock domain, flushed on the routed netlist at 20 MHz.
-- Supplies: grid and ir pass (r26), and the pad strap arrays meet the TopVia2 rules and carry at
+- Route: sign-off's routing, lvs and antenna checks pass on r39's route (r41).
+- Supplies: grid and ir pass (r41: 0.67% drop), and the pad strap arrays meet the TopVia2 rules and carry at
   most 0.041 of their current limit (r29).
-- Size: 102,772 cells against the ceiling of 206,000 (signoff size on the r26 netlist).
+- Size: 107,765 cells against the ceiling of 206,000 (signoff size, r41).
 - The project's own checks with their negative targets (doc/verification.rst, Own checks).
 - `make model`: both Murphi models pass (doc/models.rst).
 
 Open (figures in signoff/pending):
-- Route (r39, commit 7c08944, RTL of 8363b0b): the detailed route stops at 2 violations after 19
-  iterations, the antenna stage's first route clears them, and its three rounds leave 0 nets over
-  the ratio with 0 router violations. The ECO then repairs well on the extracted wires (setup
-  -2.75 to -0.22 ns, 477 buffers for slew and capacitance, hold met), but its route of 2,168 nets
-  adds about 580 mm of wire, with detours of up to 1.2 mm from the west strip through the bank
-  array's middle channel, and extraction after it reads -14.44 ns (TNS -6,232.19 ns, 684 slew
-  misses). Destroying the rerouted nets' wires before the global route's incremental end caused
-  the detours; f86990a destroys them after it, and the rerun (r40) adds only 63 mm of wire, but
-  still reads -5.01 ns after the route (TNS -1,925.67 ns, 162 slew and 111 capacitance misses, on
-  buffers that the ECO sized on wire-load models). The ECO stage fails when setup after its route
-  is worse than before it, so make stops there and no final database or GDS of main exists yet
-  (runs/r39_main_reflow.rst). Sign-off's routing,
-  drc, lvs and antenna misses in signoff/pending are still r26's.
-- Timing: on the flow's extraction of r39's route before the ECO, with sign-off's capacitance
-  scale (1.12 at slow, 0.88 at fast; the flow's earlier figures used the nominal file), setup is
-  -2.75 ns, TNS -1,909.37 ns, internal hold -0.16 ns, 289 slew and 168 capacitance misses. The
-  clock gate enables of r38 are gone with 8363b0b. At global route, setup repair over every
-  endpoint reached -0.30 ns (SMISO alone), and the stage ended at -0.86 ns after hold repair and
-  the incremental route, on weak gates driving long wires. r26's sign-off figures (setup -7.93 ns,
-  hold -0.64 ns, removal -0.26 ns, slew on 592 pins) stand until the next full run.
-- Clock tree: on r39's routed wires (flow extraction, before the ECO) insertion is 3.357 ns at slow,
-  and the corner-turn macro u_sram_0 leads its address registers by only 0.318 ns at fast (limit
-  0.35), though the tree stage's check on placement parasitics gave 0.992 ns; sign-off's clocks
-  check has not read this tree. Clock pin slew at typ reached 338 ps on a quick global route of
-  r31 (limit 150 ps) and has not been measured since.
+- Timing: sign-off reads setup -2.68 ns on r39's route (2,141 endpoints), on weak gates driving
+  long wires in the member tracker, crossbar and sequencer; hold misses at fast on 6 endpoints by
+  0.136 ns; 242 slew and 121 capacitance misses at slow. The flow's global route saw these paths
+  1.19 ns better than extraction until 6622075. In r42, with the fitted values, global route repair
+  reaches -0.02 ns but the stage ends at -1.81 ns after its incremental route and antenna repair,
+  which the next run must attribute and repair.
+- ECO: r40's repair timed its new buffers on wire-load models and read -5.01 ns after its route
+  (-2.75 ns before), so the stage hands on the database it read (bb95845); no ECO is in r41. A
+  version that repairs setup by sizing alone is being tried and is not yet part of main.
+- DRC: sign-off's drc has no verdict for r41 (its main deck was killed for memory when a flow run
+  started beside it). The decks that finished show a column of 627 NW.b1 markers at x 2684 to
+  2691 um, 1,063 markers of the recommended bond pad exit length (Pad.fR), and 10 windows of low
+  Metal2 coverage in the east strip.
+- rtl: sign-off's rtl check cannot match the writer's queue heads and their kept copies (equal
+  registers since e37f9ab) or its output register ev_member, and 7,986 registers fail through them;
+  equiv of the same netlist against synthesis passes.
+- Clock tree: clock pin slew at typ is 195 ps on 19 pins (limit 150 ps); the CLK port registers now
+  spread 0.373 ns. Insertion and SRAM leads on sign-off's parasitics: see the insertion-delay rows
+  of signoff/pending. The tree stage now keeps SRAMs 1.1 ns ahead at slow (7019f5c).
 - I/O budget: line input hold at LD is not yet met at global route (ld_q[30], -0.16 ns within the
   0.1 ns margin, r30), since LCLK's pad stands at the south-west corner and the registers along
   2.7 mm of the west edge.
-- Sign-off's drc and lvs have not yet read the bond pads and the new fill.
-- Sign-off's grid check accepts a feed point that lies on no wire of its net, so
+- Sign-off's grid check accepts a feed point that lies on no wire of its net (tried again on r39's
+  database in r41), so
   `make check-sources` checks the points of `power.sources` itself (pending row
   grid-feed-points, a 'tool:' row).
 - Mutants: host_regs commit_set reset, the sequencer's walk_held[1] and walk_record_valid reset
@@ -173,6 +170,7 @@ off. `make model` also needs rumur (Debian package).
 | `make signoff` | the whole chip from the checkout, `signoff run` on it, then the own checks |
 | `make own-checks`, `make own-checks-negative` | the project's own checks (scan, flush, insertion delay, EM, feed points, utilization, reset, I/O budget), and each on a bad input |
 | `make io-budget` | the I/O budget sheet of each pad group at the slow and fast corners |
+| `make rc-fit RUN=rNN RC_DEF=... RC_SPEF=...` | fits the flow's wire estimate (flow/layer_rc.tcl, generated) to a routed DEF and its nominal extraction; `make rc-fit-negative` fails it on bad inputs |
 | `make cell-count` | cells and area by unit at PREFETCH_WORDS 1 and 0 |
 | `make model` | both Murphi models (outside CI) |
 | `make bench` | the testbench runs through sign-off |
