@@ -162,8 +162,11 @@ Noticed
 * The ECO read the SPEF of nets that have a cell's name (the tree's ``clock_split_*`` and
   ``reset_buffer_*``) as pins of those cells (STA-1652), so those nets had no parasitics in
   the ECO. The renaming that the final stage did is now a shared procedure
-  (flow/rename_clashes.tcl); the ECO renames before it extracts, and TNS before the ECO
-  reads -1,922.45 ns with the clock nets' wires, against -1,909.37 ns without.
+  (flow/rename_clashes.tcl); the ECO renames before it extracts. With every net read, the ECO's
+  extraction of r39's database gives setup -2.85 ns, TNS -2,154.95 ns, hold -0.16 ns, 289 slew
+  and 168 capacitance misses (r39's reading: -2.75 ns, -1,909.37 ns); sign-off reads -2.68 ns and
+  1,734 ns. The flow's CLK insertion of 3.357 ns in r39 missed those clock nets too;
+  sign-off's parasitics give 4.033 ns.
 * Sign-off's grid check was tried again (signoff 1.6d) with the west VDD feed point moved
   to the empty die edge, on this run's database: 11 of 11 items passed again. The pending
   row grid-feed-points stays, and ``make check-sources`` stands in.
