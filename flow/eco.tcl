@@ -2,9 +2,12 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/port_pins.tcl
 source $::env(FLOW_DIR)/antenna_rounds.tcl
 source $::env(FLOW_DIR)/spef_corner.tcl
+source $::env(FLOW_DIR)/rename_clashes.tcl
 
 read_corner_libraries
 read_db $build/route/antennas.odb
+# Before the SPEF is read: a net that has a cell's name loses its parasitics.
+rename_clashing_cells
 read_constraints 1
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports SCAN_EN]
@@ -69,7 +72,11 @@ proc report_eco {file} {
         -fields {slew cap fanout input_pins} -digits 3 >> $paths
 }
 set_parasitics
-read_extraction $build/route/antennas.odb $reports/before.spef
+# The extraction reads the database with the cells renamed, so that the
+# SPEF and this session name them alike.
+write_db $reports/source.odb
+read_extraction $reports/source.odb $reports/before.spef
+file delete $reports/source.odb
 report_eco $reports/before.txt
 
 # CELLS BEFORE
@@ -79,38 +86,44 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Only new and resized cells may move: the others are locked while the
-# placer legalizes, and placed again afterwards.
+# The repair times the extracted wires. A net that repair creates has no
+# extracted parasitics and is timed on wire-load models (EST-0027): in r40
+# the repair read -0.22 ns on that basis and -5.01 ns once routed, and
+# buffers it had added drove 0.73 and 0.80 pF. Setup is therefore repaired
+# by sizing and pin swaps alone, which keep every net and its extraction;
+# only slew, capacitance and hold repair add buffers. Timing the global
+# route's wires instead was tried on r39's database: a global route made
+# afresh on the routed database gave no usable estimate (+1.15 ns against
+# -2.75 ns extracted) and repair_design stopped with RSZ-0074.
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
 global_route -start_incremental
 unset_case_analysis [get_ports TEST]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports TEST]
-# Every failing endpoint is worked on, not the worst alone: on r38's extracted
-# route the clock gate enables of the member tracker fail by 1.7 ns through
-# buf_1 fanout buffers and a nand3_1 of 1.85 ns that no earlier pass sized.
-repair_timing -setup -repair_tns 100 -max_utilization 70
+# Every failing endpoint is worked on, not the worst alone: on r38's
+# extracted route the clock gate enables of the member tracker fail by
+# 1.7 ns through buf_1 fanout buffers and a nand3_1 of 1.85 ns that no
+# earlier pass sized.
+repair_timing -setup -sequence sizeup,swap -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 5
 source $::env(FLOW_DIR)/shift_hold.tcl
+
+# Only new and resized cells may move: the others are locked while the
+# placer legalizes, and placed again afterwards.
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] && [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists before($name)] &&
+        [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 detailed_placement -max_displacement $max_displacement
 foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+    $inst setPlacementStatus PLACED
 }
+
 # MOVES
 # r40's legalisation moved some cell 267 um. Every resized cell that moved
 # more than 10 um is listed, with its distance, for reading against the
