@@ -134,8 +134,32 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 report_electrical "after repair"
 
+proc report_step {label} {
+    estimate_parasitics -global_routing
+    puts "$label: setup [format %.3f [sta::worst_slack -max]] ns, TNS [format %.2f [sta::total_negative_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+    report_electrical $label
+}
+report_step "after the first repair and the incremental end"
+
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+report_step "after the antenna diodes"
+
+# LAST REPAIR
+# In r42 setup repair reached -0.02 ns, yet the stage ended at -1.81 ns
+# (TNS -249.94 ns): the incremental end and the antenna diodes had rerouted
+# and loaded the repaired nets (a lane decoder nand2_1 into 0.28 pF). A
+# second repair therefore runs on the routes as they stand after the diodes.
+global_route -start_incremental
+unset_case_analysis [get_ports TEST]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports TEST]
+repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.1 -max_utilization 70 -max_buffer_percent 5
+source $::env(FLOW_DIR)/shift_hold.tcl
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $reports/congestion_last.rpt
+report_step "after the last repair"
 check_antennas -report_file $reports/antenna_global.txt
 
 # FILL
