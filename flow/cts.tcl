@@ -736,6 +736,25 @@ proc tap_above {pin time} {
     }
 }
 
+# Places a buffer at the driver of a net, or at the clock pad's core pin.
+proc place_beside_driver {inst net} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        error "[$net getName] has no driver"
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match PAD* [$master getType]]} {
+        # The pad stands in the ring: the buffer goes beside the trunk's first one.
+        lassign [[[ord::get_db_block] findInst clock_trunk_south] getLocation] x y
+    } elseif {[$master isBlock]} {
+        lassign [pin_centre $driver] x y
+    } else {
+        lassign [[$driver getInst] getLocation] x y
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 set index 0
 foreach pin $macro_pins {
     set macro [$pin getInst]
@@ -759,6 +778,18 @@ foreach pin $macro_pins {
         set sram_tap $clock_net
     }
 
+    # The feed buffer stands beside the tap net's driver and drives the
+    # long wire to the leaf. In r43 the leaves hung straight on the delay
+    # chains of channel B, and their wires slowed the chain's buffers from
+    # 0.1 ns to 0.3 and 0.5 ns (slew 0.43 ns): bank 6's capture registers,
+    # below that chain, came 1.1 ns after their branch's mean, at 4.31 ns.
+    set feed [odb::dbInst_create $block $leaf_master sram_clock_feed_$index]
+    place_beside_driver $feed $sram_tap
+    [$feed findITerm A] connect $sram_tap
+    set feed_net [odb::dbNet_create $block sram_clock_feed_$index]
+    $feed_net setSigType CLOCK
+    [$feed findITerm X] connect $feed_net
+
     set leaf [odb::dbInst_create $block $leaf_master sram_clock_leaf_$index]
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -771,7 +802,7 @@ foreach pin $macro_pins {
     }
     $leaf setLocation $x $y
     $leaf setPlacementStatus PLACED
-    [$leaf findITerm A] connect $sram_tap
+    [$leaf findITerm A] connect $feed_net
     set leaf_net [odb::dbNet_create $block sram_clock_$index]
     $leaf_net setSigType CLOCK
     [$leaf findITerm X] connect $leaf_net
@@ -779,6 +810,7 @@ foreach pin $macro_pins {
     puts [format "%s: registers from %.3f ns, tapped on %s" [$macro getName] $earliest [$sram_tap getName]]
     set sram_registers($pin) $registers
     set sram_leaf($pin) $leaf
+    set sram_feed($pin) $feed
     incr index
 }
 
@@ -795,12 +827,12 @@ foreach pin $macro_pins {
 # fast, where 1.0 ns left 0.395.
 set least_lead 1.1
 proc lead_srams {} {
-    global macro_pins sram_leaf sram_registers least_lead
+    global macro_pins sram_feed sram_registers least_lead
     for {set round 0} {$round < 3} {incr round} {
         estimate_parasitics -placement
         set moved 0
         foreach pin $macro_pins {
-            set leaf_input [$sram_leaf($pin) findITerm A]
+            set leaf_input [$sram_feed($pin) findITerm A]
             set earliest [tcl::mathfunc::min {*}[lmap register $sram_registers($pin) {arrival [$register getName]/CLK}]]
             set lead [expr {$earliest - [arrival [pin_name $pin]]}]
             if {$lead >= $least_lead} {
@@ -814,6 +846,7 @@ proc lead_srams {} {
             }
             $leaf_input disconnect
             $leaf_input connect $higher
+            place_beside_driver $sram_feed($pin) $higher
             puts [format "%s: leads by %.3f ns, tapped on %s" [[$pin getInst] getName] $lead [$higher getName]]
             incr moved
         }
