@@ -141,15 +141,14 @@ proc report_step {label} {
 }
 report_step "after the first repair and the incremental end"
 
-# ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-report_step "after the antenna diodes"
-
-# LAST REPAIR
+# SECOND REPAIR
 # In r42 setup repair reached -0.02 ns, yet the stage ended at -1.81 ns
-# (TNS -249.94 ns): the incremental end and the antenna diodes had rerouted
-# and loaded the repaired nets (a lane decoder nand2_1 into 0.28 pF). A
-# second repair therefore runs on the routes as they stand after the diodes.
+# (TNS -249.94 ns). r43 shows where: -1.68 ns (TNS -180.35 ns) after the
+# legalization and the incremental end, -1.81 ns after the antenna diodes.
+# A second repair therefore runs on the routes that the incremental end
+# left. It comes before the
+# diodes, since an incremental session opened after repair_antennas stops
+# repair_design with EST-0104 (inconsistent parasitics state, r43).
 global_route -start_incremental
 unset_case_analysis [get_ports TEST]
 repair_design -slew_margin 20 -cap_margin 20
@@ -158,8 +157,13 @@ repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.1 -max_utilization 70 -max_buffer_percent 5
 source $::env(FLOW_DIR)/shift_hold.tcl
 detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $reports/congestion_last.rpt
-report_step "after the last repair"
+global_route -end_incremental -congestion_report_file $reports/congestion_second.rpt
+report_step "after the second repair"
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+report_step "after the antenna diodes"
+
 check_antennas -report_file $reports/antenna_global.txt
 
 # FILL
