@@ -125,8 +125,11 @@ set_case_analysis 0 [get_ports TEST]
 # endpoint is taken (-repair_tns 100): with the worst one only, r38 went to
 # the detailed route with TNS -69.17 ns over many endpoints. Hold is repaired
 # at both corners again, in both modes.
+# Only sizing, pin swaps and new buffers: in r44 the default sequence's
+# buffer removal inside the incremental session stopped the stage with
+# GRT-0229 (vertical edge usage 65535, an underflow of the router's count).
 repair_timing -setup -sequence sizeup,swap,buffer -repair_tns 100 -skip_last_gasp -max_utilization 70
-repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -setup -sequence sizeup,swap,buffer -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.1 -max_utilization 70 -max_buffer_percent 5
 source $::env(FLOW_DIR)/shift_hold.tcl
 detailed_placement -max_displacement $max_displacement
@@ -153,7 +156,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports TEST]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports TEST]
-repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -setup -sequence sizeup,swap,buffer -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.1 -max_utilization 70 -max_buffer_percent 5
 source $::env(FLOW_DIR)/shift_hold.tcl
 detailed_placement -max_displacement $max_displacement
