@@ -23,7 +23,7 @@ TIMED = /usr/bin/time -f "$@: %e s"
 OPENROAD = $(TIMED) openroad -no_init -exit
 SIGNOFF := signoff run signoff/$(TOP).toml
 
-.PHONY: ci bench-ci all synth floorplan scan pdn global-place stitch place cts global-route route antennas eco views gds signoff ci-flow ci-checks early check-floorplan \
+.PHONY: ci bench-ci all synth floorplan scan pdn global-place stitch place cts global-route global-repair route antennas eco views gds signoff ci-flow ci-checks early check-floorplan \
 	check-floorplan-negative \
 	cell-count model bench picture clean-flow FORCE
 
@@ -113,9 +113,17 @@ $(BUILD)/route/global.odb: $(BUILD)/groute/inputs.sha
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/route/global_route.log
 global-route: $(BUILD)/route/global.odb
 
+# A session of its own routes the global route's database again and repairs
+# on those routes, after the antenna diodes that its own session cannot
+# repair after.
+$(eval $(call stamp,grepair,$(BUILD)/route/global.odb flow/global_repair.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
+$(BUILD)/route/repaired.odb: $(BUILD)/grepair/inputs.sha
+	$(OPENROAD) flow/global_repair.tcl 2>&1 | tee $(BUILD)/route/global_repair.log
+global-repair: $(BUILD)/route/repaired.odb
+
 # The detailed route runs until it is clean or stalls, and writes its
 # per-iteration counts to route/iterations.txt.
-$(eval $(call stamp,droute,$(BUILD)/route/global.odb flow/detail_route.tcl $(SETTINGS)))
+$(eval $(call stamp,droute,$(BUILD)/route/repaired.odb flow/detail_route.tcl $(SETTINGS)))
 $(BUILD)/route/routed.odb: $(BUILD)/droute/inputs.sha
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/route/detail_route.log
 route: $(BUILD)/route/routed.odb
@@ -192,7 +200,7 @@ picture: $(BUILD)/final/$(TOP).odb
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
 		$(BUILD)/global $(BUILD)/stitch $(BUILD)/detail $(BUILD)/cts \
-		$(BUILD)/groute $(BUILD)/droute $(BUILD)/antennas $(BUILD)/route $(BUILD)/final $(BUILD)/count_0 $(BUILD)/count_1 \
+		$(BUILD)/groute $(BUILD)/grepair $(BUILD)/droute $(BUILD)/antennas $(BUILD)/route $(BUILD)/final $(BUILD)/count_0 $(BUILD)/count_1 \
 		$(BUILD)/gds $(BUILD)/views_* $(BUILD)/sdc_*
 
 # CI

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 
 read_libraries
-read_db $build/route/global.odb
+read_db $build/route/repaired.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DETAILED ROUTE
