@@ -41,3 +41,6 @@ r39_main_reflow,2026-12-23,7c08944,"placement to ECO with the RTL of 8363b0b: gl
 r40_eco_wires_after,2026-12-23,f86990a,"ECO on r39 with the wires destroyed after the incremental end: no detours (+63 mm of wire, was +578 mm); setup still worse than before, guard failed",-5.01,-1925.67,0.03,0,0,
 r41_signoff_rc_fit,2026-12-23,bb95845,"full sign-off of r39's antenna stage database (no ECO): SIGNOFF FAIL; routing, lvs, antenna clean; drc without verdict (main deck killed for memory); rtl fails on unmatched registers; wire estimate fitted to r39's extraction",-2.68,-1734,-0.136,0,,
 r42_fitted_estimate,2026-12-23,7019f5c,"placement to global route with the fitted wire estimate: setup repair -2.00 to -0.02 ns, stage end -1.81 ns; CLK registers up to 3.724 ns on the tree's estimate",-1.81,-249.94,0.03,0,,
+r43_tree_feed,2026-12-24,d10d13e,"placement to global route, stopped at the second repair (EST-0104); the tree's SRAM leaves loaded its balance chains (latest CLK register 4.31 ns)",-1.81,-249.94,0.03,,,
+r44_feed_second_repair,2026-12-24,d0240e2,"tree with SRAM feed buffers (latest CLK register 3.625 ns on the estimate); global route -1.83 ns after its antenna diodes (-0.43 ns after its second repair); detailed route 0 violations in 22 iterations; antenna stage 0 nets after 3 rounds; final stage without ECO; flow extraction at slow",-1.57,-46.51,0.03,0,0,
+r45_global_repair,2026-12-24,21744b9,"global repair stage on r44's global route database: -0.187 ns, TNS -0.29 ns, hold +0.099 ns, 703 nets over the antenna ratio; detailed route stopped in its third iteration (70,681 and 24,929)",-0.19,-0.29,0.10,0,,

@@ -8,38 +8,39 @@ differential delay in eight 2048x64 SRAM banks, and delivers up to 16 reassemble
 sequence tables and reads alarms over SPI. The chip is one flat level, `keatite_vcat`, with a
 96-pad ring, ten SRAMs and the core logic.
 
-![routed layout of run r39](runs/routed.png)
+![routed layout of run r44](runs/routed.png)
 
 ## Targets and results
 
 Each row names the run and commit its figure comes from. The picture (flow/layout_png.py) is the
-routed database of r39 after its antenna stage (commit 7c08944, RTL of 8363b0b), whose detailed route converged: banks in blue, the
-corner-turn macros against the west core edge, buffers in orange, the west strip (line receiver,
-member tracker, writer) and the east strip (sequencer, reassembly buffer, crossbar, output
-registers), the two bank channels, and the blocked middle gap and bands in sand. Sign-off figures are from run r41: the
-full `signoff run` on r39's routed database after its antenna stage (the flow of 7c08944 with the
-RTL of 8363b0b; views built at bb95845, no ECO in it), extracted by `signoff`, at the slow corner
-(1.08 V, 125 C) unless a row says otherwise. Older figures name run r26 (commit 9b98520, RTL of
-ee692ab, unconverged route).
+routed database of r44 after its antenna stage, without an ECO (the flow of d0240e2 with the RTL
+of 8363b0b): banks in blue, the corner-turn macros against the west core edge, buffers in orange,
+the west strip (line receiver, member tracker, writer) and the east strip (sequencer, reassembly
+buffer, crossbar, output registers), the two bank channels, and the blocked middle gap and bands
+in sand. Sign-off figures are from run r41: the full `signoff run` on r39's routed database after
+its antenna stage (the flow of 7c08944 with the RTL of 8363b0b; views built at bb95845, no ECO in
+it), extracted by `signoff`, at the slow corner (1.08 V, 125 C) unless a row says otherwise. Rows
+that name r43 to r45 give the flow's own figures of this flow's runs, which have not yet been
+through sign-off. Older figures name run r26 (commit 9b98520, RTL of ee692ab, unconverged route).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, lvs and antenna pass but fail on their stale pending rows (now removed); rtl fails (unmatched registers, see Status); drc has no verdict (its main deck was killed for memory); slack, clocks and electrical stay open (r26: 19 pass) | run r41, `signoff run` |
-| Core clock CLK, setup | 87.5 MHz (11.428 ns) | WNS -2.68 ns, 2,141 of 47,086 endpoints, 1,734 ns in all (sign-off; the flow's own extraction read -2.75 ns); worst member tracker lane select through its decoder to a member's sequence register (r26: -7.93 ns). The ECO of r40 read -5.01 ns after its route and is not in this database | run r41, signoff slack; run r40, commit f86990a |
-| Hold | no miss at any corner | -0.136 ns at fast on 6 endpoints, -0.014 ns at typ on 3 (line receiver FIFO to the tracker's decode_data); met at slow (r26: -0.64 ns on 1,909) | run r41, signoff slack |
-| Slew and capacitance | Liberty limits, none left at sign-off | 242 pins over slew at slow (worst 4.68 ns, limit 2.51 ns), 121 over capacitance (worst 826.9 fF, limit 600 fF); 3 and 42 at typ, 0 and 9 at fast (r26: 592 and 196) | run r41, signoff electrical |
-| Core clock CLK, global route (estimate) | sign-off | r42 with the wire estimate fitted to extraction: setup repair -2.00 ns (1,957 endpoints) to -0.02 ns, stage end -1.81 ns, TNS -249.94 ns, hold +0.03 ns. r39's -0.86 ns used the earlier layer values, which read a median 1.19 ns better than extraction over its failing endpoints (fitted: 0.065 ns worse) | run r42, commit 7019f5c; run r41 |
-| Global route | no overflow | 0 overflow after 18 rounds with Metal2 adjusted 0.5 (r38: 12 rounds; r34 at 0.65: 21) | run r39, commit 7c08944 |
-| Detailed route | no violation | sign-off's routing check passes on r39's route (r41); 2 router violations after 19 iterations (54 min; 72,670 and 25,008 in the first two), 0 after the antenna stage's first route, 0 after the ECO's route; r38: 0 after 23 | run r39, commit 7c08944; run r38 |
+| Core clock CLK, setup | 87.5 MHz (11.428 ns) | WNS -2.68 ns, 2,141 of 47,086 endpoints, 1,734 ns in all (sign-off; the flow's own extraction read -2.75 ns); worst member tracker lane select through its decoder to a member's sequence register (r26: -7.93 ns). The ECO of r40 read -5.01 ns after its route and is not in this database. r44's route without an ECO, on the flow's extraction: -1.57 ns, TNS -46.51 ns (20 paths in the report), worst the writer's head_copy to bank 5's address register | run r41, signoff slack; run r40, commit f86990a; run r44, commit d0240e2, flow/views.tcl |
+| Hold | no miss at any corner | -0.136 ns at fast on 6 endpoints, -0.014 ns at typ on 3 (line receiver FIFO to the tracker's decode_data); met at slow (r26: -0.64 ns on 1,909); r44's route on the flow's extraction: +0.24 ns at slow, +0.03 ns at fast | run r41, signoff slack; run r44, flow/views.tcl |
+| Slew and capacitance | Liberty limits, none left at sign-off | 242 pins over slew at slow (worst 4.68 ns, limit 2.51 ns), 121 over capacitance (worst 826.9 fF, limit 600 fF); 3 and 42 at typ, 0 and 9 at fast (r26: 592 and 196); r44's route on the flow's extraction, pads aside: 43 over slew (worst 6.77 ns at a reassembly buffer gate) and 11 over capacitance at slow, no ECO | run r41, signoff electrical; run r44, flow/views.tcl |
+| Core clock CLK, global route (estimate) | sign-off | r45's global repair stage, a new session that routes the global route's database again and repairs: -0.187 ns, TNS -0.29 ns, hold +0.099 ns, 703 nets over the antenna ratio left to the antenna stage. The global route stage itself ends at -1.83 ns, TNS -44.57 ns (r44), since its antenna diodes come after its repairs (-0.43 ns before them); r42: -1.81 ns, TNS -249.94 ns | run r45, commit 21744b9; run r44, commit d0240e2 |
+| Global route | no overflow | 0 overflow, Metal2 / Metal3 / Metal4 / Metal5 used 34.2% / 28.4% / 25.9% / 9.7% with Metal2 adjusted 0.5; 0 again in the global repair stage's new route | run r44, commit d0240e2; run r45 |
+| Detailed route | no violation | r44: 0 router violations after 22 iterations (71,425 and 26,134 in the first two; 68 min, 8 threads beside other runs); its antenna stage then leaves 0 nets over the ratio after 3 rounds (346, 19 and 3 nets), each round's route at 0 violations. Sign-off's routing check passes on r39's route (r41) | run r44, commit d0240e2; run r41 |
 | DRC | no marker | no verdict: the main deck was killed by the out-of-memory killer; the other decks give NW.b1 627 (one column at x 2684 to 2691 um), bond pad exit length Pad.fR 1,063 (a recommended rule), Metal2 coverage M2Fil.h 10 windows in the east strip (r26: 14,047 markers) | run r41, signoff drc |
 | LVS | clean | clean (r26: 5,261 shorts) | run r41, signoff lvs |
 | Antennas | ratio at most 200 | no net over (sign-off; r26: 195, worst 763.78) | run r41, signoff antenna |
 | IR drop | at most 3% | 0.66% on VDD, 0.67% on VSS | run r41, signoff ir |
 | Electromigration | DCCURRENTDENSITY of the technology LEF | every wire and via passes on sign-off's currents of r39's route; worst 0.018 of its limit (a VSS via array); the check's crash on a shape with no current fixed in this run | run r41, scripts/check_em.py |
 | Power | (none) | 126.0 mW (100% of pins annotated), of which clock 42.7 mW and pads 32.6 mW | run r41, signoff power |
-| CLK insertion delay | at most 3.5 ns | 4.033 ns max, 3.208 ns mean at slow on sign-off's parasitics, at the member tracker's gated registers (west strip); 2.019 ns at fast. The flow's own extraction read 3.357 ns, missing the clock nets that share a cell's name | run r41, scripts/insertion_delay.tcl |
+| CLK insertion delay | at most 3.5 ns | 4.033 ns max, 3.208 ns mean at slow on sign-off's parasitics, at the member tracker's gated registers (west strip); 2.019 ns at fast. The flow's own extraction read 3.357 ns, missing the clock nets that share a cell's name (r41). On the tree's estimate at r44's tree stage the latest CLK register is at 3.625 ns, since each SRAM's clock is fed by a buffer of its own (r43: 4.310 ns, the SRAM wires loaded the balance chains); on r44's route (the flow's extraction) 3.790 ns max, 3.095 ns mean, at the writer's g_queue[2].head[1] | run r41, scripts/insertion_delay.tcl; run r44, commit 355d5d2, scripts/insertion_delay.tcl on the view's SPEF |
 | CLK port registers | within 0.5 ns (sign-off) | 0.373 ns at slow, 0.262 ns at typ (r26: 0.78 ns); clock pin slew at typ 195 ps on 19 of 22,922 pins (limit 150 ps) | run r41, signoff clocks |
-| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | fails at fast: bank 5 leads by 0.258 ns, bank 1 by 0.280 ns, corner-turn u_sram_0 by 0.323 ns (0.825, 0.854 and 0.819 ns at slow) | run r41, scripts/insertion_delay.tcl on sign-off's parasitics |
+| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | fails at fast: bank 5 leads by 0.258 ns, bank 1 by 0.280 ns, corner-turn u_sram_0 by 0.323 ns (0.825, 0.854 and 0.819 ns at slow); r44 on the flow's extraction: 0.824 ns least at slow, 0.308 ns at fast (bank 5 to capture[42]) | run r41, scripts/insertion_delay.tcl on sign-off's parasitics; run r44 on the view's SPEF |
 | System bus to SCLKO | 4.6 ns max, -1.0 ns min, 10 pF | setup +0.981 ns (slow), hold +0.120 ns (fast) | run r41, `make io-budget` |
 | Line bus to LCLK | 5.8 ns max, 1.0 ns min | setup +5.005 ns (slow), hold +0.292 ns (slow), +0.591 ns (fast) (r26: hold -0.144 ns) | run r41, `make io-budget` |
 | SPI to SCK | 40 ns in and out | SMISO setup +0.648 ns (slow), SMOSI hold -0.020 ns (fast) | run r41, `make io-budget` |
@@ -63,11 +64,23 @@ ee692ab, unconverged route).
 The sign-off figures above come from run r41 (runs/r41_signoff_rc_fit.rst): the full sign-off of
 r39's route, the first on a converged route. It found the route, LVS and antennas clean, setup at
 -2.68 ns, hold at fast on 6 endpoints, and the rtl check failing on registers it cannot match.
-The same run showed why every stage before the detailed route read 1 to 2 ns better than the
-routed chip: the layer values of the wire estimate were far from the extraction (Metal5
-capacitance half, via resistance a tenth). Since 6622075 the flow estimates with values fitted to
-r39's extraction (flow/layer_rc.tcl from scripts/rc_fit.py). Run r42 reflows main with them from
-placement (runs/r42_fitted_estimate.rst); it has not yet been through a detailed route.
+It also showed that the flow's wire estimate read 1 to 2 ns better than extraction; since
+6622075 the flow estimates with layer values fitted to r39's extraction (flow/layer_rc.tcl from
+scripts/rc_fit.py).
+
+Runs r43 to r45 (runs/r43_tree_feed.rst, runs/r44_feed_second_repair.rst,
+runs/r45_global_repair.rst) took the flow from synthesis on a new machine. Their findings, each
+fixed in the flow: the tree hung each SRAM's clock leaf straight on a balance chain, which put
+bank 6's capture registers at 4.31 ns (now a feed buffer per SRAM, 3.625 ns on the estimate);
+the global route stage lost its repaired slack to its legalization and incremental end (now a
+second repair) and to its antenna diodes, after which its own session cannot repair (EST-0104),
+so a global repair stage in a session of its own now routes again and repairs (-0.19 ns, TNS
+-0.29 ns in r45); buffer removal inside an incremental session stopped the stage with
+GRT-0229. r44's route, built before the global repair stage, converged to 0 router violations
+and 0 antenna nets and reads -1.57 ns, TNS -46.51 ns on the flow's extraction without an ECO
+(r41's extraction of r39: -2.75 ns, TNS -1,999 ns). Sign-off's rtl check passes with `--only rtl`
+on r44's final database. None of r43 to r45 has been through a full sign-off, and no ECO has run
+on their routes.
 
 The chip is not signed off. signoff/pending lists every miss with its figure.
 
@@ -100,25 +113,27 @@ Closed:
 - `make model`: both Murphi models pass (doc/models.rst).
 
 Open (figures in signoff/pending):
-- Timing: sign-off reads setup -2.68 ns on r39's route (2,141 endpoints), on weak gates driving
-  long wires in the member tracker, crossbar and sequencer; hold misses at fast on 6 endpoints by
-  0.136 ns; 242 slew and 121 capacitance misses at slow. The flow's global route saw these paths
-  1.19 ns better than extraction until 6622075. In r42, with the fitted values, global route repair
-  reaches -0.02 ns but the stage ends at -1.81 ns after its incremental route and antenna repair,
-  which the next run must attribute and repair.
-- ECO: r40's repair timed its new buffers on wire-load models and read -5.01 ns after its route
-  (-2.75 ns before), so the stage hands on the database it read (bb95845); no ECO is in r41. A
-  version that repairs setup by sizing alone is being tried and is not yet part of main.
+- Timing: sign-off reads setup -2.68 ns on r39's route (2,141 endpoints), hold misses at fast on
+  6 endpoints by 0.136 ns, and 242 slew and 121 capacitance misses at slow (r41). r44's route
+  reads -1.57 ns, TNS -46.51 ns on the flow's extraction, 43 slew and 11 capacitance misses, with
+  no ECO; r45's global repair stage reaches -0.19 ns before the detailed route. Its route, an
+  ECO on it and a full sign-off are the next run.
+- ECO: flow/eco.tcl now repairs setup by sizing and pin swaps only, after r40's buffers timed on
+  wire-load models read -5.01 ns once routed (fda4e14); it has not yet run to its end on a route of
+  this flow.
 - DRC: sign-off's drc has no verdict for r41 (its main deck was killed for memory when a flow run
   started beside it). The decks that finished show a column of 627 NW.b1 markers at x 2684 to
   2691 um, 1,063 markers of the recommended bond pad exit length (Pad.fR), and 10 windows of low
   Metal2 coverage in the east strip.
-- rtl: sign-off's rtl check cannot match the writer's queue heads and their kept copies (equal
-  registers since e37f9ab) or its output register ev_member, and 7,986 registers fail through them;
-  equiv of the same netlist against synthesis passes.
-- Clock tree: clock pin slew at typ is 195 ps on 19 pins (limit 150 ps); the CLK port registers now
-  spread 0.373 ns. Insertion and SRAM leads on sign-off's parasitics: see the insertion-delay rows
-  of signoff/pending. The tree stage now keeps SRAMs 1.1 ns ahead at slow (7019f5c).
+- rtl: sign-off's rtl check failed on r39's final netlist (r41), unable to match the writer's
+  queue heads, their kept copies and ev_member. With `--only rtl` it passes on every database of
+  this flow that it was given, r44's final database included (6 of 6 items); the row stays open
+  until a full sign-off of the final database.
+- Clock tree: clock pin slew at typ is 195 ps on 19 pins (limit 150 ps, r41); the CLK port
+  registers spread 0.373 ns. CLK insertion is 3.790 ns on r44's route (limit 3.5 ns; 3.625 ns on
+  the tree's estimate), and bank 5's SRAM leads its capture register by 0.308 ns at fast (plan
+  0.35 ns): the tree's mean sits at about 3.1 to 3.3 ns, 1.04 ns of it from the pad to the root,
+  and its branches spread about 0.3 ns above the mean.
 - I/O budget: line input hold at LD is not yet met at global route (ld_q[30], -0.16 ns within the
   0.1 ns margin, r30), since LCLK's pad stands at the south-west corner and the registers along
   2.7 mm of the west edge.
