@@ -454,8 +454,12 @@ threads (``THREADS``).
      - clock trees, early SRAM clocks, setup repair at slow and hold repair at both corners
      - ``build/flow/cts/cts.odb``
    * - ``make global-route``
-     - diodes at the macro pins, global route, antenna repair, fill cells
+     - diodes at the macro pins, global route, two rounds of repair, antenna repair, fill cells
      - ``build/flow/route/global.odb``
+   * - ``make global-repair``
+     - in a session of its own: the global route again, slew, capacitance, setup and hold repair
+       on its routes, fill cells
+     - ``build/flow/route/repaired.odb``
    * - ``make route``
      - detailed route on Metal2 to Metal5
      - ``build/flow/route/routed.odb``
