@@ -181,3 +181,12 @@ the machine ran four jobs, and a first run on the last snapshot was stopped afte
 neither result is used. Where r41's mismatch came from (r39's global route still ran the default
 repair sequence, which removes and clones cells; or the route, the antenna stage, the ECO or the
 final stage) is to be read on r44's and r45's later databases.
+
+Grid feed points, tried again
+-----------------------------
+
+Sign-off's grid check (``--only grid``, 234 s) on r44's final database, through a copy of the
+configuration whose west VDD feed point is moved to TopMetal2 (100.0, 2237.0), in the die edge
+where nothing is drawn: 11 of 11 items pass, as on r26 and r39. ``make check-sources`` passes the
+14 configured points on the same database, and ``make check-sources-negative`` fails its point on
+no shape. The pending row grid-feed-points stays a 'tool:' row.
