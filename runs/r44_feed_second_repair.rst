@@ -190,3 +190,11 @@ configuration whose west VDD feed point is moved to TopMetal2 (100.0, 2237.0), i
 where nothing is drawn: 11 of 11 items pass, as on r26 and r39. ``make check-sources`` passes the
 14 configured points on the same database, and ``make check-sources-negative`` fails its point on
 no shape. The pending row grid-feed-points stays a 'tool:' row.
+
+NW.b1 on the routed chip
+------------------------
+
+The kit's KLayout deck, nwell table only (density, off-grid and angle rules off; 2,114 s), on
+r44's final GDS (seal ring, bond pads and fill, ``make gds`` of the final stage without the ECO):
+NW.b, NW.b1, NW.f1 and NW.f1.digibnd all run, and no marker. r41's 627 NW.b1 markers on r39's
+GDS do not recur here; sign-off's drc on this flow's GDS has not yet run.
