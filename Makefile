@@ -23,7 +23,7 @@ TIMED = /usr/bin/time -f "$@: %e s"
 OPENROAD = $(TIMED) openroad -no_init -exit
 SIGNOFF := signoff run signoff/$(TOP).toml
 
-.PHONY: ci bench-ci all synth floorplan scan pdn global-place stitch place cts global-route global-repair route antennas eco views gds signoff ci-flow ci-checks early check-floorplan \
+.PHONY: ci bench-ci all synth floorplan scan pdn global-place stitch place cts global-route sram-lead global-repair route antennas eco views gds signoff ci-flow ci-checks early check-floorplan \
 	check-floorplan-negative \
 	cell-count model bench picture clean-flow FORCE
 
@@ -101,7 +101,7 @@ $(BUILD)/place/placed.odb: $(BUILD)/detail/inputs.sha
 place: $(BUILD)/place/placed.odb
 
 # CLOCK TREE
-$(eval $(call stamp,cts,$(BUILD)/place/placed.odb flow/cts.tcl $(SETTINGS) $(SDC)))
+$(eval $(call stamp,cts,$(BUILD)/place/placed.odb flow/cts.tcl flow/clock_walk.tcl $(SETTINGS) $(SDC)))
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
 cts: $(BUILD)/cts/cts.odb
@@ -113,10 +113,17 @@ $(BUILD)/route/global.odb: $(BUILD)/groute/inputs.sha
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/route/global_route.log
 global-route: $(BUILD)/route/global.odb
 
+# A session of its own routes the global route's database again and hangs
+# SRAMs higher where they lead their registers by too little on its routes.
+$(eval $(call stamp,sramlead,$(BUILD)/route/global.odb flow/sram_lead.tcl flow/reroute.tcl flow/clock_walk.tcl $(SETTINGS) $(SDC)))
+$(BUILD)/route/leads.odb: $(BUILD)/sramlead/inputs.sha
+	$(OPENROAD) flow/sram_lead.tcl 2>&1 | tee $(BUILD)/route/sram_lead.log
+sram-lead: $(BUILD)/route/leads.odb
+
 # A session of its own routes the global route's database again and repairs
 # on those routes, after the antenna diodes that its own session cannot
 # repair after.
-$(eval $(call stamp,grepair,$(BUILD)/route/global.odb flow/global_repair.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
+$(eval $(call stamp,grepair,$(BUILD)/route/leads.odb flow/global_repair.tcl flow/reroute.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
 $(BUILD)/route/repaired.odb: $(BUILD)/grepair/inputs.sha
 	$(OPENROAD) flow/global_repair.tcl 2>&1 | tee $(BUILD)/route/global_repair.log
 global-repair: $(BUILD)/route/repaired.odb

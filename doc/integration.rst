@@ -456,6 +456,10 @@ threads (``THREADS``).
    * - ``make global-route``
      - diodes at the macro pins, global route, two rounds of repair, antenna repair, fill cells
      - ``build/flow/route/global.odb``
+   * - ``make sram-lead``
+     - in a session of its own: the global route again, SRAMs hung higher in the tree where they
+       lead their registers by less than 1.1 ns at slow on its routes
+     - ``build/flow/route/leads.odb``
    * - ``make global-repair``
      - in a session of its own: the global route again, slew, capacitance, setup and hold repair
        on its routes, fill cells

@@ -1,62 +1,18 @@
 source $::env(FLOW_DIR)/settings.tcl
 
-read_corner_libraries
-read_db $build/route/global.odb
-read_constraints 1
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports SCAN_EN]
-# Timed one corner at a time by sign-off, as in the clock tree stage.
-set_false_path -to [get_ports {SD[*] SGRP[*] SVAL}]
-set_parasitics
-set_dont_use $dont_use
-# Clock nets are routed on Metal4 and Metal5, the layers their estimate has
-# used since the tree stage. Left on Metal2 to Metal5 the tree read 0.1 to
-# 0.3 ns slower at global route than at the tree, up to 4.37 ns.
-set_routing_layers -signal $signal_layers -clock Metal4-Metal5
-# Only the output stage's delay cells are fixed. The flag is kept in the
-# database, and on hold buffers it stopped hold repair (RSZ-3009).
-set delay_cells [get_cells u_core.u_output_stage.* -filter "ref_name =~ sg13g2_dlygate*"]
-if {[llength $delay_cells] == 0} {
-    error "no output stage delay cells found"
-}
-set_dont_touch $delay_cells
-# Hold repair had put buffers between ports and their pads (LD[1], LD[10], LJ1).
-set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells pad_*] -filter "name == pad"]]
-
-
 # A SESSION OF ITS OWN
 # The global route stage ends with its antenna diodes, which in r44 took it
 # from -0.43 ns (TNS -8.05 ns) after its second repair to -1.83 ns (TNS
 # -44.57 ns): a bank address nand2_1 drove 0.48 pF. Its own session cannot
 # repair after them (EST-0104 once repair_antennas has run, r43), so this
-# stage reads its database, routes it globally again with the same layer
-# adjustments, and repairs on those routes. The diodes stay in; nets whose
-# new route breaks the antenna ratio are counted here and left to the
-# antenna stage after the detailed route. Tried on r44's database (2
+# stage reads its database (through the SRAM lead stage), routes it globally
+# again with the same layer adjustments, and repairs on those routes. The
+# diodes stay in; nets whose new route breaks the antenna ratio are counted
+# here and left to the antenna stage after the detailed route. Tried on r44's database (2
 # threads): -2.44 ns after the new global route, -0.19 ns (TNS -0.29 ns,
 # hold +0.10 ns) after the repair, 703 nets over the ratio.
-set block [ord::get_db_block]
-set reports $build/route
-proc report_electrical {label} {
-    puts "$label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
-}
-proc report_step {label} {
-    estimate_parasitics -global_routing
-    puts "$label: setup [format %.3f [sta::worst_slack -max]] ns, TNS [format %.2f [sta::total_negative_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
-    report_electrical $label
-}
-remove_fillers
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
-pin_access
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_again.rpt -verbose
+set reroute_db $build/route/leads.odb
+source $::env(FLOW_DIR)/reroute.tcl
 report_step "routed again"
 
 # REPAIR

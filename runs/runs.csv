@@ -44,3 +44,5 @@ r42_fitted_estimate,2026-12-23,7019f5c,"placement to global route with the fitte
 r43_tree_feed,2026-12-24,d10d13e,"placement to global route, stopped at the second repair (EST-0104); the tree's SRAM leaves loaded its balance chains (latest CLK register 4.31 ns)",-1.81,-249.94,0.03,,,
 r44_feed_second_repair,2026-12-24,d0240e2,"tree with SRAM feed buffers (latest CLK register 3.625 ns on the estimate); global route -1.83 ns after its antenna diodes (-0.43 ns after its second repair); detailed route 0 violations in 22 iterations; antenna stage 0 nets after 3 rounds; final stage without ECO; flow extraction at slow",-1.57,-46.51,0.03,0,0,
 r45_global_repair,2026-12-24,21744b9,"global repair stage on r44's global route database: -0.187 ns, TNS -0.29 ns, hold +0.099 ns, 703 nets over the antenna ratio; detailed route stopped in its third iteration (70,681 and 24,929)",-0.19,-0.29,0.10,0,,
+r46_clock_balance_probe,2026-12-24,21744b9,"probe, not kept: clock branches balanced by delay buffers on the global repair's routes of r44's database (latest CLK register 4.223 to 3.896 ns on global route parasitics, 4.073 ns after SRAM feeds moved and another route); the repair then stopped with EST-0104",,,,0,,
+r47_clock_balance_probe,2026-12-24,21744b9,"probe, not kept: the same balance as a stage of its own; its route of the same database put the west strip's detour on the gated tree instead (latest register 4.265 ns), so a balance on one route does not carry to the next; stopped after the balance",,,,0,,

@@ -178,7 +178,7 @@ off. `make model` also needs rumur (Debian package).
 |---|---|
 | `make ci` | the test command: testbench through sign-off (`lock,design,bench,coverage,mutants`), the flow to the stitched scan chains, `signoff run --early` on that database, and the floorplan and scan checks |
 | `make place` | synthesis, floorplan, scan replacement, power grid, global placement, scan stitching, detailed placement |
-| `make cts`, `make global-route`, `make global-repair`, `make route` | clock trees, global routing, a repair on a new global route in a session of its own, detailed routing |
+| `make cts`, `make global-route`, `make sram-lead`, `make global-repair`, `make route` | clock trees, global routing, the SRAMs' clock lead and a repair, each on a new global route in a session of its own, detailed routing |
 | `make eco` | setup and hold repair on the routed database, rerouting what changed |
 | `make views`, `make gds` | final database and every hand-off view: GDS with seal ring, bond pads and fill, LEF, netlist, SPEF and Liberty at slow, typical and fast, SDC of each mode |
 | `make pad-list RUN=rNN` | the bond-out table of doc/integration.rst from the final database of run rNN |
