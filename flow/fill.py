@@ -132,6 +132,16 @@ small_patterns = {
 }
 fill_to_metal = 0.42
 
+# Gaps that neither the lattice nor the bars take are filled with their own
+# outline on the layers named here: each gap piece is drawn in by the fill
+# space, opened to the smallest fill width and kept only where it holds the
+# fill space to every other piece. In r44 the east strip's 800 um windows
+# held Metal2 at 23.3 to 23.6% (16.1% wiring, 7.2% fill; M2Fil.h asks 25%),
+# while 18.5% of a window lay free in pieces at least 1 um wide.
+gap_layers = {"Metal2"}
+fill_space = 0.42
+fill_width = 1.0
+
 # Drawn layers that each fill must keep its space from. Every drawn device
 # shape lies in a cell or in the seal ring, so the keep-outs alone space the
 # Activ and GatPoly fill.
@@ -178,15 +188,17 @@ def fill_tile(job):
     _, shapes, pitch_x, pitch_y, space = pattern_of[name]
     area = allowed[name] & db.Region(tile)
     if area.is_empty():
-        return []
+        return [], []
 
     # Slivers narrower than the smallest fill are dropped before the search.
     cell, footprint, small_cells = fill_cells[name]
     smallest = small_cells[-1][1] if small_cells else footprint
     opening = min(smallest.width(), smallest.height()) // 2 - 1
+    if name in gap_layers:
+        opening = um(fill_width / 2 + small_patterns[name][2]) - 1
     area = area.sized(-opening).sized(opening) & area
     if area.is_empty():
-        return []
+        return [], []
 
     # Shapes are searched only around the free area, and sized one by one
     # without merging, which is much faster among the cells' Metal1. The
@@ -201,13 +213,13 @@ def fill_tile(job):
             for pattern in kept_out_cells:
                 shapes.unselect_cells(pattern)
             near.insert(shapes)
-    if small_cells:
+    if name in small_patterns:
         small_area = area - near.sized(um(small_patterns[name][3] - small_patterns[name][2]))
     else:
         small_area = db.Region()
     area -= near.sized(um(space) - half_space[name])
     if area.is_empty() and small_area.is_empty():
-        return []
+        return [], []
 
     # The area is cut into bands one lattice row high. A polygon with many
     # holes fills very slowly, and each band holds only simple pieces.
@@ -240,6 +252,24 @@ def fill_tile(job):
         scratch.fill_region(pieces, small_cell, small_footprint, db.Vector(small_footprint.width(), 0),
                             db.Vector(0, small_footprint.height()), None, left, db.Vector(0, 0), left)
         left.merge()
+    # Gap pieces: what is left ends the small fill's margin from every placed
+    # fill shape, and its space less that margin from drawn metal. Drawn in by
+    # the margin once more, a piece keeps twice the margin from fill (0.6 um
+    # against 0.42) and the small fill's space from metal (0.5 um), and half
+    # the fill space from the tile's edge, where the next tile's pieces may
+    # stand.
+    gaps = []
+    if name in gap_layers and not left.is_empty():
+        margin = small_patterns[name][2]
+        inner = db.Region(tile.enlarged(-um(fill_space / 2), -um(fill_space / 2)))
+        pieces = (left.sized(-um(margin)) & inner).merged()
+        half_width = um(fill_width / 2)
+        pieces = (pieces.sized(-half_width).sized(half_width) & pieces).merged()
+        pieces = pieces.snapped(grid, grid)
+        narrow = pieces.width_check(um(fill_width)).polygons()
+        close = pieces.space_check(um(fill_space)).polygons()
+        pieces -= pieces.interacting(narrow + close)
+        gaps = [str(polygon) for polygon in pieces.each()]
     placed = []
     for instance in scratch.each_inst():
         array = instance.cell_inst
@@ -250,7 +280,7 @@ def fill_tile(job):
         else:
             placed.append((array.cell_index, displacement.x, displacement.y, 0, 0, 0, 0, 1, 1))
     layout.delete_cell(scratch.cell_index())
-    return placed
+    return placed, gaps
 
 
 pattern_of = {pattern[0]: pattern for pattern in patterns}
@@ -267,6 +297,7 @@ for name, shapes, pitch_x, pitch_y, space in patterns:
     small_cells = []
     if name in small_patterns:
         width, length, margin, small_space, upright = small_patterns[name]
+    if name in small_patterns and name not in gap_layers:
         number, datatype = shapes[0][0]
         for kind, (size_x, size_y) in (("bar", (width, length) if upright else (length, width)),
                                        ("small", (width, width))):
@@ -292,11 +323,22 @@ for name, shapes, pitch_x, pitch_y, space in patterns:
             x += step_x
         y += step_y
 
+gap_cells = {}
+for name in gap_layers:
+    gap_cells[name] = layout.create_cell(f"FILL_{name}_gaps")
+    design.insert(db.CellInstArray(gap_cells[name].cell_index(), db.Trans()))
+
 started = time.time()
 counts = {}
 current = None
 with multiprocessing.get_context("fork").Pool(workers) as pool:
-    for (name, _), placed in zip(jobs, pool.imap(fill_tile, jobs, chunksize=4)):
+    for (name, _), (placed, gaps) in zip(jobs, pool.imap(fill_tile, jobs, chunksize=4)):
+        if gaps:
+            number, datatype = pattern_of[name][1][0][0]
+            shapes = gap_cells[name].shapes(layer(number, datatype))
+            for text in gaps:
+                shapes.insert(db.Polygon.from_s(text))
+            counts[name + " gaps"] = counts.get(name + " gaps", 0) + len(gaps)
         if name != current:
             print(f"{time.time() - started:6.1f} s: {name}", flush=True)
             current = name
