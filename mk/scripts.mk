@@ -28,13 +28,15 @@ TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 .PHONY: own-checks own-checks-negative check-scan check-scan-final check-scan-negative scan-flush \
 	scan-flush-stitched scan-flush-negative insertion-delay insertion-delay-slow insertion-delay-fast \
 	insertion-delay-negative check-em check-em-negative check-sources check-sources-negative utilization utilization-negative reset-sim \
+	check-nwell check-nwell-negative \
 	reset-sim-netlist reset-sim-negative
 
 own-checks: check-scan-final scan-flush insertion-delay check-em check-sources utilization reset-sim reset-sim-netlist \
-	io-budget
+	io-budget check-nwell
 
 own-checks-negative: check-scan-negative scan-flush-negative insertion-delay-negative check-em-negative \
-	check-sources-negative utilization-negative reset-sim-negative io-budget-negative pad-list-negative
+	check-sources-negative utilization-negative reset-sim-negative io-budget-negative pad-list-negative \
+	check-nwell-negative
 
 # SCAN RULES
 check-scan: $(STITCHED_DB)
@@ -141,6 +143,23 @@ check-sources-negative: $(FINAL_DB)
 	! $(SOURCES_CHECK) --db $(FINAL_DB) tests/cases/sources_off/sources.toml 2>&1 \
 		| tee $(NEGATIVE)/check_sources.log
 	grep -q "^FAIL VDD TopMetal2 (1000.0, 1000.5) lies on no shape" $(NEGATIVE)/check_sources.log
+
+# NWELL STAND-IN
+# Sign-off's drc reads the kit's SRAMs as black boxes but keeps their NWell,
+# without the taps and metal that join it, and reports NW.b1 between those
+# pieces (r41, r44). The kit's nwell table on the whole GDS stands in for
+# that rule; it takes about 35 minutes on the final GDS.
+FINAL_GDS = $(BUILD)/final/$(TOP).gds
+check-nwell: $(FINAL_GDS)
+	@mkdir -p $(OWN)
+	timeout 5400 python3 scripts/check_nwell.py $< $(TOP) $(OWN)/nwell 2>&1 | tee $(OWN)/check_nwell.log
+
+check-nwell-negative:
+	@mkdir -p $(NEGATIVE)
+	python3 tests/cases/nwell_close/make_gds.py $(NEGATIVE)/nwell_close.gds
+	! timeout 600 python3 scripts/check_nwell.py $(NEGATIVE)/nwell_close.gds nwell_close $(NEGATIVE)/nwell 2>&1 \
+		| tee $(NEGATIVE)/check_nwell.log
+	grep -q "^FAIL [0-9]* nwell markers in" $(NEGATIVE)/check_nwell.log
 
 # UTILIZATION
 utilization: $(FINAL_DB)
