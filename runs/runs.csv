@@ -46,3 +46,5 @@ r44_feed_second_repair,2026-12-24,d0240e2,"tree with SRAM feed buffers (latest C
 r45_global_repair,2026-12-24,21744b9,"global repair stage on r44's global route database: -0.187 ns, TNS -0.29 ns, hold +0.099 ns, 703 nets over the antenna ratio; detailed route stopped in its third iteration (70,681 and 24,929)",-0.19,-0.29,0.10,0,,
 r46_clock_balance_probe,2026-12-24,21744b9,"probe, not kept: clock branches balanced by delay buffers on the global repair's routes of r44's database (latest CLK register 4.223 to 3.896 ns on global route parasitics, 4.073 ns after SRAM feeds moved and another route); the repair then stopped with EST-0104",,,,0,,
 r47_clock_balance_probe,2026-12-24,21744b9,"probe, not kept: the same balance as a stage of its own; its route of the same database put the west strip's detour on the gated tree instead (latest register 4.265 ns), so a balance on one route does not carry to the next; stopped after the balance",,,,0,,
+r45_route_eco,2026-12-24,21744b9,"r45 continued: detailed route 0 violations in 22 iterations, antennas 0 nets after 3 rounds, ECO rejected (-2.64 ns after its route); final = antenna stage database; flow extraction at slow; insertion 3.775 ns, SRAM lead at fast 0.388 ns; 95 fanout misses from antenna diodes",-0.51,-7.50,0.02,0,0,
+r48_sram_lead,2026-12-24,10f700f,"SRAM lead stage and global repair on r44's global route database (-0.112 ns, TNS -0.70 ns, hold +0.030 ns); route 0 violations in 22 iterations; antennas 0 nets; no ECO; flow extraction: hold -0.09 ns at fast (member tracker), insertion 3.931 ns, bank 1 SRAM lead 0.344 ns at fast",-0.53,-9.42,-0.09,0,0,
