@@ -26,7 +26,7 @@ through sign-off. Older figures name run r26 (commit 9b98520, RTL of ee692ab, un
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, lvs and antenna pass but fail on their stale pending rows (now removed); rtl fails (unmatched registers, see Status); drc has no verdict (its main deck was killed for memory); slack, clocks and electrical stay open (r26: 19 pass) | run r41, `signoff run` |
-| Core clock CLK, setup | 87.5 MHz (11.428 ns) | WNS -2.68 ns, 2,141 of 47,086 endpoints, 1,734 ns in all (sign-off; the flow's own extraction read -2.75 ns); worst member tracker lane select through its decoder to a member's sequence register (r26: -7.93 ns). The ECO of r40 read -5.01 ns after its route and is not in this database. r44's route without an ECO, on the flow's extraction: -1.57 ns, TNS -46.51 ns (20 paths in the report), worst the writer's head_copy to bank 5's address register | run r41, signoff slack; run r40, commit f86990a; run r44, commit d0240e2, flow/views.tcl |
+| Core clock CLK, setup | 87.5 MHz (11.428 ns) | WNS -2.68 ns, 2,141 of 47,086 endpoints, 1,734 ns in all (sign-off; the flow's own extraction read -2.75 ns); worst member tracker lane select through its decoder to a member's sequence register (r26: -7.93 ns). The ECO of r40 read -5.01 ns after its route and is not in this database. r44's route without an ECO, on the flow's extraction: -1.57 ns, TNS -46.51 ns (20 paths in the report), worst the writer's head_copy to bank 5's address register. r45 (global repair stage, converged route; its ECO read -2.64 ns and was rejected) on the flow's extraction: -0.51 ns, TNS -7.50 ns, hold +0.02 ns at fast; r48 with the SRAM lead stage: -0.53 ns, hold -0.09 ns at fast (runs/r45_route_eco.rst) | run r41, signoff slack; run r40, commit f86990a; run r44, commit d0240e2, flow/views.tcl; run r45, commit 21744b9; run r48, commit 10f700f |
 | Hold | no miss at any corner | -0.136 ns at fast on 6 endpoints, -0.014 ns at typ on 3 (line receiver FIFO to the tracker's decode_data); met at slow (r26: -0.64 ns on 1,909); r44's route on the flow's extraction: +0.24 ns at slow, +0.03 ns at fast | run r41, signoff slack; run r44, flow/views.tcl |
 | Slew and capacitance | Liberty limits, none left at sign-off | 242 pins over slew at slow (worst 4.68 ns, limit 2.51 ns), 121 over capacitance (worst 826.9 fF, limit 600 fF); 3 and 42 at typ, 0 and 9 at fast (r26: 592 and 196); r44's route on the flow's extraction, pads aside: 43 over slew (worst 6.77 ns at a reassembly buffer gate) and 11 over capacitance at slow, no ECO | run r41, signoff electrical; run r44, flow/views.tcl |
 | Core clock CLK, global route (estimate) | sign-off | r45's global repair stage, a new session that routes the global route's database again and repairs: -0.187 ns, TNS -0.29 ns, hold +0.099 ns, 703 nets over the antenna ratio left to the antenna stage. The global route stage itself ends at -1.83 ns, TNS -44.57 ns (r44), since its antenna diodes come after its repairs (-0.43 ns before them); r42: -1.81 ns, TNS -249.94 ns | run r45, commit 21744b9; run r44, commit d0240e2 |
@@ -38,7 +38,7 @@ through sign-off. Older figures name run r26 (commit 9b98520, RTL of ee692ab, un
 | IR drop | at most 3% | 0.66% on VDD, 0.67% on VSS | run r41, signoff ir |
 | Electromigration | DCCURRENTDENSITY of the technology LEF | every wire and via passes on sign-off's currents of r39's route; worst 0.018 of its limit (a VSS via array); the check's crash on a shape with no current fixed in this run | run r41, scripts/check_em.py |
 | Power | (none) | 126.0 mW (100% of pins annotated), of which clock 42.7 mW and pads 32.6 mW | run r41, signoff power |
-| CLK insertion delay | at most 3.5 ns | 4.033 ns max, 3.208 ns mean at slow on sign-off's parasitics, at the member tracker's gated registers (west strip); 2.019 ns at fast. The flow's own extraction read 3.357 ns, missing the clock nets that share a cell's name (r41). On the tree's estimate at r44's tree stage the latest CLK register is at 3.625 ns, since each SRAM's clock is fed by a buffer of its own (r43: 4.310 ns, the SRAM wires loaded the balance chains); on r44's route (the flow's extraction) 3.790 ns max, 3.095 ns mean, at the writer's g_queue[2].head[1] | run r41, scripts/insertion_delay.tcl; run r44, commit 355d5d2, scripts/insertion_delay.tcl on the view's SPEF |
+| CLK insertion delay | at most 3.5 ns | 4.033 ns max, 3.208 ns mean at slow on sign-off's parasitics, at the member tracker's gated registers (west strip); 2.019 ns at fast. The flow's own extraction read 3.357 ns, missing the clock nets that share a cell's name (r41). On the tree's estimate at r44's tree stage the latest CLK register is at 3.625 ns, since each SRAM's clock is fed by a buffer of its own (r43: 4.310 ns, the SRAM wires loaded the balance chains); on r44's route (the flow's extraction) 3.790 ns max, 3.095 ns mean, at the writer's g_queue[2].head[1]; r45: 3.775 ns, r48: 3.931 ns (member tracker). A balance of the branches on global routes was probed and not kept (runs/r46_clock_balance_probe.rst) | run r41, scripts/insertion_delay.tcl; run r44, commit 355d5d2, scripts/insertion_delay.tcl on the view's SPEF |
 | CLK port registers | within 0.5 ns (sign-off) | 0.373 ns at slow, 0.262 ns at typ (r26: 0.78 ns); clock pin slew at typ 195 ps on 19 of 22,922 pins (limit 150 ps) | run r41, signoff clocks |
 | SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | fails at fast: bank 5 leads by 0.258 ns, bank 1 by 0.280 ns, corner-turn u_sram_0 by 0.323 ns (0.825, 0.854 and 0.819 ns at slow); r44 on the flow's extraction: 0.824 ns least at slow, 0.308 ns at fast (bank 5 to capture[42]) | run r41, scripts/insertion_delay.tcl on sign-off's parasitics; run r44 on the view's SPEF |
 | System bus to SCLKO | 4.6 ns max, -1.0 ns min, 10 pF | setup +0.981 ns (slow), hold +0.120 ns (fast) | run r41, `make io-budget` |
