@@ -13,12 +13,13 @@ if {![file exists $violations_file] || ![regexp -line {^final (\d+)$} [exec cat 
 }
 
 # ANTENNA REPAIR
-lassign [repair_antenna_rounds $reports $violations] rounds antenna_nets violations
+lassign [repair_antenna_rounds $reports $violations] rounds antenna_nets violations fanout
 
 set summary [open $reports/antennas.txt w]
 puts $summary "rounds $rounds"
 puts $summary "antenna_nets $antenna_nets"
 puts $summary "final $violations"
+puts $summary "fanout_over $fanout"
 close $summary
 
 write_db $build/route/antennas.odb

@@ -263,8 +263,8 @@ proc sram_feed {pin} {
 # least_lead at slow is hung higher up the tree, its feed buffer beside the
 # new net's driver. On r39's and r44's routed wires the fast lead was 0.37 to
 # 0.40 times the slow one (bank 5 in r44: 0.824 and 0.308 ns against 1.1 ns
-# asked on the tree's estimate), so the SRAM lead stage asks 1.1 ns again on
-# its routes, for about 0.41 ns at fast.
+# asked on the tree's estimate); the SRAM lead stage asks 1.3 ns on
+# its routes (flow/sram_lead.tcl).
 proc lead_sram_feeds {least_lead {channel stdout}} {
     set macro_pins {}
     foreach inst [[ord::get_db_block] getInsts] {

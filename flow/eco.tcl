@@ -194,7 +194,7 @@ puts "eco: $violations routing violations"
 
 # ANTENNAS
 # Rerouted nets broke the ratio again: 59 nets after the ECO's route on r30.
-lassign [repair_antenna_rounds $reports $violations] rounds antenna_nets violations
+lassign [repair_antenna_rounds $reports $violations] rounds antenna_nets violations fanout
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
