@@ -96,6 +96,10 @@ foreach inst [$block getInsts] {
 # afresh on the routed database gave no usable estimate (+1.15 ns against
 # -2.75 ns extracted) and repair_design stopped with RSZ-0074.
 remove_fillers
+# Diodes aside, as sign-off judges fanout (flow/antenna_rounds.tcl): on r45
+# this repair gave the nets that diodes put over the fanout limit buf_1
+# buffers that drove up to 0.47 pF once routed.
+set aside [diodes_aside]
 global_route -start_incremental
 unset_case_analysis [get_ports TEST]
 repair_design -slew_margin 10 -cap_margin 10
@@ -107,6 +111,7 @@ set_case_analysis 0 [get_ports TEST]
 repair_timing -setup -sequence sizeup,swap -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 5
 source $::env(FLOW_DIR)/shift_hold.tcl
+diodes_back $aside
 
 # Only new and resized cells may move: the others are locked while the
 # placer legalizes, and placed again afterwards.
