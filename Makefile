@@ -22,6 +22,11 @@ export FLOW_DENSITY := $(DENSITY)
 TIMED = /usr/bin/time -f "$@: %e s"
 OPENROAD = $(TIMED) openroad -no_init -exit
 SIGNOFF := signoff run signoff/$(TOP).toml
+# Cores for the full sign-off. At -j 3 its own process (25.7 GB) and three of
+# its tools beside it (drc extra0 at 13.9 GB and growing, another deck, magic)
+# passed the machine's 47 GB and the run was killed (r51); one tool at a time
+# is the setting until a run shows that more fit.
+SIGNOFF_JOBS ?= 1
 
 .PHONY: ci bench-ci all synth floorplan scan pdn global-place stitch place cts global-route sram-lead global-repair route antennas eco views gds signoff ci-flow ci-checks early check-floorplan \
 	check-floorplan-negative \
@@ -165,7 +170,7 @@ include mk/rc_fit.mk
 # The whole chip from the checkout to GDS, the sign-off command on it, then
 # the project's own checks, which read its parasitics and currents.
 signoff: views
-	$(SIGNOFF) --out build/signoff/$(TOP); verdict=$$?; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP); verdict=$$?; \
 		$(MAKE) -k own-checks; own=$$?; \
 		test $$verdict -eq 0 -a $$own -eq 0
 

@@ -458,7 +458,7 @@ threads (``THREADS``).
      - ``build/flow/route/global.odb``
    * - ``make sram-lead``
      - in a session of its own: the global route again, SRAMs hung higher in the tree where they
-       lead their registers by less than 1.1 ns at slow on its routes
+       lead their registers by less than 1.3 ns at slow on its routes
      - ``build/flow/route/leads.odb``
    * - ``make global-repair``
      - in a session of its own: the global route again, slew, capacitance, setup and hold repair
@@ -468,10 +468,13 @@ threads (``THREADS``).
      - detailed route on Metal2 to Metal5
      - ``build/flow/route/routed.odb``
    * - ``make antennas``
-     - antenna diodes and an incremental route of the nets that gained one
+     - antenna diodes, one kept beside each gate that needs it, and an incremental route of the
+       nets that gained one (up to three rounds)
      - ``build/flow/route/antennas.odb``
    * - ``make eco``
-     - slew, capacitance, setup and hold repair on extracted parasitics, changed nets routed again
+     - slew, capacitance, setup and hold repair on extracted parasitics with the antenna diodes
+       disconnected (sign-off counts fanout without them), changed nets routed again; a result
+       that times worse is rejected and the antenna stage's database handed on
      - ``build/flow/route/eco.odb``
    * - ``make views``
      - final database and every hand-off view (Views, above)

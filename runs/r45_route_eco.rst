@@ -65,8 +65,10 @@ Final database (the antenna stage's), flow extraction
 The fanout misses are antenna diodes: the worst net, driven by the long-wire buffer
 ``wire31609``, has 5 logic loads and 25 ``sg13g2_antennanp`` diodes; the next ones carry 16, 16,
 15 and 8 diodes. The antenna stage hangs a diode on a net without regard to the fanout limit of
-8, which sign-off's electrical check applies to every input pin.
+8. Correction: sign-off's electrical check leaves antenna diodes aside (`signoff help timing`),
+and its full run on this database (r51, runs/r51_full_signoff.rst) passes fanout; the flow's
+count above includes the diodes. The same count is what sank the ECO (runs/r51_full_signoff.rst).
 
 Own checks run on this database: insertion-delay (slow fails at 3.775 ns, fast passes), io-budget
 (passes), check-nwell (the kit's nwell table on the final GDS, see the README for its result).
-Sign-off was not run on it.
+Sign-off was not run on it in that session; r51 is its full sign-off.

@@ -48,3 +48,7 @@ r46_clock_balance_probe,2026-12-24,21744b9,"probe, not kept: clock branches bala
 r47_clock_balance_probe,2026-12-24,21744b9,"probe, not kept: the same balance as a stage of its own; its route of the same database put the west strip's detour on the gated tree instead (latest register 4.265 ns), so a balance on one route does not carry to the next; stopped after the balance",,,,0,,
 r45_route_eco,2026-12-24,21744b9,"r45 continued: detailed route 0 violations in 22 iterations, antennas 0 nets after 3 rounds, ECO rejected (-2.64 ns after its route); final = antenna stage database; flow extraction at slow; insertion 3.775 ns, SRAM lead at fast 0.388 ns; 95 fanout misses from antenna diodes",-0.51,-7.50,0.02,0,0,
 r48_sram_lead,2026-12-24,10f700f,"SRAM lead stage and global repair on r44's global route database (-0.112 ns, TNS -0.70 ns, hold +0.030 ns); route 0 violations in 22 iterations; antennas 0 nets; no ECO; flow extraction: hold -0.09 ns at fast (member tracker), insertion 3.931 ns, bank 1 SRAM lead 0.344 ns at fast",-0.53,-9.42,-0.09,0,0,
+r51_full_signoff,2026-12-24,21744b9,"full sign-off of r45's final database at -j 3, killed by the out-of-memory killer after 2 h 20 min (sign-off process 25.7 GB, drc extra0 13.9 GB); 18 checks reported: setup -0.405 ns at slow (16 endpoints), hold +0.043 ns at fast, 11 slew pins, fanout passes (diodes aside); no drc, lvs, clocks or rtl verdict",-0.405,-2.175,0.043,,,
+r52_eco_diodes,2026-12-24,9b6fc31,"ECO with antenna diodes disconnected during repair, on r45's antenna stage database: 126 nets rerouted, 0 violations, antennas 0 nets in 2 rounds; accepted; final and views; flow extraction; insertion 3.728 ns at slow, bank 5 SRAM lead 0.318 ns at fast",-0.38,-2.59,0.05,0,0,
+r50_sram_lead_13,2026-12-24,9b6fc31,"SRAM lead 1.3 ns on r44's global route database, global repair -0.252 ns / TNS -2.33 ns (GRT), route 0 violations in 17 iterations, antennas 0 nets in 3 rounds with one diode per gate (1,179 kept of 1,598 added); ECO stopped at the hand-in, no final database",-0.252,-2.33,0.094,0,0,
+r52_signoff_timing,2026-12-24,9b6fc31,"signoff --only slack,electrical,clocks on r52's final database: setup -0.237 ns on 2 endpoints, hold +0.072 ns at fast, 3 slew and 1 capacitance misses, clock pin slew at typ 236 ps on 31 pins",-0.237,-0.259,0.072,,,

@@ -17,18 +17,20 @@ routed database of r44 after its antenna stage, without an ECO (the flow of d024
 of 8363b0b): banks in blue, the corner-turn macros against the west core edge, buffers in orange,
 the west strip (line receiver, member tracker, writer) and the east strip (sequencer, reassembly
 buffer, crossbar, output registers), the two bank channels, and the blocked middle gap and bands
-in sand. Sign-off figures are from run r41: the full `signoff run` on r39's routed database after
-its antenna stage (the flow of 7c08944 with the RTL of 8363b0b; views built at bb95845, no ECO in
-it), extracted by `signoff`, at the slow corner (1.08 V, 125 C) unless a row says otherwise. Rows
-that name r43 to r45 give the flow's own figures of this flow's runs, which have not yet been
-through sign-off. Older figures name run r26 (commit 9b98520, RTL of ee692ab, unconverged route).
+in sand. Sign-off figures are from run r51 where it reported (the full `signoff run` on r45's
+final database, the flow of 21744b9 without an ECO, killed for memory after its timing checks)
+and otherwise from run r41 (the full run on r39's route, flow of 7c08944), at the slow corner
+(1.08 V, 125 C) unless a row says otherwise. r52 is r45's database through the ECO of 9b6fc31;
+rows that name it give the flow's own extraction unless they say sign-off. Older figures name
+run r26 (commit 9b98520, RTL of ee692ab, unconverged route). Every run named here used the RTL
+of 8363b0b.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, lvs and antenna pass but fail on their stale pending rows (now removed); rtl fails (unmatched registers, see Status); drc has no verdict (its main deck was killed for memory); slack, clocks and electrical stay open (r26: 19 pass) | run r41, `signoff run` |
-| Core clock CLK, setup | 87.5 MHz (11.428 ns) | WNS -2.68 ns, 2,141 of 47,086 endpoints, 1,734 ns in all (sign-off; the flow's own extraction read -2.75 ns); worst member tracker lane select through its decoder to a member's sequence register (r26: -7.93 ns). The ECO of r40 read -5.01 ns after its route and is not in this database. r44's route without an ECO, on the flow's extraction: -1.57 ns, TNS -46.51 ns (20 paths in the report), worst the writer's head_copy to bank 5's address register. r45 (global repair stage, converged route; its ECO read -2.64 ns and was rejected) on the flow's extraction: -0.51 ns, TNS -7.50 ns, hold +0.02 ns at fast; r48 with the SRAM lead stage: -0.53 ns, hold -0.09 ns at fast (runs/r45_route_eco.rst) | run r41, signoff slack; run r40, commit f86990a; run r44, commit d0240e2, flow/views.tcl; run r45, commit 21744b9; run r48, commit 10f700f |
-| Hold | no miss at any corner | -0.136 ns at fast on 6 endpoints, -0.014 ns at typ on 3 (line receiver FIFO to the tracker's decode_data); met at slow (r26: -0.64 ns on 1,909); r44's route on the flow's extraction: +0.24 ns at slow, +0.03 ns at fast | run r41, signoff slack; run r44, flow/views.tcl |
-| Slew and capacitance | Liberty limits, none left at sign-off | 242 pins over slew at slow (worst 4.68 ns, limit 2.51 ns), 121 over capacitance (worst 826.9 fF, limit 600 fF); 3 and 42 at typ, 0 and 9 at fast (r26: 592 and 196); r44's route on the flow's extraction, pads aside: 43 over slew (worst 6.77 ns at a reassembly buffer gate) and 11 over capacitance at slow, no ECO | run r41, signoff electrical; run r44, flow/views.tcl |
+| Full sign-off, both modes | SIGNOFF PASS | no verdict: r51, the full run on r45's final database, was killed by the out-of-memory killer after 2 h 20 min (at -j 3 the run needs more than the machine's 47 GB; `make signoff` now runs it at -j 1). Its 18 reported checks: 16 pass (grid, equiv, crossings, antenna, gatesim, corners among them), slack and electrical open; drc, lvs, routing, clocks and rtl not reached. Last complete run: r41 (SIGNOFF FAIL, 21 checks pass) | run r51, `signoff run`; run r41 |
+| Core clock CLK, setup | 87.5 MHz (11.428 ns) | sign-off on r45's final database: -0.405 ns at slow, 16 of 47,086 endpoints, 2.175 ns in all (group sequencer scan_member[5] to walk_record_start[8]); typ +2.59 ns, fast +3.35 ns. Sign-off of r52 (the ECO of 9b6fc31 on that database, `--only slack,electrical,clocks`): -0.237 ns on 2 endpoints (host registers host_addr[0] to spi_rdata[1]), TNS -0.259 ns; hold +0.072 ns at fast, +0.165 ns at typ. r41 (r39's route): -2.68 ns, 2,141 endpoints; r26: -7.93 ns | run r51, signoff slack; run r52, commit 9b6fc31; run r41 |
+| Hold | no miss at any corner | sign-off on r45's final database: +0.043 ns at fast, +0.212 ns at typ, +0.283 ns at slow, both modes (r41: -0.136 ns at fast on 6 endpoints; r26: -0.64 ns on 1,909); r52 (sign-off, `--only`): +0.072 ns at fast, +0.165 ns at typ, +0.328 ns at slow | run r51, signoff slack; run r52 |
+| Slew and capacitance | Liberty limits, none left at sign-off | sign-off on r45's final database: 11 pins over slew at slow (worst 2.93 ns at the deskew writer, limit 2.507 ns), capacitance and fanout pass (antenna diodes aside, as sign-off counts them). r52 (sign-off, `--only`): 3 slew misses (worst 3.074 ns at ANTENNA_3242/A and bank 4's address[10]) and 1 capacitance miss (bank 4's c38/Y, 326.5 fF, limit 300 fF); r41: 242 slew and 121 capacitance misses; r26: 592 and 196 | run r51, run r52, signoff electrical |
 | Core clock CLK, global route (estimate) | sign-off | r45's global repair stage, a new session that routes the global route's database again and repairs: -0.187 ns, TNS -0.29 ns, hold +0.099 ns, 703 nets over the antenna ratio left to the antenna stage. The global route stage itself ends at -1.83 ns, TNS -44.57 ns (r44), since its antenna diodes come after its repairs (-0.43 ns before them); r42: -1.81 ns, TNS -249.94 ns | run r45, commit 21744b9; run r44, commit d0240e2 |
 | Global route | no overflow | 0 overflow, Metal2 / Metal3 / Metal4 / Metal5 used 34.2% / 28.4% / 25.9% / 9.7% with Metal2 adjusted 0.5; 0 again in the global repair stage's new route | run r44, commit d0240e2; run r45 |
 | Detailed route | no violation | r44: 0 router violations after 22 iterations (71,425 and 26,134 in the first two; 68 min, 8 threads beside other runs); its antenna stage then leaves 0 nets over the ratio after 3 rounds (346, 19 and 3 nets), each round's route at 0 violations. Sign-off's routing check passes on r39's route (r41) | run r44, commit d0240e2; run r41 |
@@ -38,9 +40,9 @@ through sign-off. Older figures name run r26 (commit 9b98520, RTL of ee692ab, un
 | IR drop | at most 3% | 0.66% on VDD, 0.67% on VSS | run r41, signoff ir |
 | Electromigration | DCCURRENTDENSITY of the technology LEF | every wire and via passes on sign-off's currents of r39's route; worst 0.018 of its limit (a VSS via array); the check's crash on a shape with no current fixed in this run | run r41, scripts/check_em.py |
 | Power | (none) | 126.0 mW (100% of pins annotated), of which clock 42.7 mW and pads 32.6 mW | run r41, signoff power |
-| CLK insertion delay | at most 3.5 ns | 4.033 ns max, 3.208 ns mean at slow on sign-off's parasitics, at the member tracker's gated registers (west strip); 2.019 ns at fast. The flow's own extraction read 3.357 ns, missing the clock nets that share a cell's name (r41). On the tree's estimate at r44's tree stage the latest CLK register is at 3.625 ns, since each SRAM's clock is fed by a buffer of its own (r43: 4.310 ns, the SRAM wires loaded the balance chains); on r44's route (the flow's extraction) 3.790 ns max, 3.095 ns mean, at the writer's g_queue[2].head[1]; r45: 3.775 ns, r48: 3.931 ns (member tracker). A balance of the branches on global routes was probed and not kept (runs/r46_clock_balance_probe.rst) | run r41, scripts/insertion_delay.tcl; run r44, commit 355d5d2, scripts/insertion_delay.tcl on the view's SPEF |
-| CLK port registers | within 0.5 ns (sign-off) | 0.373 ns at slow, 0.262 ns at typ (r26: 0.78 ns); clock pin slew at typ 195 ps on 19 of 22,922 pins (limit 150 ps) | run r41, signoff clocks |
-| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | fails at fast: bank 5 leads by 0.258 ns, bank 1 by 0.280 ns, corner-turn u_sram_0 by 0.323 ns (0.825, 0.854 and 0.819 ns at slow); r44 on the flow's extraction: 0.824 ns least at slow, 0.308 ns at fast (bank 5 to capture[42]) | run r41, scripts/insertion_delay.tcl on sign-off's parasitics; run r44 on the view's SPEF |
+| CLK insertion delay | at most 3.5 ns | 3.728 ns max, 3.121 ns mean at slow on the flow's extraction of r52 (r45: 3.775 ns), at the member tracker's decode_data[5]: the west strip's free branch is the latest (mean 3.412 ns), although the tree stage put four delay buffers (about 0.43 ns) before its tap on the placement estimate. r41 on sign-off's parasitics: 4.033 ns. A balance of the branches on global routes was probed and not kept (runs/r46_clock_balance_probe.rst) | run r52, scripts/insertion_delay.tcl on the view SPEF; run r41 |
+| CLK port registers | within 0.5 ns (sign-off) | passes on r52 (sign-off, `--only clocks`); clock pin slew at typ fails: 236.19 ps at the sequencer's g_bank_select[2].select[2], 31 of 22,922 pins over 150 ps (r41: 195 ps on 19). r41: port registers 0.373 ns at slow | run r52, signoff clocks; run r41 |
+| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | fails at fast on r52: bank 5 leads capture[42] by 0.318 ns (0.849 ns at slow; r45 before its ECO: 0.388 ns, passes). The SRAM lead stage asks 1.3 ns at slow on global routes since 9cff2aa (r50, not yet to a final database). r41 on sign-off's parasitics: bank 5 0.258 ns | run r52, scripts/insertion_delay.tcl; run r41 |
 | System bus to SCLKO | 4.6 ns max, -1.0 ns min, 10 pF | setup +0.981 ns (slow), hold +0.120 ns (fast) | run r41, `make io-budget` |
 | Line bus to LCLK | 5.8 ns max, 1.0 ns min | setup +5.005 ns (slow), hold +0.292 ns (slow), +0.591 ns (fast) (r26: hold -0.144 ns) | run r41, `make io-budget` |
 | SPI to SCK | 40 ns in and out | SMISO setup +0.648 ns (slow), SMOSI hold -0.020 ns (fast) | run r41, `make io-budget` |
@@ -61,26 +63,18 @@ through sign-off. Older figures name run r26 (commit 9b98520, RTL of ee692ab, un
 
 ## Status
 
-The sign-off figures above come from run r41 (runs/r41_signoff_rc_fit.rst): the full sign-off of
-r39's route, the first on a converged route. It found the route, LVS and antennas clean, setup at
--2.68 ns, hold at fast on 6 endpoints, and the rtl check failing on registers it cannot match.
-It also showed that the flow's wire estimate read 1 to 2 ns better than extraction; since
-6622075 the flow estimates with layer values fitted to r39's extraction (flow/layer_rc.tcl from
-scripts/rc_fit.py).
-
-Runs r43 to r45 (runs/r43_tree_feed.rst, runs/r44_feed_second_repair.rst,
-runs/r45_global_repair.rst) took the flow from synthesis on a new machine. Their findings, each
-fixed in the flow: the tree hung each SRAM's clock leaf straight on a balance chain, which put
-bank 6's capture registers at 4.31 ns (now a feed buffer per SRAM, 3.625 ns on the estimate);
-the global route stage lost its repaired slack to its legalization and incremental end (now a
-second repair) and to its antenna diodes, after which its own session cannot repair (EST-0104),
-so a global repair stage in a session of its own now routes again and repairs (-0.19 ns, TNS
--0.29 ns in r45); buffer removal inside an incremental session stopped the stage with
-GRT-0229. r44's route, built before the global repair stage, converged to 0 router violations
-and 0 antenna nets and reads -1.57 ns, TNS -46.51 ns on the flow's extraction without an ECO
-(r41's extraction of r39: -2.75 ns, TNS -1,999 ns). Sign-off's rtl check passes with `--only rtl`
-on r44's final database. None of r43 to r45 has been through a full sign-off, and no ECO has run
-on their routes.
+Run r51 (runs/r51_full_signoff.rst), the first full sign-off since r41, took r45's final
+database (converged route, 0 antenna nets, no ECO). Before the out-of-memory killer stopped it
+it found setup at -0.405 ns on 16 endpoints, hold met at every corner (+0.043 ns at fast), 11
+slew misses, and fanout met: sign-off counts antenna diodes as capacitance, not as fanout. The
+flow's own timing counted them, and r45's ECO had buffered the 90 nets that diodes put over 8
+with buf_1 cells timed without wires, which lost 2 ns once routed. Since 9b6fc31 the ECO
+repairs with the diodes disconnected, and the antenna rounds keep one new diode for each gate
+(repair_antennas placed two to five). On r45's database that ECO (run r52,
+runs/r50_r52_eco_diodes.rst) routed 126 nets again and reads -0.38 ns, TNS -2.59 ns, hold
++0.05 ns on the flow's extraction, where r45 read -0.51 ns. r50 runs the whole flow of 9b6fc31
+with the SRAM lead asked at 1.3 ns; it reached the antenna stage (0 nets, 1,179 of 1,598 new
+diodes kept).
 
 The chip is not signed off. signoff/pending lists every miss with its figure.
 
@@ -113,27 +107,25 @@ Closed:
 - `make model`: both Murphi models pass (doc/models.rst).
 
 Open (figures in signoff/pending):
-- Timing: sign-off reads setup -2.68 ns on r39's route (2,141 endpoints), hold misses at fast on
-  6 endpoints by 0.136 ns, and 242 slew and 121 capacitance misses at slow (r41). r44's route
-  reads -1.57 ns, TNS -46.51 ns on the flow's extraction, 43 slew and 11 capacitance misses, with
-  no ECO; r45's global repair stage reaches -0.19 ns before the detailed route. Its route, an
-  ECO on it and a full sign-off are the next run.
-- ECO: flow/eco.tcl now repairs setup by sizing and pin swaps only, after r40's buffers timed on
-  wire-load models read -5.01 ns once routed (fda4e14); it has not yet run to its end on a route of
-  this flow.
-- DRC: sign-off's drc has no verdict for r41 (its main deck was killed for memory when a flow run
-  started beside it). The decks that finished show a column of 627 NW.b1 markers at x 2684 to
-  2691 um, 1,063 markers of the recommended bond pad exit length (Pad.fR), and 10 windows of low
-  Metal2 coverage in the east strip.
+- Timing: sign-off reads setup -0.405 ns on 16 endpoints and 11 slew misses at slow on r45's
+  final database (r51), hold met; r52's ECO takes the flow's reading from -0.51 to -0.38 ns
+  and sign-off reads r52 at -0.237 ns on 2 endpoints, hold +0.072 ns at fast, 3 slew misses (worst 3.07 ns at a diode and bank 4's address[10]) and 1 capacitance miss (bank 4's c38, 326.5 fF against 300 fF). The worst path is launched from the west strip's tree, the latest branch, 0.56 ns
+  after its capture in the east strip.
+- Full sign-off: r51 was killed for memory at -j 3; `make signoff` now runs it at -j 1, which
+  has not yet been tried on this design and must run alone.
+- DRC: no verdict since r41 (main deck killed in r41, extra0 unfinished in r44's --only drc run
+  and in r51). The decks that finished showed NW.b1 627 markers (a tool row, see below), 1,063
+  recommended bond pad exit length markers (Pad.fR, not counted), and 10 Metal2 coverage windows
+  that the gap fill of b00d39a since brings to 31.6 to 33.0% (own measurement).
 - rtl: sign-off's rtl check failed on r39's final netlist (r41), unable to match the writer's
   queue heads, their kept copies and ev_member. With `--only rtl` it passes on every database of
   this flow that it was given, r44's final database included (6 of 6 items); the row stays open
   until a full sign-off of the final database.
-- Clock tree: clock pin slew at typ is 195 ps on 19 pins (limit 150 ps, r41); the CLK port
-  registers spread 0.373 ns. CLK insertion is 3.790 ns on r44's route (limit 3.5 ns; 3.625 ns on
-  the tree's estimate), and bank 5's SRAM leads its capture register by 0.308 ns at fast (plan
-  0.35 ns): the tree's mean sits at about 3.1 to 3.3 ns, 1.04 ns of it from the pad to the root,
-  and its branches spread about 0.3 ns above the mean.
+- Clock tree: CLK insertion is 3.728 ns at slow on r52 (limit 3.5 ns; mean 3.121 ns), at the
+  west strip's free branch (mean 3.412 ns), which carries four delay buffers from the tree
+  stage's balance on the placement estimate; bank 5's SRAM leads its capture register by 0.318
+  ns at fast on r52 (plan 0.35 ns). Clock pin slew at typ was 195 ps on 19 pins in r41 (limit
+  150 ps); sign-off's clocks check has not run since.
 - I/O budget: line input hold at LD is not yet met at global route (ld_q[30], -0.16 ns within the
   0.1 ns margin, r30), since LCLK's pad stands at the south-west corner and the registers along
   2.7 mm of the west edge.
