@@ -1,6 +1,6 @@
 # Netlist walks and helpers for the clock tree, shared by the tree stage
-# (flow/cts.tcl) and the global repair (flow/global_repair.tcl). They read
-# the global block.
+# (flow/cts.tcl), the SRAM lead stage (flow/sram_lead.tcl) and the ECO
+# (flow/eco.tcl). They read the global block.
 
 set db [ord::get_db]
 # The kit's fanout limit of 8 binds the tree as well.
@@ -297,3 +297,95 @@ proc lead_sram_feeds {least_lead {channel stdout}} {
         puts $channel [format "%s: leads by %.3f ns at slow, tapped on %s" [$macro getName] $lead [$higher getName]]
     }
 }
+
+# LEAF SPLITS
+# Groups of at most size pins, by halving along the longer side of their
+# bounding box, so that each group is compact and of about equal count. With
+# span set, a group is also halved until neither side exceeds it.
+proc cluster {pins size {span 0}} {
+    if {[llength $pins] == 1} {
+        return [list $pins]
+    }
+    lassign [extent $pins] width height
+    if {[llength $pins] <= $size && ($span == 0 || max($width, $height) <= $span)} {
+        return [list $pins]
+    }
+    set points {}
+    foreach pin $pins {
+        lassign [pin_centre $pin] x y
+        lappend points [list $x $y $pin]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [cluster [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [cluster [lrange $sorted $half end] $size $span]]
+}
+
+# Splits every leaf net whose pins, driver included, spread over more than
+# the leaf span (120 um at the tree stage); new buffers are named prefix_N. Clustering by count
+# alone left leaf buffers driving up to 0.47 pF across a channel (628 ps of
+# clock pin slew at slow in r30).
+# With max_slew set (ns, in a timed session), only nets with a load whose
+# clock slew exceeds it are split.
+proc split_wide_leaves {root {prefix clock_leaf} {span_um 120} {max_slew ""}} {
+    global fanout_limit
+    set leaf_span [expr {$span_um * [[ord::get_db_block] getDefUnits]}]
+    set split 0
+    foreach net [clock_nets $root] {
+        set loads [loads_of $net]
+        set driver [driver_of $net]
+        if {![llength $loads] || $driver eq "" || [clock_input [$driver getInst]] eq ""} {
+            continue
+        }
+        # The builder's dummy loads (clkload*, inverters with no output
+        # net) do not make a net a branch: counted as such, they kept
+        # channel leaf nets of 840 um from being split (236 ps of clock pin
+        # slew at typ on r52's extraction, limit 150 ps).
+        set leaf 1
+        foreach load $loads {
+            set output [clock_output [$load getInst]]
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                set leaf 0
+            }
+        }
+        if {!$leaf} {
+            continue
+        }
+        lassign [extent [concat $loads [list $driver]]] width height
+        if {max($width, $height) <= $leaf_span} {
+            continue
+        }
+        if {$max_slew ne ""} {
+            set worst 0.0
+            foreach load $loads {
+                set slew [get_property [sta::find_pin [pin_name $load]] slew_max]
+                if {[string is double -strict $slew]} {
+                    set worst [expr {max($worst, $slew)}]
+                }
+            }
+            if {$worst <= $max_slew} {
+                continue
+            }
+        }
+        foreach group [cluster $loads $fanout_limit [expr {$leaf_span / 2}]] {
+            set x 0
+            set y 0
+            foreach pin $group {
+                lassign [pin_centre $pin] px py
+                incr x $px
+                incr y $py
+            }
+            set buffer [new_buffer sg13g2_buf_8 ${prefix}_[incr ::leaf_count] \
+                [expr {$x / [llength $group]}] [expr {$y / [llength $group]}] CLOCK]
+            foreach pin $group {
+                $pin disconnect
+                $pin connect [[$buffer findITerm X] getNet]
+            }
+            [$buffer findITerm A] connect $net
+        }
+        incr split
+    }
+    return $split
+}
+set leaf_count 0

@@ -17,29 +17,6 @@ set reports $build/cts
 source $::env(FLOW_DIR)/clock_walk.tcl
 
 # BUFFER TREES
-# Groups of at most size pins, by halving along the longer side of their
-# bounding box, so that each group is compact and of about equal count. With
-# span set, a group is also halved until neither side exceeds it.
-proc cluster {pins size {span 0}} {
-    if {[llength $pins] == 1} {
-        return [list $pins]
-    }
-    lassign [extent $pins] width height
-    if {[llength $pins] <= $size && ($span == 0 || max($width, $height) <= $span)} {
-        return [list $pins]
-    }
-    set points {}
-    foreach pin $pins {
-        lassign [pin_centre $pin] x y
-        lappend points [list $x $y $pin]
-    }
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [cluster [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-        [cluster [lrange $sorted $half end] $size $span]]
-}
-
 # Drives the pins from net through levels of buffers with at most 8 loads
 # each, every buffer at the centre of its loads, so that every pin sees the
 # same number of buffers. With single set, net drives one buffer only.
@@ -88,53 +65,6 @@ proc limit_clock_fanout {root} {
     return $split
 }
 
-# Splits every leaf net whose pins, driver included, spread over more than
-# the leaf span. Clustering by count alone left leaf buffers driving up to
-# 0.47 pF across a channel (628 ps of clock pin slew at slow in r30).
-set leaf_span [expr {120 * [$block getDefUnits]}]
-proc split_wide_leaves {root} {
-    global fanout_limit leaf_span
-    set split 0
-    foreach net [clock_nets $root] {
-        set loads [loads_of $net]
-        set driver [driver_of $net]
-        if {![llength $loads] || $driver eq "" || [clock_input [$driver getInst]] eq ""} {
-            continue
-        }
-        set leaf 1
-        foreach load $loads {
-            if {[clock_output [$load getInst]] ne ""} {
-                set leaf 0
-            }
-        }
-        if {!$leaf} {
-            continue
-        }
-        lassign [extent [concat $loads [list $driver]]] width height
-        if {max($width, $height) <= $leaf_span} {
-            continue
-        }
-        foreach group [cluster $loads $fanout_limit [expr {$leaf_span / 2}]] {
-            set x 0
-            set y 0
-            foreach pin $group {
-                lassign [pin_centre $pin] px py
-                incr x $px
-                incr y $py
-            }
-            set buffer [new_buffer sg13g2_buf_8 clock_leaf_[incr ::leaf_count] \
-                [expr {$x / [llength $group]}] [expr {$y / [llength $group]}] CLOCK]
-            foreach pin $group {
-                $pin disconnect
-                $pin connect [[$buffer findITerm X] getNet]
-            }
-            [$buffer findITerm A] connect $net
-        }
-        incr split
-    }
-    return $split
-}
-set leaf_count 0
 
 # SRAM CLOCKS OFF THE TREE
 # The macros are clocked from a branch of their own (below), so they are
