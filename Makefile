@@ -128,7 +128,7 @@ sram-lead: $(BUILD)/route/leads.odb
 # A session of its own routes the global route's database again and repairs
 # on those routes, after the antenna diodes that its own session cannot
 # repair after.
-$(eval $(call stamp,grepair,$(BUILD)/route/leads.odb flow/global_repair.tcl flow/reroute.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
+$(eval $(call stamp,grepair,$(BUILD)/route/leads.odb flow/global_repair.tcl flow/antenna_rounds.tcl flow/reroute.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
 $(BUILD)/route/repaired.odb: $(BUILD)/grepair/inputs.sha
 	$(OPENROAD) flow/global_repair.tcl 2>&1 | tee $(BUILD)/route/global_repair.log
 global-repair: $(BUILD)/route/repaired.odb
@@ -149,7 +149,7 @@ antennas: $(BUILD)/route/antennas.odb
 # ECO
 # Slew, capacitance, setup and hold are repaired on extracted parasitics, and
 # the changed nets are routed again.
-$(eval $(call stamp,eco,$(BUILD)/route/antennas.odb flow/eco.tcl flow/rename_clashes.tcl flow/extract.tcl flow/spef_corner.tcl flow/antenna_rounds.tcl flow/port_pins.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
+$(eval $(call stamp,eco,$(BUILD)/route/antennas.odb flow/eco.tcl flow/clock_walk.tcl flow/clock_trim.tcl flow/rename_clashes.tcl flow/extract.tcl flow/spef_corner.tcl flow/antenna_rounds.tcl flow/port_pins.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
 $(BUILD)/route/eco.odb: $(BUILD)/eco/inputs.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
 eco: $(BUILD)/route/eco.odb
