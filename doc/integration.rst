@@ -462,7 +462,7 @@ threads (``THREADS``).
      - ``build/flow/route/leads.odb``
    * - ``make global-repair``
      - in a session of its own: the global route again, slew, capacitance, setup and hold repair
-       on its routes, fill cells
+       on its routes with the antenna diodes disconnected, fill cells
      - ``build/flow/route/repaired.odb``
    * - ``make route``
      - detailed route on Metal2 to Metal5
@@ -472,7 +472,9 @@ threads (``THREADS``).
        nets that gained one (up to three rounds)
      - ``build/flow/route/antennas.odb``
    * - ``make eco``
-     - slew, capacitance, setup and hold repair on extracted parasitics with the antenna diodes
+     - on extracted parasitics: the clock tree's delay buffers trimmed where their branch is late
+       (flow/clock_trim.tcl), SRAMs that then lead by less than 1.1 ns at slow hung higher;
+       slew, capacitance, setup and hold repair with the antenna diodes
        disconnected (sign-off counts fanout without them), changed nets routed again; a result
        that times worse is rejected and the antenna stage's database handed on
      - ``build/flow/route/eco.odb``

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/antenna_rounds.tcl
 
 # A SESSION OF ITS OWN
 # The global route stage ends with its antenna diodes, which in r44 took it
@@ -18,6 +19,10 @@ report_step "routed again"
 # REPAIR
 # As in the global route stage: sizing, pin swaps and buffers only
 # (GRT-0229 with buffer removal in an incremental session, r44).
+# Diodes aside while the repair runs, as in the ECO: sign-off counts them
+# as capacitance, not fanout, and with them in, the repair buffered the 94
+# nets that diodes put over the fanout limit (r50).
+set aside [diodes_aside]
 global_route -start_incremental
 unset_case_analysis [get_ports TEST]
 repair_design -slew_margin 20 -cap_margin 20
@@ -25,6 +30,7 @@ set_case_analysis 0 [get_ports TEST]
 repair_timing -setup -sequence sizeup,swap,buffer -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.1 -max_utilization 70 -max_buffer_percent 5
 source $::env(FLOW_DIR)/shift_hold.tcl
+diodes_back $aside
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $reports/congestion_again_repair.rpt
 report_step "after the repair"
