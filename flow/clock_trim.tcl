@@ -231,19 +231,7 @@ proc trim_clock_delays {report {tolerance 0.10} {setup_margin 0.05}} {
     # NETLIST: each removed buffer's loads move to its input net.
     set moved_pins {}
     foreach name $removed {
-        set inst [$block findInst $name]
-        set feed [[$inst findITerm A] getNet]
-        set net [[$inst findITerm X] getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm getInst] eq $inst} {
-                continue
-            }
-            $iterm disconnect
-            $iterm connect $feed
-            lappend moved_pins $iterm
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
+        set moved_pins [concat $moved_pins [take_out_buffer [$block findInst $name]]]
     }
     set nets {}
     foreach iterm $moved_pins {

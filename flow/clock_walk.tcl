@@ -298,6 +298,25 @@ proc lead_sram_feeds {least_lead {channel stdout}} {
     }
 }
 
+# Takes a buffer (A to X) out of the netlist: its loads move to its input
+# net, and it and its output net are destroyed. Returns the moved pins.
+proc take_out_buffer {inst} {
+    set feed [[$inst findITerm A] getNet]
+    set net [[$inst findITerm X] getNet]
+    set moved {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $feed
+        lappend moved $iterm
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    return $moved
+}
+
 # LEAF SPLITS
 # Groups of at most size pins, by halving along the longer side of their
 # bounding box, so that each group is compact and of about equal count. With

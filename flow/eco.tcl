@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/spef_corner.tcl
 source $::env(FLOW_DIR)/rename_clashes.tcl
 source $::env(FLOW_DIR)/clock_walk.tcl
 source $::env(FLOW_DIR)/clock_trim.tcl
+source $::env(FLOW_DIR)/hold_trim.tcl
 
 read_corner_libraries
 read_db $build/route/antennas.odb
@@ -124,6 +125,8 @@ foreach pad {pad_CLK pad_LCLK pad_SCK} {
     incr split [split_wide_leaves [[[$block findInst $pad] findITerm p2c] getNet] clock_leaf_eco 120 0.15]
 }
 puts "eco: clock leaf nets split by span: $split"
+# Hold cells on failing setup paths that hold does not need (flow/hold_trim.tcl).
+set trimmed_nets [concat $trimmed_nets [trim_hold_buffers $reports/hold_trim.txt]]
 unset_case_analysis [get_ports TEST]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports TEST]
