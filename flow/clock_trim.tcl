@@ -233,14 +233,10 @@ proc trim_clock_delays {report {tolerance 0.10} {setup_margin 0.05}} {
     foreach name $removed {
         set moved_pins [concat $moved_pins [take_out_buffer [$block findInst $name]]]
     }
-    set nets {}
-    foreach iterm $moved_pins {
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
-    }
     puts $channel "removed [llength $removed] delay buffers: $removed"
     close $channel
     puts [exec cat $report]
-    return [dict values $nets]
+    return [moved_pin_nets $moved_pins]
 }
 
 proc proc_trim_means {sum_name count_name mean_name} {

@@ -299,7 +299,8 @@ proc lead_sram_feeds {least_lead {channel stdout}} {
 }
 
 # Takes a buffer (A to X) out of the netlist: its loads move to its input
-# net, and it and its output net are destroyed. Returns the moved pins.
+# net, and it and its output net are destroyed. Returns the moved pins as
+# {instance pin} name pairs, since a load may be taken out in turn.
 proc take_out_buffer {inst} {
     set feed [[$inst findITerm A] getNet]
     set net [[$inst findITerm X] getNet]
@@ -310,11 +311,30 @@ proc take_out_buffer {inst} {
         }
         $iterm disconnect
         $iterm connect $feed
-        lappend moved $iterm
+        lappend moved [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     return $moved
+}
+
+# The nets that the moved pins of take_out_buffer are on now, for those
+# whose instance is still there.
+proc moved_pin_nets {moved} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach pair $moved {
+        lassign $pair name pin
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
 }
 
 # LEAF SPLITS

@@ -70,12 +70,8 @@ proc trim_hold_buffers {report {margin 0.05} {paths 2000}} {
         set moved_pins [concat $moved_pins [take_out_buffer $inst]]
         lappend removed $name
     }
-    set nets {}
-    foreach iterm $moved_pins {
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
-    }
     puts $channel "removed [llength $removed] hold cells, kept $kept"
     close $channel
     puts [exec tail -1 $report]
-    return [dict values $nets]
+    return [moved_pin_nets $moved_pins]
 }
