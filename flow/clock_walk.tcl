@@ -299,8 +299,12 @@ proc lead_sram_feeds {least_lead {channel stdout}} {
 }
 
 # Takes a buffer (A to X) out of the netlist: its loads move to its input
-# net, and it and its output net are destroyed. Returns the moved pins as
-# {instance pin} name pairs, since a load may be taken out in turn.
+# net, and it is disconnected. Returns the moved pins as {instance pin}
+# name pairs, since a load may be taken out in turn. The instance and its
+# emptied output net stay in the database until destroy_taken_out: in an
+# incremental global route session, the antenna repair after the ECO's route
+# crashed in dbInst::getBBox once such instances had been destroyed (r53b).
+set taken_out {}
 proc take_out_buffer {inst} {
     set feed [[$inst findITerm A] getNet]
     set net [[$inst findITerm X] getNet]
@@ -313,9 +317,42 @@ proc take_out_buffer {inst} {
         $iterm connect $feed
         lappend moved [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    lappend ::taken_out [list [$inst getName] [$net getName]]
     return $moved
+}
+
+# The emptied output nets of the buffers taken out.
+proc taken_out_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach pair $::taken_out {
+        set net [$block findNet [lindex $pair 1]]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Destroys the buffers taken out and their emptied nets, wires included.
+proc destroy_taken_out {} {
+    set block [ord::get_db_block]
+    foreach pair $::taken_out {
+        lassign $pair inst_name net_name
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL"} {
+            odb::dbInst_destroy $inst
+        }
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+    set count [llength $::taken_out]
+    set ::taken_out {}
+    return $count
 }
 
 # The nets that the moved pins of take_out_buffer are on now, for those

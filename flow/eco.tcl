@@ -214,7 +214,7 @@ global_route -end_incremental -verbose
 # through the bank array's middle channel (82 nets over 700 um beyond their
 # pins); destroyed after it, on the same repair, none (worst 646 um, as the
 # detailed route of the main flow).
-foreach net [dict values $dirty] {
+foreach net [concat [dict values $dirty] [taken_out_nets]] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -230,6 +230,7 @@ puts "eco: $violations routing violations"
 # ANTENNAS
 # Rerouted nets broke the ratio again: 59 nets after the ECO's route on r30.
 lassign [repair_antenna_rounds $reports $violations] rounds antenna_nets violations fanout
+puts "eco: [destroy_taken_out] buffers taken out by the trims destroyed"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
