@@ -149,7 +149,7 @@ antennas: $(BUILD)/route/antennas.odb
 # ECO
 # Slew, capacitance, setup and hold are repaired on extracted parasitics, and
 # the changed nets are routed again.
-$(eval $(call stamp,eco,$(BUILD)/route/antennas.odb flow/eco.tcl flow/clock_walk.tcl flow/clock_trim.tcl flow/hold_trim.tcl flow/rename_clashes.tcl flow/extract.tcl flow/spef_corner.tcl flow/antenna_rounds.tcl flow/port_pins.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
+$(eval $(call stamp,eco,$(BUILD)/route/antennas.odb flow/eco.tcl flow/rename_clashes.tcl flow/extract.tcl flow/spef_corner.tcl flow/antenna_rounds.tcl flow/port_pins.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
 $(BUILD)/route/eco.odb: $(BUILD)/eco/inputs.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
 eco: $(BUILD)/route/eco.odb

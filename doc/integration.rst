@@ -472,11 +472,7 @@ threads (``THREADS``).
        nets that gained one (up to three rounds)
      - ``build/flow/route/antennas.odb``
    * - ``make eco``
-     - on extracted parasitics: the clock tree's delay buffers trimmed where their branch is late
-       (flow/clock_trim.tcl), SRAMs that then lead by less than 1.1 ns at slow hung higher,
-       clock leaves over 0.15 ns of slew at slow split, hold cells that failing setup paths
-       carry and hold does not need taken out (flow/hold_trim.tcl); slew, capacitance, setup
-       and hold repair with the antenna diodes
+     - slew, capacitance, setup and hold repair on extracted parasitics with the antenna diodes
        disconnected (sign-off counts fanout without them), changed nets routed again; a result
        that times worse is rejected and the antenna stage's database handed on
      - ``build/flow/route/eco.odb``

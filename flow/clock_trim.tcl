@@ -1,4 +1,6 @@
 # CLOCK TRIM ON EXTRACTED WIRES
+# Not in the flow: with this step the ECO crashed in its antenna repair
+# (runs r53b and r53c, runs/r53_eco_trims.rst); see flow/eco.tcl.
 # The tree stage balances its branches on the placement estimate, with
 # delay buffers (clock_delay_N) in front of the taps of the early ones.
 # Extraction of the routed tree does not agree with that estimate: on r52

@@ -3,9 +3,6 @@ source $::env(FLOW_DIR)/port_pins.tcl
 source $::env(FLOW_DIR)/antenna_rounds.tcl
 source $::env(FLOW_DIR)/spef_corner.tcl
 source $::env(FLOW_DIR)/rename_clashes.tcl
-source $::env(FLOW_DIR)/clock_walk.tcl
-source $::env(FLOW_DIR)/clock_trim.tcl
-source $::env(FLOW_DIR)/hold_trim.tcl
 
 read_corner_libraries
 read_db $build/route/antennas.odb
@@ -104,29 +101,15 @@ remove_fillers
 # buffers that drove up to 0.47 pF once routed.
 set aside [diodes_aside]
 global_route -start_incremental
-# The clock tree's delay buffers are trimmed on the extracted arrivals, and
-# SRAMs that then lead their registers by too little are hung higher
-# (flow/clock_trim.tcl). 1.1 ns at slow on extracted wires: the fast lead
-# was 0.37 to 0.40 times the slow one on r39's, r44's and r52's extraction,
-# against 0.35 ns asked at fast.
-set trimmed_nets [trim_clock_delays $reports/clock_trim.txt]
-set channel [open $reports/sram_lead.txt w]
-lead_sram_feeds 1.1 $channel
-close $channel
-puts [exec cat $reports/sram_lead.txt]
-# Leaf nets that span more than 120 um and give a clock pin over 0.15 ns of
-# slew at slow get a buffer beside each group of their pins. The tree
-# stage's split passed over every net that held one of the builder's dummy
-# loads: in r52 channel leaves of up to 840 um gave 236 ps of clock pin slew
-# at typ (limit 150 ps); typ's 142 to 150 ps were 181 to 190 ps at slow.
-# Split on span alone, 316 nets would have taken 1,251 buffers on r52.
-set split 0
-foreach pad {pad_CLK pad_LCLK pad_SCK} {
-    incr split [split_wide_leaves [[[$block findInst $pad] findITerm p2c] getNet] clock_leaf_eco 120 0.15]
-}
-puts "eco: clock leaf nets split by span: $split"
-# Hold cells on failing setup paths that hold does not need (flow/hold_trim.tcl).
-set trimmed_nets [concat $trimmed_nets [trim_hold_buffers $reports/hold_trim.txt]]
+# NOT IN THE ECO YET: the clock trim (flow/clock_trim.tcl), the SRAM lead on
+# extracted wires (lead_sram_feeds 1.1), the split of slow clock leaves
+# (split_wide_leaves ... 120 0.15) and the hold trim (flow/hold_trim.tcl).
+# With them, on r50's antenna database, the ECO routed 236 nets with 0
+# violations and then crashed twice in the antenna repair after its route
+# (dbInst::getBBox in RepairAntennas::setDiodeLoc, runs r53b and r53c), the
+# second time with every buffer that the trims took out still in the
+# database, disconnected. The cause is not traced, so the ECO runs without
+# them.
 unset_case_analysis [get_ports TEST]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports TEST]
@@ -196,10 +179,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The nets that a removed clock buffer joined keep their cells as they were.
-foreach net $trimmed_nets {
-    dict set dirty [$net getName] $net
-}
 # Fillers are out at this point, so they are left out of both counts.
 set cells_before 0
 foreach name [array names before] {
@@ -214,7 +193,7 @@ global_route -end_incremental -verbose
 # through the bank array's middle channel (82 nets over 700 um beyond their
 # pins); destroyed after it, on the same repair, none (worst 646 um, as the
 # detailed route of the main flow).
-foreach net [concat [dict values $dirty] [taken_out_nets]] {
+foreach net [dict values $dirty] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -230,7 +209,6 @@ puts "eco: $violations routing violations"
 # ANTENNAS
 # Rerouted nets broke the ratio again: 59 nets after the ECO's route on r30.
 lassign [repair_antenna_rounds $reports $violations] rounds antenna_nets violations fanout
-puts "eco: [destroy_taken_out] buffers taken out by the trims destroyed"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement

@@ -1,4 +1,6 @@
 # HOLD BUFFERS ON SETUP PATHS
+# Not in the flow: with this step the ECO crashed in its antenna repair
+# (runs r53b and r53c, runs/r53_eco_trims.rst); see flow/eco.tcl.
 # Hold repair puts its delay cells (hold*, sg13g2_dlygate*) next to the
 # endpoint, where the short path that needs them and the long path share
 # the wire. On r50's extraction the deskew writer's ev_mfi[0] failed setup
