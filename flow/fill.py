@@ -141,6 +141,12 @@ fill_to_metal = 0.42
 gap_layers = {"Metal2"}
 fill_space = 0.42
 fill_width = 1.0
+# A gap piece drawn to its gap's outline can be wider than the kit allows
+# fill to be (M2Fil.a2, 5.0 um): sign-off's drc found 30,715 such pieces in
+# r52's GDS. Each piece is cut by a lattice of lines of the fill space at
+# this pitch, fixed to the die, so that no part of it is wider than the pitch
+# less that space (4.08 um).
+gap_cut_pitch = 4.5
 
 # Drawn layers that each fill must keep its space from. Every drawn device
 # shape lies in a cell or in the seal ring, so the keep-outs alone space the
@@ -266,6 +272,19 @@ def fill_tile(job):
         half_width = um(fill_width / 2)
         pieces = (pieces.sized(-half_width).sized(half_width) & pieces).merged()
         pieces = pieces.snapped(grid, grid)
+        pitch = um(gap_cut_pitch)
+        cut = um(fill_space)
+        lines = db.Region()
+        frame = pieces.bbox()
+        x = frame.left // pitch * pitch
+        while x <= frame.right:
+            lines.insert(db.Box(x, frame.bottom - pitch, x + cut, frame.top + pitch))
+            x += pitch
+        y = frame.bottom // pitch * pitch
+        while y <= frame.top:
+            lines.insert(db.Box(frame.left - pitch, y, frame.right + pitch, y + cut))
+            y += pitch
+        pieces = (pieces - lines).merged()
         narrow = pieces.width_check(um(fill_width)).polygons()
         close = pieces.space_check(um(fill_space)).polygons()
         pieces -= pieces.interacting(narrow + close)
