@@ -52,3 +52,5 @@ r51_full_signoff,2026-12-24,21744b9,"full sign-off of r45's final database at -j
 r52_eco_diodes,2026-12-24,9b6fc31,"ECO with antenna diodes disconnected during repair, on r45's antenna stage database: 126 nets rerouted, 0 violations, antennas 0 nets in 2 rounds; accepted; final and views; flow extraction; insertion 3.728 ns at slow, bank 5 SRAM lead 0.318 ns at fast",-0.38,-2.59,0.05,0,0,
 r50_sram_lead_13,2026-12-24,9b6fc31,"SRAM lead 1.3 ns on r44's global route database, global repair -0.252 ns / TNS -2.33 ns (GRT), route 0 violations in 17 iterations, antennas 0 nets in 3 rounds with one diode per gate (1,179 kept of 1,598 added); ECO stopped at the hand-in, no final database",-0.252,-2.33,0.094,0,0,
 r52_signoff_timing,2026-12-24,9b6fc31,"signoff --only slack,electrical,clocks on r52's final database: setup -0.237 ns on 2 endpoints, hold +0.072 ns at fast, 3 slew and 1 capacitance misses, clock pin slew at typ 236 ps on 31 pins",-0.237,-0.259,0.072,,,
+r52b_decks,2026-12-25,9b6fc31,"signoff --only drc,lvs,routing,rtl on r52's final GDS and database, extra rules left out (a first try with them stopped after 2 h 45 min, extra deck 19.0 GB unfinished): drc 3 of 11 items (M2Fil.a2 30,715 from the Metal2 gap fill, Pad.fR 1,063 at the flow platform's bond pads, NW.b1 111); routing passes 5 of 5; lvs and rtl killed for memory (no verdict)",,,,,31889,
+r53_eco_trims,2026-12-25,6e0e7ce,"ECO with clock trim, SRAM lead at 1.1 ns on extracted wires, clock leaf split and hold trim, on r50's antenna database: r53 killed for memory beside r52's decks; r53b and r53c routed 236 nets with 0 violations, then crashed in the antenna repair (signal 11); before its repair: -0.67 ns, TNS -12.51 ns, hold +0.06 ns; 3 delay buffers and 20 hold cells taken out, 24 clock leaves split; no final database",-0.67,-12.51,0.06,,0,

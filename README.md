@@ -33,8 +33,8 @@ of 8363b0b.
 | Slew and capacitance | Liberty limits, none left at sign-off | sign-off on r45's final database: 11 pins over slew at slow (worst 2.93 ns at the deskew writer, limit 2.507 ns), capacitance and fanout pass (antenna diodes aside, as sign-off counts them). r52 (sign-off, `--only`): 3 slew misses (worst 3.074 ns at ANTENNA_3242/A and bank 4's address[10]) and 1 capacitance miss (bank 4's c38/Y, 326.5 fF, limit 300 fF); r41: 242 slew and 121 capacitance misses; r26: 592 and 196 | run r51, run r52, signoff electrical |
 | Core clock CLK, global route (estimate) | sign-off | r45's global repair stage, a new session that routes the global route's database again and repairs: -0.187 ns, TNS -0.29 ns, hold +0.099 ns, 703 nets over the antenna ratio left to the antenna stage. The global route stage itself ends at -1.83 ns, TNS -44.57 ns (r44), since its antenna diodes come after its repairs (-0.43 ns before them); r42: -1.81 ns, TNS -249.94 ns | run r45, commit 21744b9; run r44, commit d0240e2 |
 | Global route | no overflow | 0 overflow, Metal2 / Metal3 / Metal4 / Metal5 used 34.2% / 28.4% / 25.9% / 9.7% with Metal2 adjusted 0.5; 0 again in the global repair stage's new route | run r44, commit d0240e2; run r45 |
-| Detailed route | no violation | r44: 0 router violations after 22 iterations (71,425 and 26,134 in the first two; 68 min, 8 threads beside other runs); its antenna stage then leaves 0 nets over the ratio after 3 rounds (346, 19 and 3 nets), each round's route at 0 violations. Sign-off's routing check passes on r39's route (r41) | run r44, commit d0240e2; run r41 |
-| DRC | no marker | no verdict: the main deck was killed by the out-of-memory killer; the other decks give NW.b1 627 (one column at x 2684 to 2691 um), bond pad exit length Pad.fR 1,063 (a recommended rule), Metal2 coverage M2Fil.h 10 windows in the east strip (r26: 14,047 markers); on r44's final GDS the kit's nwell table alone gives no marker, NW.b1 included (sign-off's drc not yet run on it) | run r41, signoff drc; run r44 |
+| Detailed route | no violation | r44: 0 router violations after 22 iterations (71,425 and 26,134 in the first two; 68 min, 8 threads beside other runs); its antenna stage then leaves 0 nets over the ratio after 3 rounds (346, 19 and 3 nets), each round's route at 0 violations. Sign-off's routing check passes on r52's final database (5 of 5 items, run r52b) and on r39's route (r41) | run r44, commit d0240e2; run r52b; run r41 |
+| DRC | no marker | r52's final GDS (sign-off `--only drc`, the kit's extra rules left out, run r52b): 3 of 11 items pass; M2Fil.a2 30,715 (Metal2 gap fill pieces over 5 um, cut to at most 4.08 um since this run, own count 0, not yet through sign-off), Pad.fR 1,063 at the bond pads (the flow platform's bond pad cell, which sign-off counts), NW.b1 111 (a tool row); M2Fil.h and the global density limits pass. The extra rules have not finished on this die (19 GB and 2 h 45 min unfinished). r26: 14,047 markers | run r52b, signoff drc; runs/r53_eco_trims.rst |
 | LVS | clean | clean (r26: 5,261 shorts) | run r41, signoff lvs |
 | Antennas | ratio at most 200 | no net over (sign-off; r26: 195, worst 763.78) | run r41, signoff antenna |
 | IR drop | at most 3% | 0.66% on VDD, 0.67% on VSS | run r41, signoff ir |
@@ -76,6 +76,13 @@ runs/r50_r52_eco_diodes.rst) routed 126 nets again and reads -0.38 ns, TNS -2.59
 with the SRAM lead asked at 1.3 ns; it reached the antenna stage (0 nets, 1,179 of 1,598 new
 diodes kept).
 
+Run r52b (runs/r53_eco_trims.rst) gave the first drc verdict since r26: sign-off's decks on
+r52's GDS, with the kit's extra rules left out, fail on Metal2 gap fill pieces over 5 um
+(M2Fil.a2, cut since by flow/fill.py), on the bond pads' exit length (Pad.fR) and on NW.b1 at
+the corner-turn SRAMs' edges; its routing check passes. An ECO with trims of the clock tree and
+of hold cells on extracted wires (r53b, r53c, on r50's antenna database) crashed in its antenna
+repair after a clean route and is out of the flow.
+
 The chip is not signed off. signoff/pending lists every miss with its figure.
 
 **RTL freeze.** The RTL was frozen at commit ee692ab with the first full pass. Since then an RTL
@@ -99,7 +106,8 @@ Closed:
   `make signoff` around it. The detailed route is its own stage, which runs the router until its
   count stops falling.
 - Scan: 32 chains by clock domain, flushed on the routed netlist at 20 MHz.
-- Route: sign-off's routing, lvs and antenna checks pass on r39's route (r41).
+- Route: sign-off's routing check passes on r52's final database (r52b); its lvs and antenna checks
+  passed on r39's route (r41).
 - Supplies: grid and ir pass (r41: 0.67% drop), and the pad strap arrays meet the TopVia2 rules and carry at
   most 0.041 of their current limit (r29).
 - Size: 107,765 cells against the ceiling of 206,000 (signoff size, r41).
@@ -113,10 +121,15 @@ Open (figures in signoff/pending):
   after its capture in the east strip.
 - Full sign-off: r51 was killed for memory at -j 3; `make signoff` now runs it at -j 1, which
   has not yet been tried on this design and must run alone.
-- DRC: no verdict since r41 (main deck killed in r41, extra0 unfinished in r44's --only drc run
-  and in r51). The decks that finished showed NW.b1 627 markers (a tool row, see below), 1,063
-  recommended bond pad exit length markers (Pad.fR, not counted), and 10 Metal2 coverage windows
-  that the gap fill of b00d39a since brings to 31.6 to 33.0% (own measurement).
+- DRC: sign-off's drc on r52's GDS with the kit's extra rules left out (run r52b,
+  runs/r53_eco_trims.rst) fails M2Fil.a2 on 30,715 Metal2 gap fill pieces wider than 5 um (the
+  fill now cuts them; not yet through sign-off), Pad.fR on 1,063 bond pad exits (the flow
+  platform's bond pad cell, which sign-off counts unlike the kit's own), and NW.b1 on 111 markers
+  at the corner-turn SRAMs' edges (a tool row). The kit's extra rules have never finished on this
+  die: flat and on one thread they took 19 GB and were unfinished after 2 h 45 min beside
+  sign-off's own 23 GB.
+- LVS: not run to its end since r41 (r52b: Magic's extraction killed for memory after 2 h,
+  beside diagnostic scripts).
 - rtl: sign-off's rtl check failed on r39's final netlist (r41), unable to match the writer's
   queue heads, their kept copies and ev_member. With `--only rtl` it passes on every database of
   this flow that it was given, r44's final database included (6 of 6 items); the row stays open
@@ -124,8 +137,11 @@ Open (figures in signoff/pending):
 - Clock tree: CLK insertion is 3.728 ns at slow on r52 (limit 3.5 ns; mean 3.121 ns), at the
   west strip's free branch (mean 3.412 ns), which carries four delay buffers from the tree
   stage's balance on the placement estimate; bank 5's SRAM leads its capture register by 0.318
-  ns at fast on r52 (plan 0.35 ns). Clock pin slew at typ was 195 ps on 19 pins in r41 (limit
-  150 ps); sign-off's clocks check has not run since.
+  ns at fast on r52 (plan 0.35 ns). Clock pin slew at typ is 236 ps on 31 pins (r52, limit
+  150 ps): the tree stage's split of wide leaves passed over every leaf with one of the
+  builder's dummy loads, which 541c5b1 corrects (not yet run). A trim of the delay buffers, the
+  SRAM lead, a leaf split and a hold cell trim on extracted wires inside the ECO (r53b, r53c)
+  crashed the ECO's antenna repair twice and are out of the flow.
 - I/O budget: line input hold at LD is not yet met at global route (ld_q[30], -0.16 ns within the
   0.1 ns margin, r30), since LCLK's pad stands at the south-west corner and the registers along
   2.7 mm of the west edge.
