@@ -143,10 +143,13 @@ fill_space = 0.42
 fill_width = 1.0
 # A gap piece drawn to its gap's outline can be wider than the kit allows
 # fill to be (M2Fil.a2, 5.0 um): sign-off's drc found 30,715 such pieces in
-# r52's GDS. Each piece is cut by a lattice of lines of the fill space at
-# this pitch, fixed to the die, so that no part of it is wider than the pitch
-# less that space (4.08 um).
-gap_cut_pitch = 4.5
+# r52's GDS. The free area is cut by a lattice of lines of the fill space at
+# this pitch, fixed to the die, before the pieces are opened to the fill
+# width, so that no piece spans more than the pitch less that space
+# (4.98 um). Cut after the opening at a 4.5 um pitch, the east strip's
+# 800 um windows fell to 24.3 to 25.3% of Metal2 (M2Fil.h asks 25%); cut
+# before it, they hold 27.9 to 30.7% (29.2 to 33.0% uncut), on r52's stream.
+gap_cut_pitch = 5.4
 
 # Drawn layers that each fill must keep its space from. Every drawn device
 # shape lies in a cell or in the seal ring, so the keep-outs alone space the
@@ -269,9 +272,6 @@ def fill_tile(job):
         margin = small_patterns[name][2]
         inner = db.Region(tile.enlarged(-um(fill_space / 2), -um(fill_space / 2)))
         pieces = (left.sized(-um(margin)) & inner).merged()
-        half_width = um(fill_width / 2)
-        pieces = (pieces.sized(-half_width).sized(half_width) & pieces).merged()
-        pieces = pieces.snapped(grid, grid)
         pitch = um(gap_cut_pitch)
         cut = um(fill_space)
         lines = db.Region()
@@ -285,6 +285,9 @@ def fill_tile(job):
             lines.insert(db.Box(frame.left - pitch, y, frame.right + pitch, y + cut))
             y += pitch
         pieces = (pieces - lines).merged()
+        half_width = um(fill_width / 2)
+        pieces = (pieces.sized(-half_width).sized(half_width) & pieces).merged()
+        pieces = pieces.snapped(grid, grid)
         narrow = pieces.width_check(um(fill_width)).polygons()
         close = pieces.space_check(um(fill_space)).polygons()
         pieces -= pieces.interacting(narrow + close)

@@ -40,15 +40,44 @@ prints that the extra rules were left out, as a release of over 10,000 cells als
   sign-off's own process (22 GB), after drc and routing had printed their verdicts. No
   report.json was written. A mistake in running the machine, not a finding about the design.
 
-The Metal2 gap fill cut to 4.08 um (r54, own count)
+The Metal2 gap fill cut to 4.98 um (r54, own count)
 ---------------------------------------------------
 
-flow/fill.py now cuts the Metal2 gap pieces by a lattice of 0.42 um lines at a 4.5 um pitch,
-fixed to the die, so that no piece extends over 4.08 um in x or y. Run on r52's stream GDS
-(``python3 flow/fill.py``, 4 workers, 195 s): 136,217 gap pieces of 0.856 mm2 (r52: 66,943 of
-1.284 mm2), 0 pieces over 5 um in x or y against 29,693 in r52's GDS by the same count (a
-diagnostic script outside the repository; sign-off's M2Fil.a2 gave 30,715 markers there). Not
-yet through sign-off's drc.
+flow/fill.py now cuts the free area for Metal2 gap pieces by a lattice of 0.42 um lines at a
+5.4 um pitch, fixed to the die, before it opens the pieces to the 1 um fill width, so that no
+piece extends over 4.98 um in x or y. Counted by diagnostic scripts outside the repository on
+fills of r52's stream GDS (``python3 flow/fill.py``):
+
+.. list-table:: Metal2 gap fill on r52's stream
+   :header-rows: 1
+
+   * - Fill
+     - gap pieces
+     - gap area (mm2)
+     - pieces over 5 um in x or y
+     - Metal2 in six 800 um windows of the east strip (%)
+   * - r52 as drawn (no cut)
+     - 66,943
+     - 1.284
+     - 29,693 (sign-off's M2Fil.a2: 30,715 markers)
+     - 29.2 to 33.0
+   * - cut at 4.5 um after the opening (0ff2dc0)
+     - 136,217
+     - 0.856
+     - 0
+     - 24.3 to 25.3, under M2Fil.h's 25%
+   * - cut at 5.4 um after the opening
+     - 123,177
+     - 0.905
+     - 0
+     - 24.9 to 25.9
+   * - cut at 5.4 um before the opening (kept)
+     - 165,283
+     - 1.219
+     - 0
+     - 27.9 to 30.7
+
+Not yet through sign-off's drc.
 
 The ECO with clock and hold trims (r53, r53b, r53c)
 ----------------------------------------------------

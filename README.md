@@ -34,7 +34,7 @@ of 8363b0b.
 | Core clock CLK, global route (estimate) | sign-off | r45's global repair stage, a new session that routes the global route's database again and repairs: -0.187 ns, TNS -0.29 ns, hold +0.099 ns, 703 nets over the antenna ratio left to the antenna stage. The global route stage itself ends at -1.83 ns, TNS -44.57 ns (r44), since its antenna diodes come after its repairs (-0.43 ns before them); r42: -1.81 ns, TNS -249.94 ns | run r45, commit 21744b9; run r44, commit d0240e2 |
 | Global route | no overflow | 0 overflow, Metal2 / Metal3 / Metal4 / Metal5 used 34.2% / 28.4% / 25.9% / 9.7% with Metal2 adjusted 0.5; 0 again in the global repair stage's new route | run r44, commit d0240e2; run r45 |
 | Detailed route | no violation | r44: 0 router violations after 22 iterations (71,425 and 26,134 in the first two; 68 min, 8 threads beside other runs); its antenna stage then leaves 0 nets over the ratio after 3 rounds (346, 19 and 3 nets), each round's route at 0 violations. Sign-off's routing check passes on r52's final database (5 of 5 items, run r52b) and on r39's route (r41) | run r44, commit d0240e2; run r52b; run r41 |
-| DRC | no marker | r52's final GDS (sign-off `--only drc`, the kit's extra rules left out, run r52b): 3 of 11 items pass; M2Fil.a2 30,715 (Metal2 gap fill pieces over 5 um, cut to at most 4.08 um since this run, own count 0, not yet through sign-off), Pad.fR 1,063 at the bond pads (the flow platform's bond pad cell, which sign-off counts), NW.b1 111 (a tool row); M2Fil.h and the global density limits pass. The extra rules have not finished on this die (19 GB and 2 h 45 min unfinished). r26: 14,047 markers | run r52b, signoff drc; runs/r53_eco_trims.rst |
+| DRC | no marker | r52's final GDS (sign-off `--only drc`, the kit's extra rules left out, run r52b): 3 of 11 items pass; M2Fil.a2 30,715 (Metal2 gap fill pieces over 5 um, cut to at most 4.98 um since this run, own count 0, not yet through sign-off), Pad.fR 1,063 at the bond pads (the flow platform's bond pad cell, which sign-off counts), NW.b1 111 (a tool row); M2Fil.h and the global density limits pass. The extra rules have not finished on this die (19 GB and 2 h 45 min unfinished). r26: 14,047 markers | run r52b, signoff drc; runs/r53_eco_trims.rst |
 | LVS | clean | clean (r26: 5,261 shorts) | run r41, signoff lvs |
 | Antennas | ratio at most 200 | no net over (sign-off; r26: 195, worst 763.78) | run r41, signoff antenna |
 | IR drop | at most 3% | 0.66% on VDD, 0.67% on VSS | run r41, signoff ir |
