@@ -54,3 +54,4 @@ r50_sram_lead_13,2026-12-24,9b6fc31,"SRAM lead 1.3 ns on r44's global route data
 r52_signoff_timing,2026-12-24,9b6fc31,"signoff --only slack,electrical,clocks on r52's final database: setup -0.237 ns on 2 endpoints, hold +0.072 ns at fast, 3 slew and 1 capacitance misses, clock pin slew at typ 236 ps on 31 pins",-0.237,-0.259,0.072,,,
 r52b_decks,2026-12-25,9b6fc31,"signoff --only drc,lvs,routing,rtl on r52's final GDS and database, extra rules left out (a first try with them stopped after 2 h 45 min, extra deck 19.0 GB unfinished): drc 3 of 11 items (M2Fil.a2 30,715 from the Metal2 gap fill, Pad.fR 1,063 at the flow platform's bond pads, NW.b1 111); routing passes 5 of 5; lvs and rtl killed for memory (no verdict)",,,,,31889,
 r53_eco_trims,2026-12-25,6e0e7ce,"ECO with clock trim, SRAM lead at 1.1 ns on extracted wires, clock leaf split and hold trim, on r50's antenna database: r53 killed for memory beside r52's decks; r53b and r53c routed 236 nets with 0 violations, then crashed in the antenna repair (signal 11); before its repair: -0.67 ns, TNS -12.51 ns, hold +0.06 ns; 3 delay buffers and 20 hold cells taken out, 24 clock leaves split; no final database",-0.67,-12.51,0.06,,0,
+r54_fill,2026-12-25,c30a6ff,"flow/fill.py alone on r52's stream GDS (own counts): Metal2 gap pieces cut at 5.4 um before the opening, 0 over 5 um in x or y (29,693 in r52), the east strip's 800 um Metal2 windows 27.9 to 30.7% (29.2 to 33.0 uncut); not through sign-off",,,,,,
