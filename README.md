@@ -146,7 +146,7 @@ Open (figures in signoff/pending):
   0.1 ns margin, r30), since LCLK's pad stands at the south-west corner and the registers along
   2.7 mm of the west edge.
 - Sign-off's grid check accepts a feed point that lies on no wire of its net (tried again on r39's
-  database in r41 and on r44's final database), so
+  database in r41, on r44's final database and on r52's), so
   `make check-sources` checks the points of `power.sources` itself (pending row
   grid-feed-points, a 'tool:' row).
 - Mutants: host_regs commit_set reset, the sequencer's walk_held[1] and walk_record_valid reset
