@@ -59,7 +59,7 @@ for instance in design.each_inst():
         continue
     outline = instance.bbox()
     cells.insert(outline)
-    if name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "bondpad")) or name == "sg13g2_Corner":
+    if name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "bondpad", "bond_bridge")) or name == "sg13g2_Corner":
         pads.insert(outline)
     elif name.startswith("RM_IHPSG13_"):
         macros.insert(outline)
@@ -67,11 +67,11 @@ pads.merge()
 macros.merge()
 cells.merge()
 
-# The search for drawn shapes skips pads, bond pads and macros, so the pad
+# The search for drawn shapes skips pads, bond pads, their bridges and macros, so the pad
 # keep-out grows by the widest fill space (3.1 um on the top metals) and the
 # macro keep-outs below by the space of their layer.
 pads.size(um(3.1))
-kept_out_cells = ["RM_IHPSG13_*", "sg13g2_IOPad*", "sg13g2_Filler*", "sg13g2_Corner", "bondpad*"]
+kept_out_cells = ["RM_IHPSG13_*", "sg13g2_IOPad*", "sg13g2_Filler*", "sg13g2_Corner", "bondpad*", "bond_bridge*"]
 
 # ROWS
 # Rows count as cells, so that a gap that the filler cells leave open never

@@ -117,8 +117,13 @@ for path in gds_files:
 
 # BOND PADS
 # One bond pad lies outside each pad cell's outer edge, 5 um in from its
-# sides, where its TopMetal2 abuts the pad pin. The pads are not in the
-# database, so they are added here, as the seal ring is.
+# sides. The pad cell brings its pad metal to its outer edge as a 3 um strip
+# on Metal3 to TopMetal2 (with a wider plate on Metal2), and a bond pad that
+# abutted it had 3 um of exit metal on those layers, where the kit's rule
+# Pad.fR recommends 7 um. So the bond pad stands 4 um off the edge, and a
+# 70 x 4 um bridge joins it to the pad cell on every metal layer that the
+# pad cell draws at its edge: 7 um of exit metal on each. The pads are not in
+# the database, so they are added here, as the seal ring is.
 if not os.path.isfile(bond_file):
     fail(f"missing bond pad layout {bond_file}")
     sys.exit(1)
@@ -127,10 +132,29 @@ bond = layout.cell(bond_cell)
 if bond is None or bond.bbox().width() != int(round(70.0 / layout.dbu)):
     fail(f"{bond_file} has no 70 um cell {bond_cell}")
     sys.exit(1)
-offset = db.Trans(db.Vector(int(round(5.0 / layout.dbu)), int(round(-70.0 / layout.dbu))))
+bond_side = int(round(70.0 / layout.dbu))
+bond_inset = int(round(5.0 / layout.dbu))
+bond_gap = int(round(4.0 / layout.dbu))
+bond_metals = [(10, 0), (30, 0), (50, 0), (67, 0), (126, 0), (134, 0)]  # Metal2 to TopMetal2
+offset = db.Trans(db.Vector(bond_inset, -bond_side - bond_gap))
 pad_cells = [instance for instance in layout.cell(top).each_inst() if instance.cell.name.startswith("sg13g2_IOPad")]
+bridges = {}
 for instance in pad_cells:
+    master = instance.cell
+    if master.name not in bridges:
+        bridge = layout.create_cell(f"bond_bridge_{master.name}")
+        edge = db.Box(bond_inset, 0, bond_inset + bond_side, 10)
+        for number, datatype in bond_metals:
+            index = layout.find_layer(number, datatype)
+            if index is None:
+                continue
+            if not (db.Region(master.begin_shapes_rec(index)) & db.Region(edge)).is_empty():
+                bridge.shapes(index).insert(db.Box(bond_inset, -bond_gap, bond_inset + bond_side, 0))
+        if bridge.is_empty():
+            fail(f"{master.name} draws no pad metal at its outer edge")
+        bridges[master.name] = bridge
     layout.cell(top).insert(db.CellInstArray(bond.cell_index(), instance.trans * offset))
+    layout.cell(top).insert(db.CellInstArray(bridges[master.name].cell_index(), instance.trans))
 print(f"bond pads: {len(pad_cells)}")
 if not pad_cells:
     fail("the layout has no pad cells")

@@ -37,10 +37,10 @@ set supplies {sg13g2_IOPadVdd {VDD vdd core} sg13g2_IOPadVss {VSS vss core} sg13
 set supply_pads {VDD 4 VSS 4 IOVDD 3 IOVSS 3}
 
 # PADS
-# The bond pad is the 70 um square that flow/gds.py places against each pad
-# cell's outer edge, so its centre is 35 um outside that edge in the pad's own
-# frame.
-set bond_depth [expr {round(35.0 * $dbu)}]
+# The bond pad is the 70 um square that flow/gds.py places 4 um off each pad
+# cell's outer edge (with a bridge of pad metal across the gap), so its
+# centre is 39 um outside that edge in the pad's own frame.
+set bond_depth [expr {round(39.0 * $dbu)}]
 foreach side {west south east north} {
     set row($side) {}
 }
