@@ -257,11 +257,16 @@ proc pad_joins_rail {inst net_name rail_span along_span} {
     set far [expr {$far - $pad_row}]
     set width [[$inst getMaster] getWidth]
     lassign $along_span low high
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+    # The pad's supply pins join the pad ring's own nets (vdd_RING and the
+    # like), not the core's VDD and VSS, so the pin is found by its name:
+    # matched by net, no pad ever joined its rail, and the strap's cuts
+    # fell among the pad's own TopVia2 cuts (TV2.b in the kit's deck on r52's
+    # GDS, 119 markers at one pad).
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getName] ne [string tolower $net_name]} {
             continue
         }
-        foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach mpin [$mterm getMPins] {
             foreach shape [$mpin getGeometry] {
                 if {[$shape getTechLayer] ne $top_metal(2) || [$shape yMin] >= $far || [$shape yMax] <= $near} {
                     continue
