@@ -127,6 +127,43 @@ proc antenna_economize {before} {
     return $removed
 }
 
+# DIODE NAMES
+# repair_antennas names its diodes ANTENNA_<n> from a counter that starts at
+# the lowest free n and then counts on without looking again: where a name
+# further on is taken, dbInst::create returns nothing and the repair stops
+# with signal 11 in RepairAntennas::setDiodeLoc. Diodes that a round removes
+# (antenna_economize) leave such gaps: on the ECO's route of r56 the first
+# free name was ANTENNA_1714 with ANTENNA_1715 taken, and the ECO crashed
+# there (r53b, r53c, r56). The diodes are therefore numbered 1 to N, in
+# their order, before each repair. Returns N.
+proc antenna_renumber {} {
+    set block [ord::get_db_block]
+    set numbered {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+            lappend numbered [list $number $inst]
+        }
+    }
+    set numbered [lsort -integer -index 0 $numbered]
+    set count 0
+    foreach entry $numbered {
+        incr count
+        set name antenna_renumbered_$count
+        if {[$block findInst $name] ne "NULL" || ![[lindex $entry 1] rename $name]} {
+            error "antenna_renumber: cannot rename [[lindex $entry 1] getName] to $name"
+        }
+    }
+    set count 0
+    foreach entry $numbered {
+        incr count
+        set name ANTENNA_$count
+        if {[$block findInst $name] ne "NULL" || ![[lindex $entry 1] rename $name]} {
+            error "antenna_renumber: cannot rename [[lindex $entry 1] getName] to $name"
+        }
+    }
+    return $count
+}
+
 # Disconnects every diode from its net; returns {diode net} pairs for
 # diodes_back.
 proc diodes_aside {} {
@@ -189,6 +226,7 @@ proc repair_antenna_rounds {reports violations} {
     while {$antenna_nets > 0 && $rounds < 3} {
         remove_fillers
         incr rounds
+        puts "antenna round $rounds: [antenna_renumber] diodes numbered from ANTENNA_1"
         set before [antenna_diode_names]
         repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10
         set added [expr {[dict size [antenna_diode_names]] - [dict size $before]}]
