@@ -465,7 +465,7 @@ threads (``THREADS``).
      - ``build/flow/route/leads.odb``
    * - ``make global-repair``
      - in a session of its own: the global route again, slew, capacitance, setup and hold repair
-       on its routes with the antenna diodes disconnected, fill cells
+       on its routes, fill cells
      - ``build/flow/route/repaired.odb``
    * - ``make route``
      - detailed route on Metal2 to Metal5
@@ -475,9 +475,13 @@ threads (``THREADS``).
        nets that gained one (up to three rounds)
      - ``build/flow/route/antennas.odb``
    * - ``make eco``
-     - slew, capacitance, setup and hold repair on extracted parasitics with the antenna diodes
-       disconnected (sign-off counts fanout without them), changed nets routed again; a result
-       that times worse is rejected and the antenna stage's database handed on
+     - on extracted parasitics: the clock tree's delay buffers trimmed to the extracted arrivals,
+       SRAMs hung higher where they lead by less than 1.1 ns, slow clock leaves split, hold cells
+       taken off failing setup paths where hold keeps its margin without them, then slew,
+       capacitance, setup and hold repair with the antenna diodes disconnected (sign-off counts
+       fanout without them) and the changed nets routed again (``build/flow/eco/routed.odb``);
+       in a second session, antenna repair on that route, and a result that times worse is
+       rejected and the antenna stage's database handed on
      - ``build/flow/route/eco.odb``
    * - ``make views``
      - final database and every hand-off view (Views, above)

@@ -1,5 +1,4 @@
 source $::env(FLOW_DIR)/settings.tcl
-source $::env(FLOW_DIR)/antenna_rounds.tcl
 
 # A SESSION OF ITS OWN
 # The global route stage ends with its antenna diodes, which in r44 took it
@@ -19,10 +18,11 @@ report_step "routed again"
 # REPAIR
 # As in the global route stage: sizing, pin swaps and buffers only
 # (GRT-0229 with buffer removal in an incremental session, r44).
-# Diodes aside while the repair runs, as in the ECO: sign-off counts them
-# as capacitance, not fanout, and with them in, the repair buffered the 94
-# nets that diodes put over the fanout limit (r50).
-set aside [diodes_aside]
+# The diodes stay connected. With them aside during the repair (r55, set
+# aside as the database was read, since later the repair refused to run
+# with EST-0104), the repair ended at -0.008 ns on its own estimate, but
+# with the diodes back and their nets routed again the stage read -0.883 ns,
+# TNS -96.29 ns, where r50 with the diodes in read -0.252 ns, TNS -2.33 ns.
 global_route -start_incremental
 unset_case_analysis [get_ports TEST]
 repair_design -slew_margin 20 -cap_margin 20
@@ -30,7 +30,6 @@ set_case_analysis 0 [get_ports TEST]
 repair_timing -setup -sequence sizeup,swap,buffer -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.1 -max_utilization 70 -max_buffer_percent 5
 source $::env(FLOW_DIR)/shift_hold.tcl
-diodes_back $aside
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $reports/congestion_again_repair.rpt
 report_step "after the repair"
