@@ -135,7 +135,7 @@ proc antenna_economize {before} {
 # (antenna_economize) leave such gaps: on the ECO's route of r56 the first
 # free name was ANTENNA_1714 with ANTENNA_1715 taken, and the ECO crashed
 # there (r53b, r53c, r56). The diodes are therefore numbered 1 to N, in
-# their order, before each repair. Returns N.
+# their order, before a session's first repair. Returns N.
 proc antenna_renumber {} {
     set block [ord::get_db_block]
     set numbered {}
@@ -223,10 +223,14 @@ proc repair_antenna_rounds {reports violations} {
     global antenna_fanout_limit
     set rounds 0
     set antenna_nets [check_antennas -report_file $reports/antenna_route_0.txt]
+    # Once, before the session's first repair and route: renamed between two
+    # routes of one session, the diodes were lost to the router, which stopped
+    # with DRT-0297 (inst ANTENNA_3023 not found, r56c). Within the session the
+    # repair's counter goes on from the last name that it gave.
+    puts "antennas: [antenna_renumber] diodes numbered from ANTENNA_1"
     while {$antenna_nets > 0 && $rounds < 3} {
         remove_fillers
         incr rounds
-        puts "antenna round $rounds: [antenna_renumber] diodes numbered from ANTENNA_1"
         set before [antenna_diode_names]
         repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10
         set added [expr {[dict size [antenna_diode_names]] - [dict size $before]}]
