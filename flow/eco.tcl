@@ -1,25 +1,9 @@
-source $::env(FLOW_DIR)/settings.tcl
-source $::env(FLOW_DIR)/port_pins.tcl
-source $::env(FLOW_DIR)/antenna_rounds.tcl
-source $::env(FLOW_DIR)/spef_corner.tcl
-source $::env(FLOW_DIR)/rename_clashes.tcl
+source $::env(FLOW_DIR)/eco_session.tcl
+source $::env(FLOW_DIR)/clock_walk.tcl
+source $::env(FLOW_DIR)/clock_trim.tcl
+source $::env(FLOW_DIR)/hold_trim.tcl
 
-read_corner_libraries
-read_db $build/route/antennas.odb
-# Before the SPEF is read: a net that has a cell's name loses its parasitics.
-rename_clashing_cells
-read_constraints 1
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports SCAN_EN]
-# Timed one corner at a time by sign-off, as in the clock tree stage.
-set_false_path -to [get_ports {SD[*] SGRP[*] SVAL}]
-set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock Metal4-Metal5
-# Only the output stage's delay cells are fixed. The flag is kept in the
-# database, and on hold buffers it stopped hold repair (RSZ-3009).
-set_dont_touch [get_cells u_core.u_output_stage.* -filter "ref_name =~ sg13g2_dlygate*"]
-# Hold repair had put buffers between ports and their pads (LD[1], LD[10], LJ1).
-set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells pad_*] -filter "name == pad"]]
+eco_open $build/route/antennas.odb
 
 set block [ord::get_db_block]
 set reports $build/eco
@@ -40,37 +24,6 @@ if {$violations > $route_violation_limit} {
     error "eco: the detailed route left $violations violations (limit $route_violation_limit)"
 }
 
-# PARASITICS
-# The routed wires are extracted, and each corner reads the nominal file with
-# its own capacitance scale (flow/spef_corner.tcl). Extraction runs in a
-# session of its own, because it merges the router's short jogs into diagonal
-# segments, which then stopped the incremental route with DRT-1010 (run r30).
-proc read_extraction {db spef} {
-    exec env FLOW_EXTRACT_DB=$db FLOW_EXTRACT_SPEF=$spef openroad -no_init -exit \
-        $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
-    foreach corner {slow fast} {
-        set scaled [file rootname $spef]_$corner.spef
-        write_corner_spef $spef $corner $scaled
-        read_spef -corner $corner $scaled
-    }
-}
-proc report_eco {file} {
-    report_worst_slack -max > $file
-    report_worst_slack -min >> $file
-    report_tns >> $file
-    set channel [open $file a]
-    puts $channel "slew violations [sta::max_slew_violation_count]"
-    puts $channel "capacitance violations [sta::max_capacitance_violation_count]"
-    close $channel
-    puts [exec cat $file]
-    report_check_types -max_slew -max_capacitance -violators >> $file
-    # The worst setup paths, with slew, load and fanout on every pin, for
-    # reading where a round gains or loses.
-    set paths [file rootname $file]_paths.txt
-    report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $paths
-    report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
-        -fields {slew cap fanout input_pins} -digits 3 >> $paths
-}
 set_parasitics
 # The extraction reads the database with the cells renamed, so that the
 # SPEF and this session name them alike.
@@ -101,15 +54,29 @@ remove_fillers
 # buffers that drove up to 0.47 pF once routed.
 set aside [diodes_aside]
 global_route -start_incremental
-# NOT IN THE ECO YET: the clock trim (flow/clock_trim.tcl), the SRAM lead on
-# extracted wires (lead_sram_feeds 1.1), the split of slow clock leaves
-# (split_wide_leaves ... 120 0.15) and the hold trim (flow/hold_trim.tcl).
-# With them, on r50's antenna database, the ECO routed 236 nets with 0
-# violations and then crashed twice in the antenna repair after its route
-# (dbInst::getBBox in RepairAntennas::setDiodeLoc, runs r53b and r53c), the
-# second time with every buffer that the trims took out still in the
-# database, disconnected. The cause is not traced, so the ECO runs without
-# them.
+# The clock tree's delay buffers are trimmed on the extracted arrivals, and
+# SRAMs that then lead their registers by too little are hung higher
+# (flow/clock_trim.tcl). 1.1 ns at slow on extracted wires: the fast lead
+# was 0.37 to 0.40 times the slow one on r39's, r44's and r52's extraction,
+# against 0.35 ns asked at fast.
+set trimmed_nets [trim_clock_delays $reports/clock_trim.txt]
+set channel [open $reports/sram_lead.txt w]
+lead_sram_feeds 1.1 $channel
+close $channel
+puts [exec cat $reports/sram_lead.txt]
+# Leaf nets that span more than 120 um and give a clock pin over 0.15 ns of
+# slew at slow get a buffer beside each group of their pins. The tree
+# stage's split passed over every net that held one of the builder's dummy
+# loads: in r52 channel leaves of up to 840 um gave 236 ps of clock pin slew
+# at typ (limit 150 ps); typ's 142 to 150 ps were 181 to 190 ps at slow.
+# Split on span alone, 316 nets would have taken 1,251 buffers on r52.
+set split 0
+foreach pad {pad_CLK pad_LCLK pad_SCK} {
+    incr split [split_wide_leaves [[[$block findInst $pad] findITerm p2c] getNet] clock_leaf_eco 120 0.15]
+}
+puts "eco: clock leaf nets split by span: $split"
+# Hold cells on failing setup paths that hold does not need (flow/hold_trim.tcl).
+set trimmed_nets [concat $trimmed_nets [trim_hold_buffers $reports/hold_trim.txt]]
 unset_case_analysis [get_ports TEST]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports TEST]
@@ -122,13 +89,15 @@ repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 5
 source $::env(FLOW_DIR)/shift_hold.tcl
 diodes_back $aside
 
-# Only new and resized cells may move: the others are locked while the
-# placer legalizes, and placed again afterwards.
+# Only new, resized and moved cells may move: the others are locked while
+# the placer legalizes, and placed again afterwards. The SRAM lead moves a
+# feed buffer beside its new tap; locked there, it overlapped the clock root
+# buffer (r56, DPL-0033 after the antenna repair).
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [info exists before($name)] &&
-        [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+        $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -179,6 +148,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The nets that a removed clock buffer joined keep their cells as they were.
+foreach net $trimmed_nets {
+    dict set dirty [$net getName] $net
+}
 # Fillers are out at this point, so they are left out of both counts.
 set cells_before 0
 foreach name [array names before] {
@@ -193,7 +166,7 @@ global_route -end_incremental -verbose
 # through the bank array's middle channel (82 nets over 700 um beyond their
 # pins); destroyed after it, on the same repair, none (worst 646 um, as the
 # detailed route of the main flow).
-foreach net [dict values $dirty] {
+foreach net [concat [dict values $dirty] [taken_out_nets]] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -206,45 +179,16 @@ set violations [detailed_route_num_drvs]
 release_port_nets $port_nets
 puts "eco: $violations routing violations"
 
-# ANTENNAS
-# Rerouted nets broke the ratio again: 59 nets after the ECO's route on r30.
-lassign [repair_antenna_rounds $reports $violations] rounds antenna_nets violations fanout
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-check_antennas -report_file $reports/antenna.txt
+# The trims' buffers and their emptied nets go before the database is
+# written, so that the antenna session reads none of them.
+puts "eco: [destroy_taken_out] buffers taken out by the trims destroyed"
 
-# The ECO's database is a candidate until the guard below has read it.
-set candidate $reports/candidate.odb
-write_db $candidate
-
-# REPORTS
-read_extraction $candidate $reports/after.spef
-report_eco $reports/after.txt
-
-# GUARD
-# The ECO must not hand on a database that times worse than the one it read.
-# In r39 the ECO's route sent rerouted nets up to 1.2 mm round, and setup
-# went from -2.75 ns to -14.44 ns; in r40, -5.01 ns. A worse candidate is
-# rejected: the stage then hands on the antenna stage's database unchanged,
-# and says so in eco/verdict.txt and the log. The candidate stays in
-# eco/candidate.odb for reading. A slack that cannot be read stops the stage.
-proc worst_setup {file} {
-    if {![regexp -line {^worst slack max (\S+)$} [exec cat $file] -> slack] || ![string is double -strict $slack]} {
-        error "eco: no setup slack in $file"
-    }
-    return $slack
-}
-set setup_before [worst_setup $reports/before.txt]
-set setup_after [worst_setup $reports/after.txt]
-if {$setup_after < $setup_before - 0.05} {
-    set verdict "rejected: setup after the ECO's route $setup_after ns, before it $setup_before ns; eco.odb is the antenna stage's database"
-    file copy -force $build/route/antennas.odb $build/route/eco.odb
-} else {
-    set verdict "accepted: setup after the ECO's route $setup_after ns, before it $setup_before ns"
-    file copy -force $candidate $build/route/eco.odb
-}
-set channel [open $reports/verdict.txt w]
-puts $channel $verdict
+# The antenna repair runs in a session of its own (flow/eco_finish.tcl). In
+# one session with the trims, the ECO crashed twice in that repair after a
+# clean route (signal 11, dbInst::getBBox in RepairAntennas::setDiodeLoc,
+# runs r53b and r53c), where the antenna stage, in a session of its own
+# after the detailed route, never has.
+write_db $reports/routed.odb
+set channel [open $reports/routed.txt w]
+puts $channel "final $violations"
 close $channel
-puts "eco: $verdict"
