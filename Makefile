@@ -128,7 +128,7 @@ sram-lead: $(BUILD)/route/leads.odb
 # A session of its own routes the global route's database again and repairs
 # on those routes, after the antenna diodes that its own session cannot
 # repair after.
-$(eval $(call stamp,grepair,$(BUILD)/route/leads.odb flow/global_repair.tcl flow/antenna_rounds.tcl flow/reroute.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
+$(eval $(call stamp,grepair,$(BUILD)/route/leads.odb flow/global_repair.tcl flow/reroute.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
 $(BUILD)/route/repaired.odb: $(BUILD)/grepair/inputs.sha
 	$(OPENROAD) flow/global_repair.tcl 2>&1 | tee $(BUILD)/route/global_repair.log
 global-repair: $(BUILD)/route/repaired.odb
