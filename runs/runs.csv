@@ -55,3 +55,7 @@ r52_signoff_timing,2026-12-24,9b6fc31,"signoff --only slack,electrical,clocks on
 r52b_decks,2026-12-25,9b6fc31,"signoff --only drc,lvs,routing,rtl on r52's final GDS and database, extra rules left out (a first try with them stopped after 2 h 45 min, extra deck 19.0 GB unfinished): drc 3 of 11 items (M2Fil.a2 30,715 from the Metal2 gap fill, Pad.fR 1,063 at the flow platform's bond pads, NW.b1 111); routing passes 5 of 5; lvs and rtl killed for memory (no verdict)",,,,,31889,
 r53_eco_trims,2026-12-25,6e0e7ce,"ECO with clock trim, SRAM lead at 1.1 ns on extracted wires, clock leaf split and hold trim, on r50's antenna database: r53 killed for memory beside r52's decks; r53b and r53c routed 236 nets with 0 violations, then crashed in the antenna repair (signal 11); before its repair: -0.67 ns, TNS -12.51 ns, hold +0.06 ns; 3 delay buffers and 20 hold cells taken out, 24 clock leaves split; no final database",-0.67,-12.51,0.06,,0,
 r54_fill,2026-12-25,c30a6ff,"flow/fill.py alone on r52's stream GDS (own counts): Metal2 gap pieces cut at 5.4 um before the opening, 0 over 5 um in x or y (29,693 in r52), the east strip's 800 um Metal2 windows 27.9 to 30.7% (29.2 to 33.0 uncut); not through sign-off",,,,,,
+r55_global_repair,2026-12-25,2b598a3,"tree stage of 541c5b1 (1,413 leaf nets split by span, r44 1,092) on r44's placement (its pad straps from before 1e4c0b5); global route 0 overflow (Metal2 34.2%); global repair with the antenna diodes connected: -0.242 ns, TNS -3.13 ns, hold +0.100 ns (GRT)",-0.242,-3.13,0.100,0,,
+r55_grepair_aside,2026-12-25,f3c57b8,"global repair with the antenna diodes disconnected (f3c57b8): EST-0104 with the disconnection after the estimate, after a new estimate and inside the incremental session; disconnected as the database was read: -0.008 ns on the repair's estimate, -0.883 ns, TNS -96.29 ns after the diodes came back and were routed (GRT); taken out",-0.883,-96.29,0.097,0,,
+r56_eco_sessions,2026-12-25,0e7062e,"ECO in two sessions with the trims on r50's antenna database (6 threads): ANTENNA_ name gap traced as the crash (r56), DPL-0033 from a locked moved feed buffer (r56b), DRT-0297 from renaming between rounds (r56c); r56d ran to its end: 2 antenna rounds, 0 nets, 0 routing violations; rejected by its guard at -0.76 ns against -0.67 ns before (flow extraction)",-0.76,-12.49,0.05,,0,
+r55p_signoff_timing,2026-12-25,c78fc9f,"r55's antenna stage database taken as final (no ECO), signoff --only slack,electrical,clocks: setup -0.466 ns on 62 endpoints (TNS -6.157 ns), hold +0.067 ns, 6 slew misses (2.547 ns), clocks pass (clock pin slew 74.8 ps at typ); own insertion check 4.318 ns max at slow (west gated branch mean 3.917 ns); route 1 violation after 24 iterations, antennas 1 net after 3 rounds",-0.466,-6.157,0.067,0,1,

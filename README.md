@@ -8,13 +8,13 @@ differential delay in eight 2048x64 SRAM banks, and delivers up to 16 reassemble
 sequence tables and reads alarms over SPI. The chip is one flat level, `keatite_vcat`, with a
 96-pad ring, ten SRAMs and the core logic.
 
-![routed layout of run r44](runs/routed.png)
+![routed layout of run r55](runs/routed.png)
 
 ## Targets and results
 
 Each row names the run and commit its figure comes from. The picture (flow/layout_png.py) is the
-routed database of r44 after its antenna stage, without an ECO (the flow of d0240e2 with the RTL
-of 8363b0b): banks in blue, the corner-turn macros against the west core edge, buffers in orange,
+routed database of r55 after its antenna stage, without an ECO (the tree stage of 541c5b1 and the
+later stages of c78fc9f on r44's placement, RTL of 8363b0b): banks in blue, the corner-turn macros against the west core edge, buffers in orange,
 the west strip (line receiver, member tracker, writer) and the east strip (sequencer, reassembly
 buffer, crossbar, output registers), the two bank channels, and the blocked middle gap and bands
 in sand. Sign-off figures are from run r51 where it reported (the full `signoff run` on r45's
@@ -28,21 +28,21 @@ of 8363b0b.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Full sign-off, both modes | SIGNOFF PASS | no verdict: r51, the full run on r45's final database, was killed by the out-of-memory killer after 2 h 20 min (at -j 3 the run needs more than the machine's 47 GB; `make signoff` now runs it at -j 1). Its 18 reported checks: 16 pass (grid, equiv, crossings, antenna, gatesim, corners among them), slack and electrical open; drc, lvs, routing, clocks and rtl not reached. Last complete run: r41 (SIGNOFF FAIL, 21 checks pass) | run r51, `signoff run`; run r41 |
-| Core clock CLK, setup | 87.5 MHz (11.428 ns) | sign-off on r45's final database: -0.405 ns at slow, 16 of 47,086 endpoints, 2.175 ns in all (group sequencer scan_member[5] to walk_record_start[8]); typ +2.59 ns, fast +3.35 ns. Sign-off of r52 (the ECO of 9b6fc31 on that database, `--only slack,electrical,clocks`): -0.237 ns on 2 endpoints (host registers host_addr[0] to spi_rdata[1]), TNS -0.259 ns; hold +0.072 ns at fast, +0.165 ns at typ. r41 (r39's route): -2.68 ns, 2,141 endpoints; r26: -7.93 ns | run r51, signoff slack; run r52, commit 9b6fc31; run r41 |
-| Hold | no miss at any corner | sign-off on r45's final database: +0.043 ns at fast, +0.212 ns at typ, +0.283 ns at slow, both modes (r41: -0.136 ns at fast on 6 endpoints; r26: -0.64 ns on 1,909); r52 (sign-off, `--only`): +0.072 ns at fast, +0.165 ns at typ, +0.328 ns at slow | run r51, signoff slack; run r52 |
-| Slew and capacitance | Liberty limits, none left at sign-off | sign-off on r45's final database: 11 pins over slew at slow (worst 2.93 ns at the deskew writer, limit 2.507 ns), capacitance and fanout pass (antenna diodes aside, as sign-off counts them). r52 (sign-off, `--only`): 3 slew misses (worst 3.074 ns at ANTENNA_3242/A and bank 4's address[10]) and 1 capacitance miss (bank 4's c38/Y, 326.5 fF, limit 300 fF); r41: 242 slew and 121 capacitance misses; r26: 592 and 196 | run r51, run r52, signoff electrical |
-| Core clock CLK, global route (estimate) | sign-off | r45's global repair stage, a new session that routes the global route's database again and repairs: -0.187 ns, TNS -0.29 ns, hold +0.099 ns, 703 nets over the antenna ratio left to the antenna stage. The global route stage itself ends at -1.83 ns, TNS -44.57 ns (r44), since its antenna diodes come after its repairs (-0.43 ns before them); r42: -1.81 ns, TNS -249.94 ns | run r45, commit 21744b9; run r44, commit d0240e2 |
+| Core clock CLK, setup | 87.5 MHz (11.428 ns) | r55p (r55's antenna stage database taken as final, no ECO; sign-off `--only slack,electrical,clocks`): -0.466 ns at slow on 62 of 47,086 endpoints, 6.157 ns in all (host_addr[1] to spi_rdata[8]). Sign-off on r45's final database: -0.405 ns at slow, 16 of 47,086 endpoints, 2.175 ns in all (group sequencer scan_member[5] to walk_record_start[8]); typ +2.59 ns, fast +3.35 ns. Sign-off of r52 (the ECO of 9b6fc31 on that database, `--only slack,electrical,clocks`): -0.237 ns on 2 endpoints (host registers host_addr[0] to spi_rdata[1]), TNS -0.259 ns; hold +0.072 ns at fast, +0.165 ns at typ. r41 (r39's route): -2.68 ns, 2,141 endpoints; r26: -7.93 ns | run r55p, commit c78fc9f; run r51, signoff slack; run r52, commit 9b6fc31; run r41 |
+| Hold | no miss at any corner | r55p (sign-off, `--only`): +0.067 ns, both modes. Sign-off on r45's final database: +0.043 ns at fast, +0.212 ns at typ, +0.283 ns at slow, both modes (r41: -0.136 ns at fast on 6 endpoints; r26: -0.64 ns on 1,909); r52 (sign-off, `--only`): +0.072 ns at fast, +0.165 ns at typ, +0.328 ns at slow | run r55p, signoff slack; run r51, signoff slack; run r52 |
+| Slew and capacitance | Liberty limits, none left at sign-off | r55p (sign-off, `--only`): 6 pins over slew at slow (worst fanout14051/A, 2.547 ns, limit 2.507 ns), capacitance and fanout pass. Sign-off on r45's final database: 11 pins over slew at slow (worst 2.93 ns at the deskew writer, limit 2.507 ns), capacitance and fanout pass (antenna diodes aside, as sign-off counts them). r52 (sign-off, `--only`): 3 slew misses (worst 3.074 ns at ANTENNA_3242/A and bank 4's address[10]) and 1 capacitance miss (bank 4's c38/Y, 326.5 fF, limit 300 fF); r41: 242 slew and 121 capacitance misses; r26: 592 and 196 | run r55p, run r51, run r52, signoff electrical |
+| Core clock CLK, global route (estimate) | sign-off | r55 (the tree stage of 541c5b1, whose leaf split now takes the channel leaves too) after its global repair stage: -0.242 ns, TNS -3.13 ns, hold +0.100 ns (r50: -0.252 ns, TNS -2.33 ns); with the antenna diodes disconnected during that repair it read -0.883 ns, TNS -96.29 ns, and that change was taken out (runs/r55_r56_tree_eco.rst). r45's global repair stage, a new session that routes the global route's database again and repairs: -0.187 ns, TNS -0.29 ns, hold +0.099 ns, 703 nets over the antenna ratio left to the antenna stage. The global route stage itself ends at -1.83 ns, TNS -44.57 ns (r44), since its antenna diodes come after its repairs (-0.43 ns before them); r42: -1.81 ns, TNS -249.94 ns | run r55, commit 2b598a3; run r45, commit 21744b9; run r44, commit d0240e2 |
 | Global route | no overflow | 0 overflow, Metal2 / Metal3 / Metal4 / Metal5 used 34.2% / 28.4% / 25.9% / 9.7% with Metal2 adjusted 0.5; 0 again in the global repair stage's new route | run r44, commit d0240e2; run r45 |
 | Detailed route | no violation | r44: 0 router violations after 22 iterations (71,425 and 26,134 in the first two; 68 min, 8 threads beside other runs); its antenna stage then leaves 0 nets over the ratio after 3 rounds (346, 19 and 3 nets), each round's route at 0 violations. Sign-off's routing check passes on r52's final database (5 of 5 items, run r52b) and on r39's route (r41) | run r44, commit d0240e2; run r52b; run r41 |
-| DRC | no marker | r52's final GDS (sign-off `--only drc`, the kit's extra rules left out, run r52b): 3 of 11 items pass; M2Fil.a2 30,715 (Metal2 gap fill pieces over 5 um, cut to at most 4.98 um since this run, own count 0, not yet through sign-off), Pad.fR 1,063 at the bond pads (the flow platform's bond pad cell, which sign-off counts), NW.b1 111 (a tool row); M2Fil.h and the global density limits pass. The extra rules have not finished on this die (19 GB and 2 h 45 min unfinished). r26: 14,047 markers | run r52b, signoff drc; runs/r53_eco_trims.rst |
+| DRC | no marker | r52's final GDS (sign-off `--only drc`, the kit's extra rules left out, run r52b): 3 of 11 items pass; M2Fil.a2 30,715 (Metal2 gap fill pieces over 5 um, cut to at most 4.98 um since this run, own count 0, not yet through sign-off), Pad.fR 1,063 at the bond pads (3 um of exit metal; since 18cdecb each bond pad stands 4 um off its pad with a bridge on every pad metal layer, and the kit's main deck finds no Pad.fR marker on a test layout and on clips of r52 so streamed, not yet through sign-off), NW.b1 111 (a tool row); M2Fil.h and the global density limits pass. The extra rules have not finished on this die (19 GB and 2 h 45 min unfinished). r26: 14,047 markers | run r52b, signoff drc; runs/r53_eco_trims.rst; runs/r55_r56_tree_eco.rst |
 | LVS | clean | clean (r26: 5,261 shorts) | run r41, signoff lvs |
 | Antennas | ratio at most 200 | no net over (sign-off; r26: 195, worst 763.78) | run r41, signoff antenna |
 | IR drop | at most 3% | 0.66% on VDD, 0.67% on VSS | run r41, signoff ir |
 | Electromigration | DCCURRENTDENSITY of the technology LEF | every wire and via passes on sign-off's currents of r39's route; worst 0.018 of its limit (a VSS via array); the check's crash on a shape with no current fixed in this run | run r41, scripts/check_em.py |
 | Power | (none) | 126.0 mW (100% of pins annotated), of which clock 42.7 mW and pads 32.6 mW | run r41, signoff power |
-| CLK insertion delay | at most 3.5 ns | 3.728 ns max, 3.121 ns mean at slow on the flow's extraction of r52 (r45: 3.775 ns), at the member tracker's decode_data[5]: the west strip's free branch is the latest (mean 3.412 ns), although the tree stage put four delay buffers (about 0.43 ns) before its tap on the placement estimate. r41 on sign-off's parasitics: 4.033 ns. A balance of the branches on global routes was probed and not kept (runs/r46_clock_balance_probe.rst) | run r52, scripts/insertion_delay.tcl on the view SPEF; run r41 |
-| CLK port registers | within 0.5 ns (sign-off) | passes on r52 (sign-off, `--only clocks`); clock pin slew at typ fails: 236.19 ps at the sequencer's g_bank_select[2].select[2], 31 of 22,922 pins over 150 ps (r41: 195 ps on 19). r41: port registers 0.373 ns at slow | run r52, signoff clocks; run r41 |
-| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | fails at fast on r52: bank 5 leads capture[42] by 0.318 ns (0.849 ns at slow; r45 before its ECO: 0.388 ns, passes). The SRAM lead stage asks 1.3 ns at slow on global routes since 9cff2aa (r50, not yet to a final database). r41 on sign-off's parasitics: bank 5 0.258 ns | run r52, scripts/insertion_delay.tcl; run r41 |
+| CLK insertion delay | at most 3.5 ns | r55p on sign-off's slow SPEF: 4.318 ns max, 3.208 ns mean, in the west gated branch (mean 3.917 ns, estimated 3.273 ns by the tree stage; every other branch at most 3.437 ns). r52: 3.728 ns max, 3.121 ns mean at slow on the flow's extraction of r52 (r45: 3.775 ns), at the member tracker's decode_data[5]: the west strip's free branch is the latest (mean 3.412 ns), although the tree stage put four delay buffers (about 0.43 ns) before its tap on the placement estimate. r41 on sign-off's parasitics: 4.033 ns. A balance of the branches on global routes was probed and not kept (runs/r46_clock_balance_probe.rst) | run r55p, scripts/insertion_delay.tcl on sign-off's SPEF; run r52, scripts/insertion_delay.tcl on the view SPEF; run r41 |
+| CLK port registers | within 0.5 ns (sign-off) | r55p (sign-off, `--only clocks`): every clocks item passes, clock pin slew at typ 74.8 ps (limit 150 ps) with the tree of 541c5b1, port registers 0.167 ns at slow. r52: port registers pass; clock pin slew at typ failed: 236.19 ps at the sequencer's g_bank_select[2].select[2], 31 of 22,922 pins over 150 ps (r41: 195 ps on 19). r41: port registers 0.373 ns at slow | run r55p, signoff clocks; run r52, signoff clocks; run r41 |
+| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | r55p on sign-off's SPEF: every SRAM leads by 0.456 ns or more at fast (bank 1) and 1.109 ns or more at slow. Earlier: fails at fast on r52: bank 5 leads capture[42] by 0.318 ns (0.849 ns at slow; r45 before its ECO: 0.388 ns, passes). The SRAM lead stage asks 1.3 ns at slow on global routes since 9cff2aa (r50, not yet to a final database). r41 on sign-off's parasitics: bank 5 0.258 ns | run r55p, scripts/insertion_delay.tcl; run r52, scripts/insertion_delay.tcl; run r41 |
 | System bus to SCLKO | 4.6 ns max, -1.0 ns min, 10 pF | setup +0.981 ns (slow), hold +0.120 ns (fast) | run r41, `make io-budget` |
 | Line bus to LCLK | 5.8 ns max, 1.0 ns min | setup +5.005 ns (slow), hold +0.292 ns (slow), +0.591 ns (fast) (r26: hold -0.144 ns) | run r41, `make io-budget` |
 | SPI to SCK | 40 ns in and out | SMISO setup +0.648 ns (slow), SMOSI hold -0.020 ns (fast) | run r41, `make io-budget` |
@@ -79,9 +79,21 @@ diodes kept).
 Run r52b (runs/r53_eco_trims.rst) gave the first drc verdict since r26: sign-off's decks on
 r52's GDS, with the kit's extra rules left out, fail on Metal2 gap fill pieces over 5 um
 (M2Fil.a2, cut since by flow/fill.py), on the bond pads' exit length (Pad.fR) and on NW.b1 at
-the corner-turn SRAMs' edges; its routing check passes. An ECO with trims of the clock tree and
-of hold cells on extracted wires (r53b, r53c, on r50's antenna database) crashed in its antenna
-repair after a clean route and is out of the flow.
+the corner-turn SRAMs' edges; its routing check passes. The bond pads now have 7 um of exit
+metal (18cdecb; the kit's deck on a test layout and on clips, not yet sign-off).
+
+Runs r55 and r56 (runs/r55_r56_tree_eco.rst). The ECO with trims of the clock tree and of hold
+cells on extracted wires had crashed in its antenna repair (r53b, r53c): repair_antennas names
+its diodes from a counter that does not skip names already taken, and the antenna rounds leave
+gaps. The flow now numbers the diodes once per session (bc1a6eb), and the ECO runs in two
+sessions (0e7062e); on r50's antenna database (r56) it ran to its end, and its guard rejected
+the result (-0.76 ns after its route against -0.67 ns before). r55 runs the flow from the tree
+stage of 541c5b1 on r44's placement: its global repair stage reads -0.242 ns, TNS -3.13 ns, hold
++0.100 ns; its route and antenna stage end with 1 router violation and 1 net over the ratio.
+Taken as final without an ECO (r55p), sign-off reads setup -0.466 ns on 62 endpoints, hold
++0.067 ns, 6 slew misses, and every clocks item passes (clock pin slew 74.8 ps at typ), so its
+pending row is removed; CLK insertion reaches 4.318 ns in the west gated branch. r55's ECO had
+not finished at this commit.
 
 The chip is not signed off. signoff/pending lists every miss with its figure.
 
@@ -108,8 +120,8 @@ Closed:
 - Scan: 32 chains by clock domain, flushed on the routed netlist at 20 MHz.
 - Route: sign-off's routing check passes on r52's final database (r52b); its lvs and antenna checks
   passed on r39's route (r41).
-- Supplies: grid and ir pass (r41: 0.67% drop), and the pad strap arrays meet the TopVia2 rules and carry at
-  most 0.041 of their current limit (r29).
+- Supplies: grid and ir pass (r41: 0.67% drop), and the pad strap arrays carry at most 0.041 of
+  their current limit (r29).
 - Size: 107,765 cells against the ceiling of 206,000 (signoff size, r41).
 - The project's own checks with their negative targets (doc/verification.rst, Own checks).
 - `make model`: both Murphi models pass (doc/models.rst).
@@ -123,25 +135,27 @@ Open (figures in signoff/pending):
   has not yet been tried on this design and must run alone.
 - DRC: sign-off's drc on r52's GDS with the kit's extra rules left out (run r52b,
   runs/r53_eco_trims.rst) fails M2Fil.a2 on 30,715 Metal2 gap fill pieces wider than 5 um (the
-  fill now cuts them; not yet through sign-off), Pad.fR on 1,063 bond pad exits (the flow
-  platform's bond pad cell, which sign-off counts unlike the kit's own), and NW.b1 on 111 markers
+  fill now cuts them; not yet through sign-off), Pad.fR on 1,063 bond pad exits (3 um of exit
+  metal; bridged to 7 um since 18cdecb, not yet through sign-off), and NW.b1 on 111 markers
   at the corner-turn SRAMs' edges (a tool row). The kit's extra rules have never finished on this
   die: flat and on one thread they took 19 GB and were unfinished after 2 h 45 min beside
   sign-off's own 23 GB.
+- Pad straps: the TopVia2 arrays of the four VDD pad straps fell among the VDD pads' own
+  TopVia2 cuts (119 TV2.b markers at each of two VDD pads in the kit's main deck on clips of r52's
+  stream; sign-off reads the pads as black boxes and does not report them). Since 1e4c0b5 those
+  straps join the pad's TopMetal2 pin without cuts; not yet through a placement and route, and
+  the strap current check (scripts/check_em.py) not yet run on it.
 - LVS: not run to its end since r41 (r52b: Magic's extraction killed for memory after 2 h,
   beside diagnostic scripts).
 - rtl: sign-off's rtl check failed on r39's final netlist (r41), unable to match the writer's
   queue heads, their kept copies and ev_member. With `--only rtl` it passes on every database of
   this flow that it was given, r44's final database included (6 of 6 items); the row stays open
   until a full sign-off of the final database.
-- Clock tree: CLK insertion is 3.728 ns at slow on r52 (limit 3.5 ns; mean 3.121 ns), at the
-  west strip's free branch (mean 3.412 ns), which carries four delay buffers from the tree
-  stage's balance on the placement estimate; bank 5's SRAM leads its capture register by 0.318
-  ns at fast on r52 (plan 0.35 ns). Clock pin slew at typ is 236 ps on 31 pins (r52, limit
-  150 ps): the tree stage's split of wide leaves passed over every leaf with one of the
-  builder's dummy loads, which 541c5b1 corrects (not yet run). A trim of the delay buffers, the
-  SRAM lead, a leaf split and a hold cell trim on extracted wires inside the ECO (r53b, r53c)
-  crashed the ECO's antenna repair twice and are out of the flow.
+- Clock tree: CLK insertion is 4.318 ns at slow on r55p (limit 3.5 ns; mean 3.208 ns), in the
+  west gated branch (mean 3.917 ns, where the tree stage's balance estimated 3.273 ns); r52:
+  3.728 ns. Clock pin slew passes on r55p (74.8 ps at typ, from 236 ps on r52), and every SRAM
+  leads its registers by 0.456 ns or more at fast. The ECO's clock trim works on the extracted
+  arrivals; r55's ECO had not finished at this commit.
 - I/O budget: line input hold at LD is not yet met at global route (ld_q[30], -0.16 ns within the
   0.1 ns margin, r30), since LCLK's pad stands at the south-west corner and the registers along
   2.7 mm of the west edge.
