@@ -187,5 +187,16 @@ r55p) and given to ``signoff run --only slack,electrical,clocks -j 2`` (2026-12-
   on the placement estimate; the 0.64 ns between them was not traced. At fast every SRAM leads
   its capture registers by 0.456 ns (bank 1) or more, at slow by 1.109 ns or more.
 
-r55's ECO (two sessions, with the trims) started at 07:18 and had not finished when this record
-was written.
+Why the west gated branch is late, first reading (a timing probe on r55p with sign-off's slow
+SPEF, diagnostic script outside the repository): on the capture path to packet_q[16] the
+builder's top buffer below the tap, clkbuf_0_clock_tap_west_gated (buf_16), drives 8 buffers
+and 0.640 pF over a net 123 x 900 um, and the stage to clkbuf_3_4_0 takes 0.992 ns; below the
+member's clock gate the same pattern takes 0.518 ns (clkbuf_0 of g_member[18].state_clk,
+0.642 pF). The three delay buffers above the west tap are shared with the west free branch,
+which would then come early, so the ECO's clock trim keeps them. The route of those nets was not
+yet read.
+
+r55's ECO (two sessions, with the trims) started at 07:18. Its first session ended (45 min):
+before it, -0.61 ns, TNS -30.81 ns, hold +0.04 ns on the flow's extraction; 4 delay buffers and
+27 hold cells taken out (31 buffers in all), 157 nets routed again with 0 violations
+(eco/routed.odb). Its second session was still running when this record was written.
