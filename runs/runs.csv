@@ -68,3 +68,7 @@ r62_fresh_route,2026-12-26,a193015,"global repair with a fresh route after the r
 r62_metal2_probe,2026-12-26,dc57f06,"r62's SRAM lead database routed as the reroute does with Metal2 adjusted 0.3 (0.5 before), no repair: 8 rounds to clear overflow (about 40 at 0.5), -0.609 ns (TNS -0.69 ns, SMISO; CLK -0.08 ns), hold +0.070 ns, 42 slew and 41 capacitance misses (0.5: -1.297 ns, hold -0.883 ns, 188 and 65)",-0.609,-0.69,0.070,0,,
 r63_global_route,2026-12-26,260195c,"routability-driven global placement from r61's grid database: placement -0.67 ns (TNS -4.28 ns), tree -1.42 ns, 19 rounds on the first route (r61: 19), 816 slew and 298 capacitance misses before repair; global route stage -1.937 ns after its second repair; stopped in its SRAM lead stage; the mode taken out at ce29ee0",-1.937,-370.50,,0,,
 r62_global_repair_metal2,2026-12-26,dc57f06,"SRAM lead and global repair from r62's global route stage database (6475509) with Metal2 adjusted 0.3, 8 threads: SRAM lead routed again -0.607 ns, hold +0.079 ns; global repair -0.576 ns (TNS -0.81 ns, SMISO; CLK -0.07 ns), hold +0.080 ns, 42 slew and 41 capacitance misses after its fresh route; 822 nets over the antenna ratio left to the antenna stage; 0 overflow",-0.576,-0.81,0.080,0,,
+r64_global_repair,2026-12-26,656c1c9,"the checkout's flow from r61's tree database (RTL of b5f5e02), Metal2 adjusted 0.3, 8 threads: global route stage -0.88 ns (TNS -16.93 ns) after its repairs and antenna diodes, 34 min; SRAM lead 11 min, bank 5 leads by 0.903 ns; global repair -0.61 ns (TNS -1.09 ns, SMISO), hold +0.06 ns",-0.61,-1.09,0.06,0,,
+r64_detail_route,2026-12-26,656c1c9,"detailed route of r64's global repair database, 8 threads, 117 min: 107,621 violations after the first iteration, 0 after 23",,,,0,0,
+r62_detail_route,2026-12-26,656c1c9,"detailed route of r62's global repair database (dc57f06), 8 threads, 110 min: 107,010 violations after the first iteration, 1 after 26 (a Metal3 short to VSS); antenna stage 75 min, 3 rounds, each route at 0 violations, 1 net over the ratio left",,,,0,0,
+r62_eco_final,2026-12-26,656c1c9,"ECO of r62's antenna database: before it -0.64 ns (TNS -14.86 ns), hold +0.07 ns on the flow's extraction; after its route and 2 antenna rounds -0.63 ns (TNS -4.31 ns), hold +0.09 ns, 0 routing violations, 0 nets over the antenna ratio, kept; final database and GDS written; sign-off rtl passes on it",-0.63,-4.31,0.09,0,0,

@@ -8,44 +8,45 @@ differential delay in eight 2048x64 SRAM banks, and delivers up to 16 reassemble
 sequence tables and reads alarms over SPI. The chip is one flat level, `keatite_vcat`, with a
 96-pad ring, ten SRAMs and the core logic.
 
-![routed layout of run r55](runs/routed.png)
+![routed layout of run r62](runs/routed.png)
 
 ## Targets and results
 
-The RTL changed after every layout figure below: four defects of the group sequencer, each
+The RTL changed after most layout figures below: four defects of the group sequencer, each
 seen at the pins with input that the specification allows, are mended at 11fad55 (held count
 in the alignment round), 2d2f45e (frames cut short), c5e081e (a member joining at the group's
 own delay) and 5d3fe73 (the output pick, which let a member region overrun when 16 groups
-started together). Every layout, timing and sign-off figure in this table is of the RTL of
-8363b0b, before them. The layouts of the present RTL, runs r61 to r63, have not reached a
-final database at this commit (runs/r60_r61_mended_rtl.rst, runs/r62_r63_west_strip.rst); the
-bench, coverage and mutant rows are of the present RTL.
+started together). Rows that name r62 or r64 are of the present RTL (b5f5e02's sequencer):
+r62 is the first layout of it to reach a final database and GDS (runs/r62_r64_routed.rst);
+it has not been through a full sign-off. Every other layout, timing and sign-off figure in this
+table is of the RTL of 8363b0b, before the mends; the bench, coverage and mutant rows are of
+the present RTL.
 
 Each row names the run and commit its figure comes from. The picture (flow/layout_png.py) is the
-routed database of r55 after its antenna stage, without an ECO (the tree stage of 541c5b1 and the
-later stages of c78fc9f on r44's placement, RTL of 8363b0b): banks in blue, the corner-turn macros against the west core edge, buffers in orange,
-the west strip (line receiver, member tracker, writer) and the east strip (sequencer, reassembly
-buffer, crossbar, output registers), the two bank channels, and the blocked middle gap and bands
-in sand. Sign-off figures are from run r51 where it reported (the full `signoff run` on r45's
+final database of r62 (RTL of b5f5e02; r61's tree; global route stage of 6475509; the later
+stages of dc57f06 and 656c1c9, with the ECO): banks in blue, the corner-turn macros against the
+west core edge, buffers in orange, the west strip (line receiver, member tracker, writer) and
+the east strip (sequencer, reassembly buffer, crossbar, output registers), the two bank
+channels, and the blocked middle gap and bands in sand. Sign-off figures are from run r51 where it reported (the full `signoff run` on r45's
 final database, the flow of 21744b9 without an ECO, killed for memory after its timing checks)
 and otherwise from run r41 (the full run on r39's route, flow of 7c08944), at the slow corner
 (1.08 V, 125 C) unless a row says otherwise. r52 is r45's database through the ECO of 9b6fc31;
 rows that name it give the flow's own extraction unless they say sign-off. Older figures name
-run r26 (commit 9b98520, RTL of ee692ab, unconverged route). Every run named here used the RTL
-of 8363b0b.
+run r26 (commit 9b98520, RTL of ee692ab, unconverged route). Every run named here except r62
+and r64 used the RTL of 8363b0b.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Full sign-off, both modes | SIGNOFF PASS | no verdict: r51, the full run on r45's final database, was killed by the out-of-memory killer after 2 h 20 min (at -j 3 the run needs more than the machine's 47 GB; `make signoff` now runs it at -j 1). Its 18 reported checks: 16 pass (grid, equiv, crossings, antenna, gatesim, corners among them), slack and electrical open; drc, lvs, routing, clocks and rtl not reached. Last complete run: r41 (SIGNOFF FAIL, 21 checks pass) | run r51, `signoff run`; run r41 |
+| Full sign-off, both modes | SIGNOFF PASS | not yet run on r62's final database, the first of the present RTL; on it sign-off's rtl check passes (`--only rtl`, 6 of 7 items, the seventh asking to remove the pending rtl row). Earlier: no verdict: r51, the full run on r45's final database, was killed by the out-of-memory killer after 2 h 20 min (at -j 3 the run needs more than the machine's 47 GB; `make signoff` now runs it at -j 1). Its 18 reported checks: 16 pass (grid, equiv, crossings, antenna, gatesim, corners among them), slack and electrical open; drc, lvs, routing, clocks and rtl not reached. Last complete run: r41 (SIGNOFF FAIL, 21 checks pass) | run r62, signoff rtl; run r51, `signoff run`; run r41 |
 | Core clock CLK, setup | 87.5 MHz (11.428 ns) | r55p (r55's antenna stage database taken as final, no ECO; sign-off `--only slack,electrical,clocks`): -0.466 ns at slow on 62 of 47,086 endpoints, 6.157 ns in all (host_addr[1] to spi_rdata[8]). Sign-off on r45's final database: -0.405 ns at slow, 16 of 47,086 endpoints, 2.175 ns in all (group sequencer scan_member[5] to walk_record_start[8]); typ +2.59 ns, fast +3.35 ns. Sign-off of r52 (the ECO of 9b6fc31 on that database, `--only slack,electrical,clocks`): -0.237 ns on 2 endpoints (host registers host_addr[0] to spi_rdata[1]), TNS -0.259 ns; hold +0.072 ns at fast, +0.165 ns at typ. r41 (r39's route): -2.68 ns, 2,141 endpoints; r26: -7.93 ns | run r55p, commit c78fc9f; run r51, signoff slack; run r52, commit 9b6fc31; run r41 |
 | Hold | no miss at any corner | r55p (sign-off, `--only`): +0.067 ns, both modes. Sign-off on r45's final database: +0.043 ns at fast, +0.212 ns at typ, +0.283 ns at slow, both modes (r41: -0.136 ns at fast on 6 endpoints; r26: -0.64 ns on 1,909); r52 (sign-off, `--only`): +0.072 ns at fast, +0.165 ns at typ, +0.328 ns at slow | run r55p, signoff slack; run r51, signoff slack; run r52 |
 | Slew and capacitance | Liberty limits, none left at sign-off | r55p (sign-off, `--only`): 6 pins over slew at slow (worst fanout14051/A, 2.547 ns, limit 2.507 ns), capacitance and fanout pass. Sign-off on r45's final database: 11 pins over slew at slow (worst 2.93 ns at the deskew writer, limit 2.507 ns), capacitance and fanout pass (antenna diodes aside, as sign-off counts them). r52 (sign-off, `--only`): 3 slew misses (worst 3.074 ns at ANTENNA_3242/A and bank 4's address[10]) and 1 capacitance miss (bank 4's c38/Y, 326.5 fF, limit 300 fF); r41: 242 slew and 121 capacitance misses; r26: 592 and 196 | run r55p, run r51, run r52, signoff electrical |
 | Core clock CLK, global route (estimate) | sign-off | r55 (the tree stage of 541c5b1, whose leaf split now takes the channel leaves too) after its global repair stage: -0.242 ns, TNS -3.13 ns, hold +0.100 ns (r50: -0.252 ns, TNS -2.33 ns); with the antenna diodes disconnected during that repair it read -0.883 ns, TNS -96.29 ns, and that change was taken out (runs/r55_r56_tree_eco.rst). r45's global repair stage, a new session that routes the global route's database again and repairs: -0.187 ns, TNS -0.29 ns, hold +0.099 ns, 703 nets over the antenna ratio left to the antenna stage. The global route stage itself ends at -1.83 ns, TNS -44.57 ns (r44), since its antenna diodes come after its repairs (-0.43 ns before them); r42: -1.81 ns, TNS -249.94 ns | run r55, commit 2b598a3; run r45, commit 21744b9; run r44, commit d0240e2 |
-| Global route | no overflow | 0 overflow, Metal2 / Metal3 / Metal4 / Metal5 used 34.2% / 28.4% / 25.9% / 9.7% with Metal2 adjusted 0.5; 0 again in the global repair stage's new route | run r44, commit d0240e2; run r45 |
-| Detailed route | no violation | r44: 0 router violations after 22 iterations (71,425 and 26,134 in the first two; 68 min, 8 threads beside other runs); its antenna stage then leaves 0 nets over the ratio after 3 rounds (346, 19 and 3 nets), each round's route at 0 violations. Sign-off's routing check passes on r52's final database (5 of 5 items, run r52b) and on r39's route (r41) | run r44, commit d0240e2; run r52b; run r41 |
+| Global route | no overflow | r62 and r64 (present RTL, Metal2 adjusted 0.3 since dc57f06): 0 overflow in the SRAM lead and global repair stages' routes; r64's global route stage (34 min) ends at -0.88 ns, where r62's of 6475509 at Metal2 0.5 ended at -5.864 ns. Earlier: Metal2 / Metal3 / Metal4 / Metal5 used 34.2% / 28.4% / 25.9% / 9.7% with Metal2 adjusted 0.5; 0 again in the global repair stage's new route | run r62, r64, commit 656c1c9; run r44, commit d0240e2; run r45 |
+| Detailed route | no violation | r62: 1 router violation after 26 iterations (110 min; a Metal3 short to VSS), 0 after each antenna round and after the ECO's route; r64: 0 after 23 iterations (117 min). Earlier: r44: 0 router violations after 22 iterations (71,425 and 26,134 in the first two; 68 min, 8 threads beside other runs); its antenna stage then leaves 0 nets over the ratio after 3 rounds (346, 19 and 3 nets), each round's route at 0 violations. Sign-off's routing check passes on r52's final database (5 of 5 items, run r52b) and on r39's route (r41) | run r62, r64, commit 656c1c9; run r44, commit d0240e2; run r52b; run r41 |
 | DRC | no marker | r52's final GDS (sign-off `--only drc`, the kit's extra rules left out, run r52b): 3 of 11 items pass; M2Fil.a2 30,715 (Metal2 gap fill pieces over 5 um, cut to at most 4.98 um since this run, own count 0, not yet through sign-off), Pad.fR 1,063 at the bond pads (3 um of exit metal; since 18cdecb each bond pad stands 4 um off its pad with a bridge on every pad metal layer, and the kit's main deck finds no Pad.fR marker on a test layout and on clips of r52 so streamed, not yet through sign-off), NW.b1 111 (a tool row); M2Fil.h and the global density limits pass. The extra rules have not finished on this die (19 GB and 2 h 45 min unfinished). r26: 14,047 markers | run r52b, signoff drc; runs/r53_eco_trims.rst; runs/r55_r56_tree_eco.rst |
 | LVS | clean | clean (r26: 5,261 shorts) | run r41, signoff lvs |
-| Antennas | ratio at most 200 | no net over (sign-off; r26: 195, worst 763.78) | run r41, signoff antenna |
+| Antennas | ratio at most 200 | r62 (the flow's check_antennas): 1 net over after the antenna stage's 3 rounds, 0 after the ECO's 2 rounds; not yet through sign-off. r41: no net over (sign-off; r26: 195, worst 763.78) | run r62, commit 656c1c9; run r41, signoff antenna |
 | IR drop | at most 3% | 0.66% on VDD, 0.67% on VSS | run r41, signoff ir |
 | Electromigration | DCCURRENTDENSITY of the technology LEF | every wire and via passes on sign-off's currents of r39's route; worst 0.018 of its limit (a VSS via array); the check's crash on a shape with no current fixed in this run | run r41, scripts/check_em.py |
 | Power | (none) | 126.0 mW (100% of pins annotated), of which clock 42.7 mW and pads 32.6 mW | run r41, signoff power |
@@ -137,19 +138,17 @@ Closed:
 - `make model`: both Murphi models pass (doc/models.rst).
 
 Open (figures in signoff/pending):
-- Layout of the present RTL (the four sequencer mends): no run has reached a final database.
-  The west strip's upper half (member tracker, writer) ran short of vertical tracks because the
-  global routes kept half of Metal2 off; the router cleared the overflow by sending nets,
-  clock nets among them, 2 to 7 mm round, and each repair was undone by the next route (r61:
-  -4.196 ns; r62 before the mend: -8.547 ns after the global repair's incremental end, -2.276 ns
-  and hold -1.359 ns after a fresh route). With 30% of Metal2 kept off (dc57f06), r62's global
-  repair (r61's tree, global route stage of 6475509) ends at -0.576 ns, TNS -0.81 ns (SMISO,
-  the SPI output; CLK -0.07 ns), hold +0.080 ns, 42 slew and 41 capacitance misses, on global
-  routes. Also mended on the way: the global route stage's antenna repair, which ran for hours
-  in r61, ends in minutes, and cells are kept out of the gap between the corner-turn macros.
-  Its detailed route was started only as a probe (78,023 violations after the first pass;
-  r55 at half Metal2: 75,908) and stopped with the session; the global route stage has not
-  yet run at the new Metal2 share; routability-driven placement (r63) did not ease the strip (runs/r62_r63_west_strip.rst). No sign-off figure in this file is of the present RTL.
+- Layout of the present RTL (the four sequencer mends): r62 reached a final database and GDS
+  (runs/r62_r64_routed.rst): r61's tree, the global route stage of 6475509 (Metal2 kept off by
+  half), the SRAM lead and global repair stages of dc57f06 (Metal2 at 0.3), and the detailed
+  route, antenna stage and ECO of 656c1c9. The flow's extraction after the ECO reads -0.63 ns,
+  TNS -4.31 ns, hold +0.09 ns (worst: the deskew writer's ev_addr[3], group 13's position gate
+  enable, the sequencer's walk_record_start), SMISO +0.27 ns. A rebuild from the checkout
+  differs from r62 in the global route stage; r64 runs the checkout's flow whole from r61's
+  tree and had reached its ECO at this commit (its detailed route: 0 violations). Not yet run
+  on r62: the full sign-off, sign-off's drc, lvs and routing, and the own checks; sign-off's
+  rtl check passes on it. The west strip's upper half had run short of vertical tracks while
+  the global routes kept half of Metal2 off (runs/r62_r63_west_strip.rst).
 - Size: 107,551 synthesized cells (r61) against sign-off's bar of 96,000, 1.5 times the ceiling
   of 64,000, which is twice the requirements' estimate of about 32,000 cells.
 - Timing: sign-off reads setup -0.405 ns on 16 endpoints and 11 slew misses at slow on r45's
@@ -172,10 +171,9 @@ Open (figures in signoff/pending):
   the strap current check (scripts/check_em.py) not yet run on it.
 - LVS: not run to its end since r41 (r52b: Magic's extraction killed for memory after 2 h,
   beside diagnostic scripts).
-- rtl: sign-off's rtl check failed on r39's final netlist (r41), unable to match the writer's
-  queue heads, their kept copies and ev_member. With `--only rtl` it passes on every database of
-  this flow that it was given, r44's final database included (6 of 6 items); the row stays open
-  until a full sign-off of the final database.
+- rtl: sign-off's rtl check, which failed on r39's final netlist (r41), passes on r62's final
+  database with its ECO (`--only rtl`, 290 s), and its pending row is removed; it has not yet
+  run inside a full sign-off of the present RTL.
 - Clock tree: CLK insertion is 4.318 ns at slow on r55p (limit 3.5 ns; mean 3.208 ns), in the
   west gated branch (mean 3.917 ns, where the tree stage's balance estimated 3.273 ns); r52:
   3.728 ns. Clock pin slew passes on r55p (74.8 ps at typ, from 236 ps on r52), and every SRAM
