@@ -78,3 +78,36 @@ this database. By mistake, a ``make picture`` on r62's folder without ``-o`` the
 build r62's floorplan, scan and grid again (new files in r62's folder from the same inputs;
 stopped in global placement before it wrote); nothing after them, and no file that the final
 database or sign-off reads, was touched, and r61's and r64's copies stay as they were.
+
+Sign-off on r62's final database (``--only``)
+---------------------------------------------
+
+signoff 1.6d, 2026-12-26, on r62's final database and r61's synthesis netlist (the same RTL).
+
+- rtl (``--only rtl``, 290 s): 6 of 7 items pass; the seventh asks to remove the pending row
+  keatite_vcat:rtl, since nothing fails under it. The row is removed. Compared with TEST = 0 and
+  SCAN_EN = 0.
+- slack (``--only slack,electrical,clocks``, 530 s): 38 of 39 items pass. Setup at slow in func
+  mode -0.445 ns on 8 of 47,158 endpoints, 1.404 ns in all; worst hold +0.113 ns. The worst
+  path runs from the sequencer's pipe_valid[0] (clocked at 3.154 ns, east free branch) through
+  bank 4's select logic to the deskew writer's ev_addr[3]; its last stage, the a22oi_1
+  ``c1479`` with 2.08 ns of output slew, takes 1.64 ns of the path. The ECO's repair had not
+  changed it.
+- electrical: 13 of 19 items pass. Slew at slow, in each mode: 31 pins over 2.507 ns, worst
+  2.642 ns at the reassembly buffer's c11615/Y and wire20590/A (the flow's extraction read the
+  same net at 2.65 ns). Capacitance: 3 pins over at slow, worst the corner-turn SRAM 0's output
+  A_DOUT[12] at 80.18 fF (limit 64 fF; 72.29 fF at typ) and the member tracker's
+  decode_data[25] register at 309.4 fF (limit 300 fF). Fanout passes; 40 pad pins that face the
+  board are judged by sign-off's own rule.
+- clocks: 22 of 22 items pass (747 s).
+
+The project's insertion delay check (scripts/insertion_delay.tcl, ``make insertion-delay``,
+53 s a corner) on sign-off's SPEF of that run: CLK insertion at slow 3.456 ns at most (limit
+3.5 ns), 1.258 ns at least, mean 3.027 ns; branch means 2.989 (east gated) to 3.098 ns (west
+gated), the west gated branch's latest register at 3.456 ns. At fast: 1.640 ns at most, mean
+1.388 ns. Every SRAM's clock leads its capture registers by 1.162 ns or more at slow (bank 3;
+0.8 ns asked) and by 0.487 ns or more at fast (bank 5; 0.35 ns asked). Both corners pass. The
+pending row insertion-delay-slow is removed.
+
+Not run on r62 at this record's commit: the full sign-off; sign-off's drc, lvs, routing,
+antenna, grid, ir, equiv and gatesim; the project's own checks other than the insertion delay.

@@ -38,9 +38,9 @@ and r64 used the RTL of 8363b0b.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Full sign-off, both modes | SIGNOFF PASS | not yet run on r62's final database, the first of the present RTL; on it sign-off's rtl check passes (`--only rtl`, 6 of 7 items, the seventh asking to remove the pending rtl row). Earlier: no verdict: r51, the full run on r45's final database, was killed by the out-of-memory killer after 2 h 20 min (at -j 3 the run needs more than the machine's 47 GB; `make signoff` now runs it at -j 1). Its 18 reported checks: 16 pass (grid, equiv, crossings, antenna, gatesim, corners among them), slack and electrical open; drc, lvs, routing, clocks and rtl not reached. Last complete run: r41 (SIGNOFF FAIL, 21 checks pass) | run r62, signoff rtl; run r51, `signoff run`; run r41 |
-| Core clock CLK, setup | 87.5 MHz (11.428 ns) | r55p (r55's antenna stage database taken as final, no ECO; sign-off `--only slack,electrical,clocks`): -0.466 ns at slow on 62 of 47,086 endpoints, 6.157 ns in all (host_addr[1] to spi_rdata[8]). Sign-off on r45's final database: -0.405 ns at slow, 16 of 47,086 endpoints, 2.175 ns in all (group sequencer scan_member[5] to walk_record_start[8]); typ +2.59 ns, fast +3.35 ns. Sign-off of r52 (the ECO of 9b6fc31 on that database, `--only slack,electrical,clocks`): -0.237 ns on 2 endpoints (host registers host_addr[0] to spi_rdata[1]), TNS -0.259 ns; hold +0.072 ns at fast, +0.165 ns at typ. r41 (r39's route): -2.68 ns, 2,141 endpoints; r26: -7.93 ns | run r55p, commit c78fc9f; run r51, signoff slack; run r52, commit 9b6fc31; run r41 |
-| Hold | no miss at any corner | r55p (sign-off, `--only`): +0.067 ns, both modes. Sign-off on r45's final database: +0.043 ns at fast, +0.212 ns at typ, +0.283 ns at slow, both modes (r41: -0.136 ns at fast on 6 endpoints; r26: -0.64 ns on 1,909); r52 (sign-off, `--only`): +0.072 ns at fast, +0.165 ns at typ, +0.328 ns at slow | run r55p, signoff slack; run r51, signoff slack; run r52 |
-| Slew and capacitance | Liberty limits, none left at sign-off | r55p (sign-off, `--only`): 6 pins over slew at slow (worst fanout14051/A, 2.547 ns, limit 2.507 ns), capacitance and fanout pass. Sign-off on r45's final database: 11 pins over slew at slow (worst 2.93 ns at the deskew writer, limit 2.507 ns), capacitance and fanout pass (antenna diodes aside, as sign-off counts them). r52 (sign-off, `--only`): 3 slew misses (worst 3.074 ns at ANTENNA_3242/A and bank 4's address[10]) and 1 capacitance miss (bank 4's c38/Y, 326.5 fF, limit 300 fF); r41: 242 slew and 121 capacitance misses; r26: 592 and 196 | run r55p, run r51, run r52, signoff electrical |
+| Core clock CLK, setup | 87.5 MHz (11.428 ns) | r62 (present RTL, final database with ECO; sign-off `--only slack,electrical,clocks`): -0.445 ns at slow in func mode on 8 of 47,158 endpoints, 1.404 ns in all (sequencer pipe_valid[0] through bank 4's select to the deskew writer's ev_addr[3], whose last a22oi_1 takes 1.64 ns); the flow's extraction read -0.63 ns. Earlier, RTL of 8363b0b: r55p (r55's antenna stage database taken as final, no ECO; sign-off `--only slack,electrical,clocks`): -0.466 ns at slow on 62 of 47,086 endpoints, 6.157 ns in all (host_addr[1] to spi_rdata[8]). Sign-off on r45's final database: -0.405 ns at slow, 16 of 47,086 endpoints, 2.175 ns in all (group sequencer scan_member[5] to walk_record_start[8]); typ +2.59 ns, fast +3.35 ns. Sign-off of r52 (the ECO of 9b6fc31 on that database, `--only slack,electrical,clocks`): -0.237 ns on 2 endpoints (host registers host_addr[0] to spi_rdata[1]), TNS -0.259 ns; hold +0.072 ns at fast, +0.165 ns at typ. r41 (r39's route): -2.68 ns, 2,141 endpoints; r26: -7.93 ns | run r62, signoff slack; run r55p, commit c78fc9f; run r51, signoff slack; run r52, commit 9b6fc31; run r41 |
+| Hold | no miss at any corner | r62 (sign-off, `--only`): +0.113 ns, both modes. r55p (sign-off, `--only`): +0.067 ns, both modes. Sign-off on r45's final database: +0.043 ns at fast, +0.212 ns at typ, +0.283 ns at slow, both modes (r41: -0.136 ns at fast on 6 endpoints; r26: -0.64 ns on 1,909); r52 (sign-off, `--only`): +0.072 ns at fast, +0.165 ns at typ, +0.328 ns at slow | run r62, signoff slack; run r55p, signoff slack; run r51, signoff slack; run r52 |
+| Slew and capacitance | Liberty limits, none left at sign-off | r62 (sign-off, `--only`): 31 pins over slew at slow in each mode (worst 2.642 ns at the reassembly buffer's c11615/Y and wire20590/A, limit 2.507 ns); 3 over capacitance at slow (corner-turn SRAM 0's A_DOUT[12] 80.18 fF against 64 fF, 72.29 fF at typ; the member tracker's decode_data[25] 309.4 fF against 300 fF); fanout passes. Earlier: r55p (sign-off, `--only`): 6 pins over slew at slow (worst fanout14051/A, 2.547 ns, limit 2.507 ns), capacitance and fanout pass. Sign-off on r45's final database: 11 pins over slew at slow (worst 2.93 ns at the deskew writer, limit 2.507 ns), capacitance and fanout pass (antenna diodes aside, as sign-off counts them). r52 (sign-off, `--only`): 3 slew misses (worst 3.074 ns at ANTENNA_3242/A and bank 4's address[10]) and 1 capacitance miss (bank 4's c38/Y, 326.5 fF, limit 300 fF); r41: 242 slew and 121 capacitance misses; r26: 592 and 196 | run r62, run r55p, run r51, run r52, signoff electrical |
 | Core clock CLK, global route (estimate) | sign-off | r55 (the tree stage of 541c5b1, whose leaf split now takes the channel leaves too) after its global repair stage: -0.242 ns, TNS -3.13 ns, hold +0.100 ns (r50: -0.252 ns, TNS -2.33 ns); with the antenna diodes disconnected during that repair it read -0.883 ns, TNS -96.29 ns, and that change was taken out (runs/r55_r56_tree_eco.rst). r45's global repair stage, a new session that routes the global route's database again and repairs: -0.187 ns, TNS -0.29 ns, hold +0.099 ns, 703 nets over the antenna ratio left to the antenna stage. The global route stage itself ends at -1.83 ns, TNS -44.57 ns (r44), since its antenna diodes come after its repairs (-0.43 ns before them); r42: -1.81 ns, TNS -249.94 ns | run r55, commit 2b598a3; run r45, commit 21744b9; run r44, commit d0240e2 |
 | Global route | no overflow | r62 and r64 (present RTL, Metal2 adjusted 0.3 since dc57f06): 0 overflow in the SRAM lead and global repair stages' routes; r64's global route stage (34 min) ends at -0.88 ns, where r62's of 6475509 at Metal2 0.5 ended at -5.864 ns. Earlier: Metal2 / Metal3 / Metal4 / Metal5 used 34.2% / 28.4% / 25.9% / 9.7% with Metal2 adjusted 0.5; 0 again in the global repair stage's new route | run r62, r64, commit 656c1c9; run r44, commit d0240e2; run r45 |
 | Detailed route | no violation | r62: 1 router violation after 26 iterations (110 min; a Metal3 short to VSS), 0 after each antenna round and after the ECO's route; r64: 0 after 23 iterations (117 min). Earlier: r44: 0 router violations after 22 iterations (71,425 and 26,134 in the first two; 68 min, 8 threads beside other runs); its antenna stage then leaves 0 nets over the ratio after 3 rounds (346, 19 and 3 nets), each round's route at 0 violations. Sign-off's routing check passes on r52's final database (5 of 5 items, run r52b) and on r39's route (r41) | run r62, r64, commit 656c1c9; run r44, commit d0240e2; run r52b; run r41 |
@@ -50,9 +50,9 @@ and r64 used the RTL of 8363b0b.
 | IR drop | at most 3% | 0.66% on VDD, 0.67% on VSS | run r41, signoff ir |
 | Electromigration | DCCURRENTDENSITY of the technology LEF | every wire and via passes on sign-off's currents of r39's route; worst 0.018 of its limit (a VSS via array); the check's crash on a shape with no current fixed in this run | run r41, scripts/check_em.py |
 | Power | (none) | 126.0 mW (100% of pins annotated), of which clock 42.7 mW and pads 32.6 mW | run r41, signoff power |
-| CLK insertion delay | at most 3.5 ns | r55p on sign-off's slow SPEF: 4.318 ns max, 3.208 ns mean, in the west gated branch (mean 3.917 ns, estimated 3.273 ns by the tree stage; every other branch at most 3.437 ns). r52: 3.728 ns max, 3.121 ns mean at slow on the flow's extraction of r52 (r45: 3.775 ns), at the member tracker's decode_data[5]: the west strip's free branch is the latest (mean 3.412 ns), although the tree stage put four delay buffers (about 0.43 ns) before its tap on the placement estimate. r41 on sign-off's parasitics: 4.033 ns. A balance of the branches on global routes was probed and not kept (runs/r46_clock_balance_probe.rst) | run r55p, scripts/insertion_delay.tcl on sign-off's SPEF; run r52, scripts/insertion_delay.tcl on the view SPEF; run r41 |
-| CLK port registers | within 0.5 ns (sign-off) | r55p (sign-off, `--only clocks`): every clocks item passes, clock pin slew at typ 74.8 ps (limit 150 ps) with the tree of 541c5b1, port registers 0.167 ns at slow. r52: port registers pass; clock pin slew at typ failed: 236.19 ps at the sequencer's g_bank_select[2].select[2], 31 of 22,922 pins over 150 ps (r41: 195 ps on 19). r41: port registers 0.373 ns at slow | run r55p, signoff clocks; run r52, signoff clocks; run r41 |
-| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | r55p on sign-off's SPEF: every SRAM leads by 0.456 ns or more at fast (bank 1) and 1.109 ns or more at slow. Earlier: fails at fast on r52: bank 5 leads capture[42] by 0.318 ns (0.849 ns at slow; r45 before its ECO: 0.388 ns, passes). The SRAM lead stage asks 1.3 ns at slow on global routes since 9cff2aa (r50, not yet to a final database). r41 on sign-off's parasitics: bank 5 0.258 ns | run r55p, scripts/insertion_delay.tcl; run r52, scripts/insertion_delay.tcl; run r41 |
+| CLK insertion delay | at most 3.5 ns | r62 on sign-off's slow SPEF: 3.456 ns max, 3.027 ns mean, passes (branch means 2.989 to 3.098 ns; the west gated branch's latest register the maximum); fast 1.640 ns. Earlier, RTL of 8363b0b: r55p on sign-off's slow SPEF: 4.318 ns max, 3.208 ns mean, in the west gated branch (mean 3.917 ns, estimated 3.273 ns by the tree stage; every other branch at most 3.437 ns). r52: 3.728 ns max, 3.121 ns mean at slow on the flow's extraction of r52 (r45: 3.775 ns), at the member tracker's decode_data[5]: the west strip's free branch is the latest (mean 3.412 ns), although the tree stage put four delay buffers (about 0.43 ns) before its tap on the placement estimate. r41 on sign-off's parasitics: 4.033 ns. A balance of the branches on global routes was probed and not kept (runs/r46_clock_balance_probe.rst) | run r62 and r55p, scripts/insertion_delay.tcl on sign-off's SPEF; run r52, scripts/insertion_delay.tcl on the view SPEF; run r41 |
+| CLK port registers | within 0.5 ns (sign-off) | r62 (sign-off, `--only clocks`): every clocks item passes (22 of 22). Earlier: r55p (sign-off, `--only clocks`): every clocks item passes, clock pin slew at typ 74.8 ps (limit 150 ps) with the tree of 541c5b1, port registers 0.167 ns at slow. r52: port registers pass; clock pin slew at typ failed: 236.19 ps at the sequencer's g_bank_select[2].select[2], 31 of 22,922 pins over 150 ps (r41: 195 ps on 19). r41: port registers 0.373 ns at slow | run r62, signoff clocks; run r55p, signoff clocks; run r52, signoff clocks; run r41 |
+| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | r62 on sign-off's SPEF: every SRAM leads by 1.162 ns or more at slow (bank 3) and 0.487 ns or more at fast (bank 5); passes. Earlier: r55p on sign-off's SPEF: every SRAM leads by 0.456 ns or more at fast (bank 1) and 1.109 ns or more at slow. Earlier: fails at fast on r52: bank 5 leads capture[42] by 0.318 ns (0.849 ns at slow; r45 before its ECO: 0.388 ns, passes). The SRAM lead stage asks 1.3 ns at slow on global routes since 9cff2aa (r50, not yet to a final database). r41 on sign-off's parasitics: bank 5 0.258 ns | run r62 and r55p, scripts/insertion_delay.tcl; run r52, scripts/insertion_delay.tcl; run r41 |
 | System bus to SCLKO | 4.6 ns max, -1.0 ns min, 10 pF | setup +0.981 ns (slow), hold +0.120 ns (fast) | run r41, `make io-budget` |
 | Line bus to LCLK | 5.8 ns max, 1.0 ns min | setup +5.005 ns (slow), hold +0.292 ns (slow), +0.591 ns (fast) (r26: hold -0.144 ns) | run r41, `make io-budget` |
 | SPI to SCK | 40 ns in and out | SMISO setup +0.648 ns (slow), SMOSI hold -0.020 ns (fast) | run r41, `make io-budget` |
@@ -72,6 +72,13 @@ and r64 used the RTL of 8363b0b.
 | Die | fixed at RTL freeze: 4,130 x 4,162 um (at most 17,189,060 um2) | 4,130 x 4,162 um, core 3,419.52 x 3,451.14 um; 57.6% with cells and macros | run r26 |
 
 ## Status
+
+Figures of the present RTL come from r62 (runs/r62_r64_routed.rst, records of 213341b and the
+commit after it): its final database and GDS, the first of the mended RTL, read on sign-off's
+timing (`--only slack,electrical,clocks`) setup -0.445 ns on 8 endpoints, hold +0.113 ns, 31
+slew and 3 capacitance misses, every clocks item passing; sign-off's rtl check passes, and the
+own insertion delay check passes (3.456 ns against 3.5 ns). It has not been through a full
+sign-off. The paragraphs below are of the RTL of 8363b0b.
 
 Run r51 (runs/r51_full_signoff.rst), the first full sign-off since r41, took r45's final
 database (converged route, 0 antenna nets, no ECO). Before the out-of-memory killer stopped it
@@ -145,16 +152,18 @@ Open (figures in signoff/pending):
   TNS -4.31 ns, hold +0.09 ns (worst: the deskew writer's ev_addr[3], group 13's position gate
   enable, the sequencer's walk_record_start), SMISO +0.27 ns. A rebuild from the checkout
   differs from r62 in the global route stage; r64 runs the checkout's flow whole from r61's
-  tree and had reached its ECO at this commit (its detailed route: 0 violations). Not yet run
-  on r62: the full sign-off, sign-off's drc, lvs and routing, and the own checks; sign-off's
-  rtl check passes on it. The west strip's upper half had run short of vertical tracks while
+  tree and had reached its ECO at this commit (its detailed route: 0 violations). Run on r62:
+  sign-off's rtl (passes), slack, electrical and clocks (below), and the own insertion delay
+  check (passes). Not yet run on r62: the full sign-off, sign-off's drc, lvs, routing,
+  antenna, grid and ir, and the other own checks. The west strip's upper half had run short of vertical tracks while
   the global routes kept half of Metal2 off (runs/r62_r63_west_strip.rst).
 - Size: 107,551 synthesized cells (r61) against sign-off's bar of 96,000, 1.5 times the ceiling
   of 64,000, which is twice the requirements' estimate of about 32,000 cells.
-- Timing: sign-off reads setup -0.405 ns on 16 endpoints and 11 slew misses at slow on r45's
-  final database (r51), hold met; r52's ECO takes the flow's reading from -0.51 to -0.38 ns
-  and sign-off reads r52 at -0.237 ns on 2 endpoints, hold +0.072 ns at fast, 3 slew misses (worst 3.07 ns at a diode and bank 4's address[10]) and 1 capacitance miss (bank 4's c38, 326.5 fF against 300 fF). The worst path is launched from the west strip's tree, the latest branch, 0.56 ns
-  after its capture in the east strip.
+- Timing on r62 (sign-off `--only`): setup -0.445 ns at slow on 8 endpoints (the worst ends in
+  the deskew writer's ev_addr[3], through an a22oi_1 that takes 1.64 ns), hold +0.113 ns;
+  31 slew misses (worst 2.642 ns at the reassembly buffer's c11615, limit 2.507 ns) and 3
+  capacitance misses, one of them a corner-turn SRAM's data output (80.18 fF against 64 fF).
+  Every clocks item passes. No ECO on sign-off's parasitics has run on r62.
 - Full sign-off: r51 was killed for memory at -j 3; `make signoff` now runs it at -j 1, which
   has not yet been tried on this design and must run alone.
 - DRC: sign-off's drc on r52's GDS with the kit's extra rules left out (run r52b,
@@ -174,11 +183,9 @@ Open (figures in signoff/pending):
 - rtl: sign-off's rtl check, which failed on r39's final netlist (r41), passes on r62's final
   database with its ECO (`--only rtl`, 290 s), and its pending row is removed; it has not yet
   run inside a full sign-off of the present RTL.
-- Clock tree: CLK insertion is 4.318 ns at slow on r55p (limit 3.5 ns; mean 3.208 ns), in the
-  west gated branch (mean 3.917 ns, where the tree stage's balance estimated 3.273 ns); r52:
-  3.728 ns. Clock pin slew passes on r55p (74.8 ps at typ, from 236 ps on r52), and every SRAM
-  leads its registers by 0.456 ns or more at fast. The ECO's clock trim works on the extracted
-  arrivals; r55's ECO had not finished at this commit.
+- Clock tree: on r62, CLK insertion is 3.456 ns at slow (limit 3.5 ns, mean 3.027 ns) and every
+  SRAM leads its registers by 1.162 ns or more at slow and 0.487 ns or more at fast, on
+  sign-off's SPEF; both pass, with 44 ps of margin on the insertion limit.
 - I/O budget: line input hold at LD is not yet met at global route (ld_q[30], -0.16 ns within the
   0.1 ns margin, r30), since LCLK's pad stands at the south-west corner and the registers along
   2.7 mm of the west edge.
