@@ -109,5 +109,21 @@ gated), the west gated branch's latest register at 3.456 ns. At fast: 1.640 ns a
 0.8 ns asked) and by 0.487 ns or more at fast (bank 5; 0.35 ns asked). Both corners pass. The
 pending row insertion-delay-slow is removed.
 
+Other own checks on r62's final database (``make`` with the final database kept by ``-o``):
+
+- utilization: 47.0% of the free core area (limit 70%); cells and macros cover 61.4% of the
+  core. Pass.
+- check-sources: the 14 feed points of power.sources on 4 nets each lie on a shape of their
+  net. Pass.
+- check-scan-final: 22,957 scan flops, all on the 32 chains, one clock domain each (CLK chains
+  up to 778 flops, LCLK 562, SCK 51). Pass.
+- scan-flush on the final netlist: 30,784 samples over 962 cycles. Pass.
+- reset-sim-netlist on the final netlist: 424 cycles checked. Pass.
+- io-budget (scripts/io_budget.tcl, func SDC) on sign-off's SPEF of each corner: every part adds
+  up. Slow: line bus setup +4.089 ns (LD[27]), hold +0.423 ns (LD[9]); system bus setup
+  +0.775 ns (SD[31]), hold +2.270 ns (SGRP[3]); SMISO setup +0.268 ns; SMOSI hold +0.559 ns.
+  Fast: line hold +0.666 ns, system hold +0.107 ns, SMOSI hold +0.225 ns.
+
 Not run on r62 at this record's commit: the full sign-off; sign-off's drc, lvs, routing,
-antenna, grid, ir, equiv and gatesim; the project's own checks other than the insertion delay.
+antenna, grid, ir, equiv and gatesim; the own electromigration and nwell checks (they read
+sign-off's currents and a full GDS deck run).

@@ -53,13 +53,13 @@ and r64 used the RTL of 8363b0b.
 | CLK insertion delay | at most 3.5 ns | r62 on sign-off's slow SPEF: 3.456 ns max, 3.027 ns mean, passes (branch means 2.989 to 3.098 ns; the west gated branch's latest register the maximum); fast 1.640 ns. Earlier, RTL of 8363b0b: r55p on sign-off's slow SPEF: 4.318 ns max, 3.208 ns mean, in the west gated branch (mean 3.917 ns, estimated 3.273 ns by the tree stage; every other branch at most 3.437 ns). r52: 3.728 ns max, 3.121 ns mean at slow on the flow's extraction of r52 (r45: 3.775 ns), at the member tracker's decode_data[5]: the west strip's free branch is the latest (mean 3.412 ns), although the tree stage put four delay buffers (about 0.43 ns) before its tap on the placement estimate. r41 on sign-off's parasitics: 4.033 ns. A balance of the branches on global routes was probed and not kept (runs/r46_clock_balance_probe.rst) | run r62 and r55p, scripts/insertion_delay.tcl on sign-off's SPEF; run r52, scripts/insertion_delay.tcl on the view SPEF; run r41 |
 | CLK port registers | within 0.5 ns (sign-off) | r62 (sign-off, `--only clocks`): every clocks item passes (22 of 22). Earlier: r55p (sign-off, `--only clocks`): every clocks item passes, clock pin slew at typ 74.8 ps (limit 150 ps) with the tree of 541c5b1, port registers 0.167 ns at slow. r52: port registers pass; clock pin slew at typ failed: 236.19 ps at the sequencer's g_bank_select[2].select[2], 31 of 22,922 pins over 150 ps (r41: 195 ps on 19). r41: port registers 0.373 ns at slow | run r62, signoff clocks; run r55p, signoff clocks; run r52, signoff clocks; run r41 |
 | SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | r62 on sign-off's SPEF: every SRAM leads by 1.162 ns or more at slow (bank 3) and 0.487 ns or more at fast (bank 5); passes. Earlier: r55p on sign-off's SPEF: every SRAM leads by 0.456 ns or more at fast (bank 1) and 1.109 ns or more at slow. Earlier: fails at fast on r52: bank 5 leads capture[42] by 0.318 ns (0.849 ns at slow; r45 before its ECO: 0.388 ns, passes). The SRAM lead stage asks 1.3 ns at slow on global routes since 9cff2aa (r50, not yet to a final database). r41 on sign-off's parasitics: bank 5 0.258 ns | run r62 and r55p, scripts/insertion_delay.tcl; run r52, scripts/insertion_delay.tcl; run r41 |
-| System bus to SCLKO | 4.6 ns max, -1.0 ns min, 10 pF | setup +0.981 ns (slow), hold +0.120 ns (fast) | run r41, `make io-budget` |
-| Line bus to LCLK | 5.8 ns max, 1.0 ns min | setup +5.005 ns (slow), hold +0.292 ns (slow), +0.591 ns (fast) (r26: hold -0.144 ns) | run r41, `make io-budget` |
-| SPI to SCK | 40 ns in and out | SMISO setup +0.648 ns (slow), SMOSI hold -0.020 ns (fast) | run r41, `make io-budget` |
+| System bus to SCLKO | 4.6 ns max, -1.0 ns min, 10 pF | r62 on sign-off's SPEF: setup +0.775 ns (slow), hold +0.107 ns (fast). r41: setup +0.981 ns, hold +0.120 ns | run r62, run r41, `make io-budget` |
+| Line bus to LCLK | 5.8 ns max, 1.0 ns min | r62: setup +4.089 ns (slow), hold +0.423 ns (slow), +0.666 ns (fast). r41: setup +5.005 ns (slow), hold +0.292 ns (slow), +0.591 ns (fast) (r26: hold -0.144 ns) | run r62, run r41, `make io-budget` |
+| SPI to SCK | 40 ns in and out | r62: SMISO setup +0.268 ns (slow), SMOSI hold +0.225 ns (fast). r41: SMISO setup +0.648 ns, SMOSI hold -0.020 ns (fast) | run r62, run r41, `make io-budget` |
 | Scan shift ports | tester timing of doc/interface.rst (inputs at 10 ns, strobe at 45 ns of 50 ns) | every shift-mode port check passes; shift mode's only misses are the internal hold paths of the func rows (r26: -4.02, -2.86, -2.00 ns before the tester timing) | run r41, signoff slack |
-| Scan | at most 32 chains, one clock domain each; flush at 20 MHz | 32 chains, 22,922 flops; flush of the final netlist passes (961 cycles) | run r41, scripts/check_scan.tcl, scripts/scan_flush |
-| Reset | no control output unknown after reset | passes on the RTL and the final netlist (424 cycles) | run r41, scripts/reset_sim |
-| Utilization | at most 70% of the free core | 46.0% | run r41, scripts/utilization.tcl |
+| Scan | at most 32 chains, one clock domain each; flush at 20 MHz | r62: 32 chains, 22,957 flops, all on chains; flush of the final netlist passes (962 cycles). r41: 22,922 flops, 961 cycles | run r62, run r41, scripts/check_scan.tcl, scripts/scan_flush |
+| Reset | no control output unknown after reset | passes on the RTL and on r62's and r41's final netlists (424 cycles) | run r62, run r41, scripts/reset_sim |
+| Utilization | at most 70% of the free core | r62: 47.0%; r41: 46.0% | run r62, run r41, scripts/utilization.tcl |
 | Crossings | every crossing listed with its method | 10 of 10 | run r41, signoff crossings |
 | Throughput | 6N - 5M >= 0 over 10,000 cycles (48 members, D = 32) | N = 9,952, M = 10,000, margin 9,712 | bench test=workload, commit b23ad5a; r26 |
 | Deskew read request to reassembly buffer | at most 5 cycles | 5 cycles (RTL assertion in every run) | commit 9f4d5a2 |
@@ -77,7 +77,8 @@ Figures of the present RTL come from r62 (runs/r62_r64_routed.rst, records of 21
 commit after it): its final database and GDS, the first of the mended RTL, read on sign-off's
 timing (`--only slack,electrical,clocks`) setup -0.445 ns on 8 endpoints, hold +0.113 ns, 31
 slew and 3 capacitance misses, every clocks item passing; sign-off's rtl check passes, and the
-own insertion delay check passes (3.456 ns against 3.5 ns). It has not been through a full
+own insertion delay check passes (3.456 ns against 3.5 ns), as do the utilization, feed point,
+scan chain, scan flush, netlist reset and I/O budget checks. It has not been through a full
 sign-off. The paragraphs below are of the RTL of 8363b0b.
 
 Run r51 (runs/r51_full_signoff.rst), the first full sign-off since r41, took r45's final
@@ -153,9 +154,9 @@ Open (figures in signoff/pending):
   enable, the sequencer's walk_record_start), SMISO +0.27 ns. A rebuild from the checkout
   differs from r62 in the global route stage; r64 runs the checkout's flow whole from r61's
   tree and had reached its ECO at this commit (its detailed route: 0 violations). Run on r62:
-  sign-off's rtl (passes), slack, electrical and clocks (below), and the own insertion delay
-  check (passes). Not yet run on r62: the full sign-off, sign-off's drc, lvs, routing,
-  antenna, grid and ir, and the other own checks. The west strip's upper half had run short of vertical tracks while
+  sign-off's rtl (passes), slack, electrical and clocks (below), and the own checks except
+  electromigration and nwell (all pass). Not yet run on r62: the full sign-off, sign-off's
+  drc, lvs, routing, antenna, grid and ir, and those two own checks. The west strip's upper half had run short of vertical tracks while
   the global routes kept half of Metal2 off (runs/r62_r63_west_strip.rst).
 - Size: 107,551 synthesized cells (r61) against sign-off's bar of 96,000, 1.5 times the ceiling
   of 64,000, which is twice the requirements' estimate of about 32,000 cells.
