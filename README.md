@@ -73,8 +73,8 @@ and r64 used the RTL of 8363b0b.
 
 ## Status
 
-Figures of the present RTL come from r62 (runs/r62_r64_routed.rst, records of 213341b and the
-commit after it): its final database and GDS, the first of the mended RTL, read on sign-off's
+Figures of the present RTL come from r62 (runs/r62_r64_routed.rst, records of 213341b, b3f87a7
+and cb39fbb): its final database and GDS, the first of the mended RTL, read on sign-off's
 timing (`--only slack,electrical,clocks`) setup -0.445 ns on 8 endpoints, hold +0.113 ns, 31
 slew and 3 capacitance misses, every clocks item passing; sign-off's rtl check passes, and the
 own insertion delay check passes (3.456 ns against 3.5 ns), as do the utilization, feed point,
@@ -187,9 +187,10 @@ Open (figures in signoff/pending):
 - Clock tree: on r62, CLK insertion is 3.456 ns at slow (limit 3.5 ns, mean 3.027 ns) and every
   SRAM leads its registers by 1.162 ns or more at slow and 0.487 ns or more at fast, on
   sign-off's SPEF; both pass, with 44 ps of margin on the insertion limit.
-- I/O budget: line input hold at LD is not yet met at global route (ld_q[30], -0.16 ns within the
-  0.1 ns margin, r30), since LCLK's pad stands at the south-west corner and the registers along
-  2.7 mm of the west edge.
+- I/O budget: on r62's final database with sign-off's SPEF every pad group meets its board
+  budget (line hold +0.423 ns at slow, system hold +0.107 ns at fast); the line bus registers
+  stand along 2.7 mm of the west edge, away from LCLK's pad at the south-west corner, and the
+  line inputs carry up to 1.9 ns of delay cells.
 - Sign-off's grid check accepts a feed point that lies on no wire of its net (tried again on r39's
   database in r41, on r44's final database and on r52's), so
   `make check-sources` checks the points of `power.sources` itself (pending row
