@@ -124,6 +124,11 @@ Other own checks on r62's final database (``make`` with the final database kept 
   +0.775 ns (SD[31]), hold +2.270 ns (SGRP[3]); SMISO setup +0.268 ns; SMOSI hold +0.559 ns.
   Fast: line hold +0.666 ns, system hold +0.107 ns, SMOSI hold +0.225 ns.
 
+The grid-feed-points tool row, tried again: sign-off's grid check (``--only grid``, 269 s) on
+r62's final database with the west VDD feed point of power.sources moved to TopMetal2 (100.0,
+2237.0), in the die edge where nothing is drawn (a configuration copied outside the
+repository), passed 11 of 11 items again; the row stays, and make check-sources stands in.
+
 Not run on r62 at this record's commit: the full sign-off; sign-off's drc, lvs, routing,
-antenna, grid, ir, equiv and gatesim; the own electromigration and nwell checks (they read
+antenna, ir, equiv and gatesim, and grid on the committed configuration; the own electromigration and nwell checks (they read
 sign-off's currents and a full GDS deck run).
