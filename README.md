@@ -192,7 +192,7 @@ Open (figures in signoff/pending):
   stand along 2.7 mm of the west edge, away from LCLK's pad at the south-west corner, and the
   line inputs carry up to 1.9 ns of delay cells.
 - Sign-off's grid check accepts a feed point that lies on no wire of its net (tried again on r39's
-  database in r41, on r44's final database and on r52's), so
+  database in r41, on r44's final database, on r52's and on r62's), so
   `make check-sources` checks the points of `power.sources` itself (pending row
   grid-feed-points, a 'tool:' row).
 - Mutants: host_regs commit_set reset and the sequencer's walk_record_valid reset survive, each
