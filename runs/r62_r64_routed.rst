@@ -74,7 +74,7 @@ Final database and GDS of r62
 
 The final stage (29 s) wrote r62's database, DEF, netlist and abstract; the stream with seal
 ring took 43 s and the fill 209 s (4 workers). The picture in the README (runs/routed.png) is
-this database. By mistake, a ``make picture`` on r62's folder without ``-o`` then started to
+this database. A ``make picture`` on r62's folder without ``-o`` then started to
 build r62's floorplan, scan and grid again (new files in r62's folder from the same inputs;
 stopped in global placement before it wrote); nothing after them, and no file that the final
 database or sign-off reads, was touched, and r61's and r64's copies stay as they were.
