@@ -308,6 +308,10 @@ words wait for the corner turn. It keeps the SPE position of doc/interface.rst. 
 arrives, the position wraps after 9,396 words and the next word starts a frame as a J1 group
 would.
 
+A frame start that finds the position anywhere but 0 ends a short frame. The tracker then marks
+the first payload word of the frame that begins there. A frame too short to carry payload is
+short itself, so the mark is set again at its end and reaches the frame after it.
+
 There is no H4 buffer. Four ``h4_decoder`` lanes decode each H4 word in the cycle after it is
 popped, lane k taking member 4q + k of quad q. At each frame start the same lanes
 sweep the 12 quads in 12 cycles and advance the MFI of every locked member. MEMBER_MFI and the MFI
@@ -346,15 +350,17 @@ The last block of a frame has 4 columns (48 words). It is still read in 8 rounds
 in rounds 4 to 7 and no macro access, and gives member words with 4 bytes in [63:32] and zero
 below. This costs no throughput because block 0 of the next frame needs at least 108 FIFO words
 (12 of path overhead and 96 of payload) before its macro is full. The start flag restarts the
-frame at block 0 and drops an unfinished block.
+frame at block 0 and drops an unfinished block. The tracker's mark on the start word is kept
+with the frame and leaves with its block 0, so a frame that ended before its first block was
+full is still reported, although it wrote no member word.
 
 Member words leave in the order block, quad 0 to 11, member 4q to 4q + 3, with flags for word 0
-and word 94 of the frame. The read side makes one macro read a cycle, one member word every two
-cycles on average, and waits while the writer's queue for the next word is full. The write side
-takes a word every cycle and stalls only when its macro is full and the read side has not yet
-issued its last read. The macros swap in the cycle in which that last read is issued, not when
-the last member word has left. DOUT is registered before any logic because the macro's
-clock-to-DOUT is 5.1 ns at the slow corner.
+and word 94 of the frame and the short-frame mark. The read side makes one macro read a cycle,
+one member word every two cycles on average, and waits while the writer's queue for the next
+word is full. The write side takes a word every cycle and stalls only when its macro is full and
+the read side has not yet issued its last read. The macros swap in the cycle in which that last
+read is issued, not when the last member word has left. DOUT is registered before any logic
+because the macro's clock-to-DOUT is 5.1 ns at the slow corner.
 
 Deskew writer
 ~~~~~~~~~~~~~
@@ -367,11 +373,11 @@ goes into the queue of bank m mod 8 at address (m div 8) x 341 + pointer.
 Each bank has its own queue of four words, so reads that hold one bank never stop words bound for
 the others. The corner turn stalls only when the target bank's queue is full. At most one write a
 cycle is sent, chosen round robin among the banks whose head word is not blocked by a read in that
-cycle. The commit event (member, region pointer, first-word flag, lock and MFI) is formed in the
-same cycle and registered in the writer, so that it leaves for the sequencer on the edge on which
-the bank registers the write (see Write path and the commit event). Lock and MFI are read from the
-tracker when the frame's first word leaves its queue, which is within a few cycles of its arrival
-and never across an H4 or frame start of that member.
+cycle. The commit event (member, region pointer, first-word flag, short-frame mark, lock and MFI)
+is formed in the same cycle and registered in the writer, so that it leaves for the sequencer on
+the edge on which the bank registers the write (see Write path and the commit event). Lock and
+MFI are read from the tracker when the frame's first word leaves its queue, which is within a few
+cycles of its arrival and never across an H4 or frame start of that member.
 
 Deskew banks
 ~~~~~~~~~~~~
@@ -400,12 +406,13 @@ The mirror is updated from the commit event on the edge on which the macro write
 Write path and the commit event), and it is cleared by the line reset as well as by RSTN. Older
 frame starts are found by subtracting 95 words per frame modulo 341. A region holds at most three
 older frames, so each member counts the consecutive valid whole frames before its latest one (0
-to 3, restarting at 0 after a frame without lock or with fewer than 95 words). Every member's
-frames start at the same region word, because the corner turn sends whole blocks of all 48
-members and the writer keeps one block pointer. One register of the newest frame start
-therefore shows, at the first word of each frame, whether the frame before it was whole. A frame
-k back is held when k is at most that count
-and the words written since its start, 95k plus the words of the latest frame, are at most 340.
+to 3). The count restarts at 0 after a frame without lock and at a first word that carries the
+short-frame mark. The start words alone would miss a frame that ended inside its first block,
+because such a frame writes nothing and the next frame starts 95 words after the last one. Every
+member's frames start at the same region word, because the corner turn sends whole blocks of all
+48 members and the writer keeps one block pointer, so one register of the newest frame start
+finds the first event of each frame. A frame k back is held when k is at most that count and
+the words written since its start, 95k plus the words of the latest frame, are at most 340.
 Alignment, start and join all require the frame to be held.
 
 Equal read and write pointers mean an empty region on the same lap and a full one on different
@@ -494,8 +501,8 @@ overwritten data can be output before the group stops.
      - ALIGN
      - yes
      - yes
-   * - a frame of the line shorter than 95 member words, seen at the first word of the next frame
-       (WAIT or RUN)
+   * - a frame of the line shorter than 9,396 SPE words, seen at the first event of the next frame
+       that writes a block (WAIT or RUN)
      - ALIGN
      - yes
      - no

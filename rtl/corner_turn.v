@@ -5,11 +5,13 @@ module corner_turn (
     input         in_valid,
     input  [31:0] in_data,
     input         in_sof,
+    input         in_after_short,
     output        in_ready,
     output        out_valid,
     output [5:0]  out_member,
     output [63:0] out_data,
     output        out_first,
+    output        out_after_short,
     output        out_last,
     input         out_ready
 );
@@ -21,6 +23,7 @@ module corner_turn (
     reg  [6:0] write_block;
     reg        write_half;
     reg        write_full;
+    reg        write_short;                   // frame follows a short one
     wire       accept;
     wire [7:0] write_address;
     wire [6:0] write_last_count;
@@ -39,6 +42,7 @@ module corner_turn (
             write_block  <= 7'd0;
             write_half   <= 1'b0;
             write_full   <= 1'b0;
+            write_short  <= 1'b0;
         end else if (swap) begin
             write_select <= ~write_select;
             write_count  <= 7'd0;
@@ -50,6 +54,7 @@ module corner_turn (
                 write_count <= 7'd1;
                 write_block <= 7'd0;
                 write_half  <= 1'b0;
+                write_short <= in_after_short;
             end else begin
                 write_count <= write_count + 7'd1;
                 write_full  <= (write_count == write_last_count);
@@ -66,6 +71,7 @@ module corner_turn (
     reg  [7:0] read_address;
     reg        read_half;
     reg        read_first;
+    reg        read_short;
     wire       read_zero;
     wire       read_final;
     wire       read_go;
@@ -87,6 +93,7 @@ module corner_turn (
             read_address <= 8'd0;
             read_half    <= 1'b0;
             read_first   <= 1'b0;
+            read_short   <= 1'b0;
         end else if (swap) begin
             read_busy    <= 1'b1;
             read_quad    <= 4'd0;
@@ -94,6 +101,7 @@ module corner_turn (
             read_address <= 8'd0;
             read_half    <= write_half;
             read_first   <= (write_block == 7'd0);
+            read_short   <= write_short;
         end else if (read_go) begin
             read_busy  <= ~read_final;
             read_round <= read_round + 3'd1;
@@ -175,6 +183,7 @@ module corner_turn (
     reg        issue_select;
     reg  [3:0] issue_quad;
     reg        issue_first;
+    reg        issue_short;
     reg        issue_last;
     reg        macro_valid;
     reg        macro_final_round;
@@ -182,6 +191,7 @@ module corner_turn (
     reg        macro_select;
     reg  [3:0] macro_quad;
     reg        macro_first;
+    reg        macro_short;
     reg        macro_last;
     reg        round_valid;
     reg        round_final;
@@ -189,6 +199,7 @@ module corner_turn (
     reg        round_select;
     reg  [3:0] round_quad;
     reg        round_first;
+    reg        round_short;
     reg        round_last;
 
     always @(posedge clk or negedge rst_n) begin
@@ -199,6 +210,7 @@ module corner_turn (
             issue_select      <= 1'b0;
             issue_quad        <= 4'd0;
             issue_first       <= 1'b0;
+            issue_short       <= 1'b0;
             issue_last        <= 1'b0;
             macro_valid       <= 1'b0;
             macro_final_round <= 1'b0;
@@ -206,6 +218,7 @@ module corner_turn (
             macro_select      <= 1'b0;
             macro_quad        <= 4'd0;
             macro_first       <= 1'b0;
+            macro_short       <= 1'b0;
             macro_last        <= 1'b0;
             round_valid       <= 1'b0;
             round_final       <= 1'b0;
@@ -213,6 +226,7 @@ module corner_turn (
             round_select      <= 1'b0;
             round_quad        <= 4'd0;
             round_first       <= 1'b0;
+            round_short       <= 1'b0;
             round_last        <= 1'b0;
         end else begin
             issue_valid       <= read_go;
@@ -221,6 +235,7 @@ module corner_turn (
             issue_select      <= ~write_select;
             issue_quad        <= read_quad;
             issue_first       <= read_first;
+            issue_short       <= read_short;
             issue_last        <= read_half;
             macro_valid       <= issue_valid;
             macro_final_round <= issue_final_round;
@@ -228,6 +243,7 @@ module corner_turn (
             macro_select      <= issue_select;
             macro_quad        <= issue_quad;
             macro_first       <= issue_first;
+            macro_short       <= issue_short;
             macro_last        <= issue_last;
             round_valid       <= macro_valid;
             round_final       <= macro_valid & macro_final_round;
@@ -235,6 +251,7 @@ module corner_turn (
             round_select      <= macro_select;
             round_quad        <= macro_quad;
             round_first       <= macro_first;
+            round_short       <= macro_short;
             round_last        <= macro_last;
         end
     end
@@ -297,6 +314,7 @@ module corner_turn (
     reg  [1:0] out_index;
     reg  [3:0] hold_quad;
     reg        hold_first;
+    reg        hold_short;
     reg        hold_last;
 
     assign take = hold_valid & out_ready;
@@ -307,12 +325,14 @@ module corner_turn (
             out_index  <= 2'd0;
             hold_quad  <= 4'd0;
             hold_first <= 1'b0;
+            hold_short <= 1'b0;
             hold_last  <= 1'b0;
         end else if (round_final) begin
             hold_valid <= 1'b1;
             out_index  <= 2'd0;
             hold_quad  <= round_quad;
             hold_first <= round_first;
+            hold_short <= round_short;
             hold_last  <= round_last;
         end else if (take) begin
             hold_valid <= (out_index != 2'd3);
@@ -320,10 +340,11 @@ module corner_turn (
         end
     end
 
-    assign out_valid  = hold_valid;
-    assign out_member = {hold_quad, out_index};
-    assign out_first  = hold_first;
-    assign out_last   = hold_last;
-    assign out_data   = out_word;
+    assign out_valid       = hold_valid;
+    assign out_member      = {hold_quad, out_index};
+    assign out_first       = hold_first;
+    assign out_after_short = hold_short;
+    assign out_last        = hold_last;
+    assign out_data        = out_word;
 
 endmodule

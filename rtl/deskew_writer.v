@@ -6,6 +6,7 @@ module deskew_writer (
     input  [5:0]   in_member,
     input  [63:0]  in_data,
     input          in_first,
+    input          in_after_short,
     input          in_last,
     output         in_ready,
     input  [47:0]  locked,
@@ -21,6 +22,7 @@ module deskew_writer (
     output reg [5:0]   ev_member,
     output reg [8:0]   ev_addr,
     output reg         ev_first,
+    output reg         ev_after_short,
     output reg         ev_mfi_valid,
     output reg [11:0]  ev_mfi
 );
@@ -47,7 +49,7 @@ module deskew_writer (
     // BANK QUEUES
     wire [7:0]   grant;
     wire [7:0]   request;
-    wire [207:0] head_event;                  // {slot, pointer, first, locked, mfi} per bank
+    wire [215:0] head_event;                  // {after short, slot, pointer, first, locked, mfi} per bank
 
     genvar bank;
     generate
@@ -64,8 +66,10 @@ module deskew_writer (
             // No reset, because only entries below count are read.
             reg  [63:0] entry_data [0:3];
             reg  [12:0] entry_tag [0:3];      // {slot, pointer, first}
+            reg         entry_short [0:3];
             wire [63:0] head_data;
             wire [12:0] head_tag;
+            wire        head_short;
             wire [2:0]  head_slot;
             wire [8:0]  head_pointer;
 
@@ -74,8 +78,9 @@ module deskew_writer (
 
             always @(posedge clk) begin
                 if (bank_push) begin
-                    entry_data[tail] <= in_data;
-                    entry_tag[tail]  <= {in_member[5:3], in_pointer, in_first};
+                    entry_data[tail]  <= in_data;
+                    entry_tag[tail]   <= {in_member[5:3], in_pointer, in_first};
+                    entry_short[tail] <= in_after_short;
                 end
             end
 
@@ -111,6 +116,7 @@ module deskew_writer (
 
             assign head_data    = entry_data[head];
             assign head_tag     = entry_tag[head_copy];
+            assign head_short   = entry_short[head_copy];
             assign head_slot    = head_tag[12:10];
             assign head_pointer = head_tag[9:1];
 
@@ -128,7 +134,7 @@ module deskew_writer (
                 assign bank_record[slot*13 +: 13] = {locked[slot*8 + bank], frame_mfi[(slot*8 + bank)*12 +: 12]};
             end
 
-            assign head_event[bank*26 +: 26] = {head_tag, bank_record[head_slot*13 +: 13]};
+            assign head_event[bank*27 +: 27] = {head_short, head_tag, bank_record[head_slot*13 +: 13]};
 
             // CHECKS
             // A read must never address a word that still waits here, because the bank would
@@ -179,16 +185,16 @@ module deskew_writer (
     // Formed in the cycle the write is issued to its bank and registered here, so that the edge on
     // which the bank registers the write also sends the event towards the sequencer. Registering
     // it at this end keeps the bank choice and the trip across the die in separate cycles.
-    reg [25:0] event_fields;
+    reg [26:0] event_fields;
     reg [2:0]  event_bank;
     integer    index;
 
     always @(*) begin
-        event_fields = 26'd0;
+        event_fields = 27'd0;
         event_bank   = 3'd0;
         for (index = 0; index < 8; index = index + 1) begin
             if (grant[index]) begin
-                event_fields = event_fields | head_event[index*26 +: 26];
+                event_fields = event_fields | head_event[index*27 +: 27];
                 event_bank   = event_bank | index[2:0];
             end
         end
@@ -196,19 +202,21 @@ module deskew_writer (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ev_valid     <= 1'b0;
-            ev_member    <= 6'd0;
-            ev_addr      <= 9'd0;
-            ev_first     <= 1'b0;
-            ev_mfi_valid <= 1'b0;
-            ev_mfi       <= 12'd0;
+            ev_valid       <= 1'b0;
+            ev_member      <= 6'd0;
+            ev_addr        <= 9'd0;
+            ev_first       <= 1'b0;
+            ev_after_short <= 1'b0;
+            ev_mfi_valid   <= 1'b0;
+            ev_mfi         <= 12'd0;
         end else begin
-            ev_valid     <= (request != 8'd0);
-            ev_member    <= {event_fields[25:23], event_bank};
-            ev_addr      <= event_fields[22:14];
-            ev_first     <= event_fields[13];
-            ev_mfi_valid <= event_fields[12];
-            ev_mfi       <= event_fields[11:0];
+            ev_valid       <= (request != 8'd0);
+            ev_member      <= {event_fields[25:23], event_bank};
+            ev_addr        <= event_fields[22:14];
+            ev_first       <= event_fields[13];
+            ev_after_short <= event_fields[26];
+            ev_mfi_valid   <= event_fields[12];
+            ev_mfi         <= event_fields[11:0];
         end
     end
 

@@ -13,6 +13,7 @@ module group_sequencer #(
     input      [5:0]   ev_member,
     input      [8:0]   ev_addr,
     input              ev_first,
+    input              ev_after_short,
     input              ev_mfi_valid,
     input      [11:0]  ev_mfi,
     input      [47:0]  member_locked,
@@ -210,35 +211,25 @@ module group_sequencer #(
     assign ev_next = ev_wrap ? 9'd0 : ev_addr + 9'd1;
 
     // FRAME LENGTH
-    // Every member's frame starts at the same region word, because the corner turn sends whole
-    // blocks of all 48 members and the writer keeps one block pointer. The first start word of a
-    // new frame therefore shows whether the frame before it was whole (95 words) for every member.
-    // A J1 group that comes early cuts a frame short, and the frames before the cut one can then
-    // no longer be found 95 words apart.
+    // After a short frame the older frames can no longer be found 95 words apart. The tracker
+    // marks the first member words of the next frame from its SPE count (ev_after_short), because
+    // a frame that ends inside its first block writes no member word and moves no start word.
+    // Every member's frame starts at the same region word, so a new start word is the first event
+    // of a frame.
     reg  [8:0] frame_start;            // start word of the newest frame
-    reg        frame_whole;            // the frame before it had 95 words
     reg        frame_cut;              // a frame began after a short one, at the last edge
-    wire [8:0] frame_next;
     wire       frame_new;
-    wire       frame_full;
-    wire       whole_now;
 
-    assign frame_next = (frame_start >= 9'd246) ? frame_start - 9'd246 : frame_start + 9'd95;
     assign frame_new = ev_valid & ev_first & (ev_addr != frame_start);
-    assign frame_full = (ev_addr == frame_next);
-    assign whole_now = frame_new ? frame_full : frame_whole;
 
     always @(posedge clk or negedge mirror_rst_n) begin
         if (!mirror_rst_n) begin
             frame_start <= 9'd0;
-            frame_whole <= 1'b0;
             frame_cut <= 1'b0;
         end else begin
-            if (frame_new) begin
+            if (frame_new)
                 frame_start <= ev_addr;
-                frame_whole <= frame_full;
-            end
-            frame_cut <= frame_new & ~frame_full;
+            frame_cut <= frame_new & ev_after_short;
         end
     end
 
@@ -356,7 +347,7 @@ module group_sequencer #(
                     record_start <= ev_addr;
                     record_mfi <= ev_mfi;
                     record_valid <= ev_mfi_valid;
-                    if (!ev_mfi_valid || !record_valid || !whole_now)
+                    if (!ev_mfi_valid || !record_valid || ev_after_short)
                         held <= 2'd0;
                     else if (held != 2'd3)
                         held <= held + 2'd1;

@@ -12,6 +12,7 @@ module member_tracker (
     output         pay_valid,
     output [31:0]  pay_data,
     output         pay_sof,
+    output         pay_after_short,
     input          pay_ready,
     output [47:0]  locked,
     output [575:0] frame_mfi,
@@ -35,6 +36,7 @@ module member_tracker (
     wire       overhead_column;
     wire       payload;
     wire       h4_word;
+    wire       position_zero;
     wire       frame_start;
 
     assign last_quad   = (spe_quad == 4'd11);
@@ -47,7 +49,8 @@ module member_tracker (
 
     // Without a J1 group the count runs on over the frame length, and position 0
     // then starts a frame as the J1 group would.
-    assign frame_start = in_sof | ((spe_quad == 4'd0) & (spe_column == 7'd0) & (spe_row == 4'd0));
+    assign position_zero = (spe_quad == 4'd0) & (spe_column == 7'd0) & (spe_row == 4'd0);
+    assign frame_start   = in_sof | position_zero;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -97,6 +100,21 @@ module member_tracker (
             sweep_quad   <= sweep_quad + 4'd1;
         end
     end
+
+    // SHORT FRAME MARK
+    // A frame start away from position 0 ends a frame of fewer than 9,396 words. The mark is read
+    // with the next payload word that starts a frame. A short frame without payload sets it again
+    // at its own end, so it still reaches the frame after it.
+    reg after_short;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            after_short <= 1'b0;
+        else if (sweep_start)
+            after_short <= ~position_zero;
+    end
+
+    assign pay_after_short = after_short;
 
     // DECODER INPUT
     wire       h4_pop;

@@ -77,6 +77,7 @@ module vcat_core #(
     wire          pay_valid;
     wire [31:0]   pay_data;
     wire          pay_sof;
+    wire          pay_after_short;
     wire          pay_ready;
     wire [47:0]   member_locked;
     wire [575:0]  member_mfi;
@@ -89,28 +90,29 @@ module vcat_core #(
     wire [47:0]   sqc_event;
 
     member_tracker u_member_tracker (
-        .clk         (clk),
-        .rst_n       (line_rst_n),
-        .test        (test),
-        .scan_en     (scan_en),
-        .in_valid    (fifo_valid),
-        .in_data     (fifo_data),
-        .in_j1       (fifo_j1),
-        .in_sof      (fifo_sof),
-        .in_pop      (fifo_pop),
-        .pay_valid   (pay_valid),
-        .pay_data    (pay_data),
-        .pay_sof     (pay_sof),
-        .pay_ready   (pay_ready),
-        .locked      (member_locked),
-        .frame_mfi   (member_mfi),
-        .pkt_member  (pkt_member),
-        .pkt_data    (pkt_data),
-        .stat_member (stat_member),
-        .stat_data   (stat_data),
-        .lom_event   (lom_event),
-        .crc_event   (crc_event),
-        .sqc_event   (sqc_event)
+        .clk             (clk),
+        .rst_n           (line_rst_n),
+        .test            (test),
+        .scan_en         (scan_en),
+        .in_valid        (fifo_valid),
+        .in_data         (fifo_data),
+        .in_j1           (fifo_j1),
+        .in_sof          (fifo_sof),
+        .in_pop          (fifo_pop),
+        .pay_valid       (pay_valid),
+        .pay_data        (pay_data),
+        .pay_sof         (pay_sof),
+        .pay_after_short (pay_after_short),
+        .pay_ready       (pay_ready),
+        .locked          (member_locked),
+        .frame_mfi       (member_mfi),
+        .pkt_member      (pkt_member),
+        .pkt_data        (pkt_data),
+        .stat_member     (stat_member),
+        .stat_data       (stat_data),
+        .lom_event       (lom_event),
+        .crc_event       (crc_event),
+        .sqc_event       (sqc_event)
     );
 
     // CORNER TURN
@@ -118,22 +120,25 @@ module vcat_core #(
     wire [5:0]  mw_member;
     wire [63:0] mw_data;
     wire        mw_first;
+    wire        mw_after_short;
     wire        mw_last;
     wire        mw_ready;
 
     corner_turn u_corner_turn (
-        .clk        (clk),
-        .rst_n      (line_rst_n),
-        .in_valid   (pay_valid),
-        .in_data    (pay_data),
-        .in_sof     (pay_sof),
-        .in_ready   (pay_ready),
-        .out_valid  (mw_valid),
-        .out_member (mw_member),
-        .out_data   (mw_data),
-        .out_first  (mw_first),
-        .out_last   (mw_last),
-        .out_ready  (mw_ready)
+        .clk             (clk),
+        .rst_n           (line_rst_n),
+        .in_valid        (pay_valid),
+        .in_data         (pay_data),
+        .in_sof          (pay_sof),
+        .in_after_short  (pay_after_short),
+        .in_ready        (pay_ready),
+        .out_valid       (mw_valid),
+        .out_member      (mw_member),
+        .out_data        (mw_data),
+        .out_first       (mw_first),
+        .out_after_short (mw_after_short),
+        .out_last        (mw_last),
+        .out_ready       (mw_ready)
     );
 
     // DESKEW WRITER
@@ -148,33 +153,36 @@ module vcat_core #(
     wire [5:0]   ev_member;
     wire [8:0]   ev_addr;
     wire         ev_first;
+    wire         ev_after_short;
     wire         ev_mfi_valid;
     wire [11:0]  ev_mfi;
 
     deskew_writer u_deskew_writer (
-        .clk          (clk),
-        .rst_n        (line_rst_n),
-        .in_valid     (mw_valid),
-        .in_member    (mw_member),
-        .in_data      (mw_data),
-        .in_first     (mw_first),
-        .in_last      (mw_last),
-        .in_ready     (mw_ready),
-        .locked       (member_locked),
-        .frame_mfi    (member_mfi),
-        .wr_valid     (bank_wr_valid),
-        .wr_addr      (bank_wr_addr),
-        .wr_data      (bank_wr_data),
-        .wr_accept    (bank_wr_accept),
-        .rd_valid     (rd_valid),
-        .rd_bank      (rd_bank),
-        .rd_addr      (rd_addr),
-        .ev_valid     (ev_valid),
-        .ev_member    (ev_member),
-        .ev_addr      (ev_addr),
-        .ev_first     (ev_first),
-        .ev_mfi_valid (ev_mfi_valid),
-        .ev_mfi       (ev_mfi)
+        .clk            (clk),
+        .rst_n          (line_rst_n),
+        .in_valid       (mw_valid),
+        .in_member      (mw_member),
+        .in_data        (mw_data),
+        .in_first       (mw_first),
+        .in_after_short (mw_after_short),
+        .in_last        (mw_last),
+        .in_ready       (mw_ready),
+        .locked         (member_locked),
+        .frame_mfi      (member_mfi),
+        .wr_valid       (bank_wr_valid),
+        .wr_addr        (bank_wr_addr),
+        .wr_data        (bank_wr_data),
+        .wr_accept      (bank_wr_accept),
+        .rd_valid       (rd_valid),
+        .rd_bank        (rd_bank),
+        .rd_addr        (rd_addr),
+        .ev_valid       (ev_valid),
+        .ev_member      (ev_member),
+        .ev_addr        (ev_addr),
+        .ev_first       (ev_first),
+        .ev_after_short (ev_after_short),
+        .ev_mfi_valid   (ev_mfi_valid),
+        .ev_mfi         (ev_mfi)
     );
 
     // DESKEW BANKS
@@ -305,6 +313,7 @@ module vcat_core #(
         .ev_member      (ev_member),
         .ev_addr        (ev_addr),
         .ev_first       (ev_first),
+        .ev_after_short (ev_after_short),
         .ev_mfi_valid   (ev_mfi_valid),
         .ev_mfi         (ev_mfi),
         .member_locked  (member_locked),
