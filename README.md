@@ -12,15 +12,15 @@ sequence tables and reads alarms over SPI. The chip is one flat level, `keatite_
 
 ## Targets and results
 
-The RTL changed after most layout figures below: four defects of the group sequencer, each
+The RTL changed after most layout figures below: five defects of the group sequencer, each
 seen at the pins with input that the specification allows, are mended at 11fad55 (held count
 in the alignment round), 2d2f45e (frames cut short), c5e081e (a member joining at the group's
-own delay) and 5d3fe73 (the output pick, which let a member region overrun when 16 groups
-started together). Rows that name r62 or r64 are of the present RTL (b5f5e02's sequencer):
-r62 is the first layout of it to reach a final database and GDS (runs/r62_r64_routed.rst);
-it has not been through a full sign-off. Every other layout, timing and sign-off figure in this
-table is of the RTL of 8363b0b, before the mends; the bench, coverage and mutant rows are of
-the present RTL.
+own delay), 5d3fe73 (the output pick, which let a member region overrun when 16 groups
+started together) and 8d3715c (frames that end within their first block). Rows that name r62
+or r64 are of b5f5e02's sequencer, before 8d3715c: r62 is the first layout of it to reach a
+final database and GDS (runs/r62_r64_routed.rst); it has not been through a full sign-off.
+Every other layout, timing and sign-off figure in this table is of the RTL of 8363b0b, before
+the mends; the bench, coverage and mutant rows are of f1ea203, before 8d3715c.
 
 Each row names the run and commit its figure comes from. The picture (flow/layout_png.py) is the
 final database of r62 (RTL of b5f5e02; r61's tree; global route stage of 6475509; the later
