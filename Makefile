@@ -151,7 +151,7 @@ antennas: $(BUILD)/route/antennas.odb
 # the changed nets are routed again (flow/eco.tcl); a second session repairs
 # antennas on that route and keeps the result only if it times no worse
 # (flow/eco_finish.tcl).
-$(eval $(call stamp,eco,$(BUILD)/route/antennas.odb flow/eco.tcl flow/eco_session.tcl flow/clock_walk.tcl flow/clock_trim.tcl flow/hold_trim.tcl flow/rename_clashes.tcl flow/extract.tcl flow/spef_corner.tcl flow/antenna_rounds.tcl flow/port_pins.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
+$(eval $(call stamp,eco,$(BUILD)/route/antennas.odb flow/eco.tcl flow/eco_session.tcl flow/clock_walk.tcl flow/clock_trim.tcl flow/hold_trim.tcl flow/weak_drivers.tcl flow/rename_clashes.tcl flow/extract.tcl flow/spef_corner.tcl flow/antenna_rounds.tcl flow/port_pins.tcl flow/shift_hold.tcl constraints/shift.sdc $(SETTINGS) $(SDC)))
 $(BUILD)/eco/routed.odb: $(BUILD)/eco/inputs.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
 $(eval $(call stamp,ecofinish,$(BUILD)/eco/routed.odb flow/eco_finish.tcl flow/eco_session.tcl flow/rename_clashes.tcl flow/extract.tcl flow/spef_corner.tcl flow/antenna_rounds.tcl flow/port_pins.tcl $(SETTINGS) $(SDC)))

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/eco_session.tcl
 source $::env(FLOW_DIR)/clock_walk.tcl
 source $::env(FLOW_DIR)/clock_trim.tcl
 source $::env(FLOW_DIR)/hold_trim.tcl
+source $::env(FLOW_DIR)/weak_drivers.tcl
 
 eco_open $build/route/antennas.odb
 
@@ -80,6 +81,7 @@ set trimmed_nets [concat $trimmed_nets [trim_hold_buffers $reports/hold_trim.txt
 unset_case_analysis [get_ports TEST]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports TEST]
+buffer_weak_drivers $reports/weak_drivers.txt 2.0
 # Every failing endpoint is worked on, not the worst alone: on r38's
 # extracted route the clock gate enables of the member tracker fail by
 # 1.7 ns through buf_1 fanout buffers and a nand3_1 of 1.85 ns that no
