@@ -67,6 +67,7 @@
       "+test=join",
       "+test=cut",
       "+test=cut_lspe",
+      "+test=cut_block",
       "+test=apart4"
     ]
   },

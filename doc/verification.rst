@@ -220,7 +220,7 @@ failures, and a watchdog ends it with ``BENCH FAIL`` after a fixed number of fra
 Runs
 ----
 
-The bench has ten runs, named by their plusarg. The scenarios of the mixed run use their own
+The bench has eleven runs, named by their plusarg. The scenarios of the mixed run use their own
 members and groups and run side by side, because the LCAS change and the SQC alarm each need a
 second control packet 16 frames after the first, which holds that run to line frame 17.6. The
 late lock of group 13 holds its start to line frame 18.3, and the second boundary of group 9
@@ -401,6 +401,16 @@ ends the run in line frame 22.1. Chip time is the simulated time at which the ru
        begin again on 5E4.
      - 1.00 ms
      - none
+   * - test=cut_block
+     - Groups 0, 4 and 8 of 8 members 0 to 2 frames apart at D = 32, with line frame 5 cut
+       after 66 SPE words, inside its first eight payload columns, and later LSPE low for 2.99
+       frames from line frame 9, so that the J1 group of line frame 13 ends the frame begun at
+       the chip's wrap after 97 words. After each short frame every group must report LOA and
+       leave RUN within 210 cycles of the LD word that completes member word 0 of the next
+       frame, and after the cut it must begin again on 3C6 at its start point, with GROUP_FRAME
+       equal to the MEMBER_MFI of its most delayed member.
+     - 1.58 ms
+     - none
    * - test=apart4
      - 16 groups of 2 members 4 frames apart, each with its lagging member earlier in the
        corner turn's order, so that at a frame start the lagging member records its new frame
@@ -411,14 +421,14 @@ ends the run in line frame 22.1. Chip time is the simulated time at which the ru
      - 1.13 ms
      - none
 
-The set simulates 10.81 ms of chip time. The model cases T4, P1 and the load preview of member
+The set simulates 12.39 ms of chip time. The model cases T4, P1 and the load preview of member
 43 fit into test=mixed, and so does the second boundary of group 9, which ends that run 0.47 ms
 after the start of group 13. P3 needs a run of its own, because every group must wait for
 members that lock in line frame 4 and start with a full backlog. The host cases that need no
 line traffic (T2, T8, the table cases and the register fields) use the port in test=overrun and
 test=resets while their groups wait, so they add no chip time. The runs end as soon as their
 last check is done, and register reads are made while traffic runs or while the chip waits for
-lock. test=join, the two cut runs and test=apart4 each need a line of their own, because they
+lock. test=join, the three cut runs and test=apart4 each need a line of their own, because they
 run at START_DEPTH 1, disturb every member or hold 16 groups in ALIGN.
 
 Join pause

@@ -363,14 +363,16 @@ module keatite_vcat_tb;
 
   // A frame cut short: the J1 group of the next frame comes after cut_words SPE words of line
   // frame cut_frame, as a pointer jump with new data flag gives it, and the line goes on from
-  // there. A loss of signal: LSPE is low from SPE word loss_from to loss_to of line frame
-  // loss_frame while the far end goes on, and the J1 group after it comes where it always does.
+  // there. A loss of signal: LSPE is low from SPE word loss_from to loss_to, counted from the J1
+  // group of line frame loss_frame, while the far end goes on, and the J1 group after it comes
+  // where it always does. loss_to may lie in a later frame.
   integer cut_frame = NEVER;
   integer cut_words = 1051;
   integer loss_frame = NEVER;
   integer loss_from = 0;
   integer loss_to = 0;
   integer loss_end_cycle = 0;               // CLK cycle of the last word lost
+  integer chip_words = 0;                   // SPE words taken since the chip's own frame start
 
   task automatic gaps_setup();
     gap_count = 4;
@@ -393,7 +395,18 @@ module keatite_vcat_tb;
     payload_bytes = 0;
     for (m = 0; m < member_total; m = m + 1)
       mfi_now[m] = line_frame + mfi_offset[m];
-    lock_frame_start();
+  endtask
+
+  // The chip starts a frame at every J1 group it sees and, without one, after 9,396 SPE words.
+  // A loss over a J1 group therefore leaves the chip's frame count behind the far end's.
+  task automatic chip_frame_word(input reg j1, input reg lost);
+    if (lost)
+      return;
+    if (j1 || chip_words == SPE_WORDS) begin
+      lock_frame_start();
+      chip_words = 0;
+    end
+    chip_words = chip_words + 1;
   endtask
 
   // LINE RESET MODEL
@@ -449,6 +462,7 @@ module keatite_vcat_tb;
     integer    word;
     reg [7:0]  lanes [0:3];
     reg        lost;
+    integer    since;
     line_sample();
     bus_j1 = 1'b0;
     row = line_pos / ROW_WORDS;
@@ -474,15 +488,17 @@ module keatite_vcat_tb;
       if (line_frame == cut_frame && position == cut_words) begin
         spe_offset = (spe_offset + cut_words) % SPE_WORDS;
         position = 0;
-        frame_cut();
+        frame_cut(0);
       end
-      lost = line_frame == loss_frame && position >= loss_from && position < loss_to;
-      if (lost && position == loss_from)
-        frame_cut();
-      if (lost)
-        loss_end_cycle = cycle;
       if (position == 0)
         member_frame_start();
+      since = (line_frame >= loss_frame) ? (line_frame - loss_frame) * SPE_WORDS + position : -1;
+      lost = since >= loss_from && since < loss_to;
+      if (lost && since == loss_from)
+        frame_cut((loss_to - 1) / SPE_WORDS);
+      if (lost)
+        loss_end_cycle = cycle;
+      chip_frame_word(position == 0, lost);
       quad = position % 12;
       spe_column = (position / 12) % 87;
       spe_row = position / SPE_ROW_WORDS;
@@ -670,6 +686,8 @@ module keatite_vcat_tb;
   integer cut_last [0:15];
   integer cut_checked [0:15];                // words compared in frames after them
   integer cut_gap [0:15];                    // longest output gap since the cut, outside a loss of signal
+  integer cut_begin [0:15];                  // first frame begun again after the cut
+  reg     cut_begin_early [0:15];            // begun before its members in that frame had D words of it
 
   function automatic reg in_group(input integer m, input integer g);
     in_group = active_enable[m] && active_group[m] == g;
@@ -1127,7 +1145,8 @@ module keatite_vcat_tb;
   // as stopped.
   localparam integer CUT_STOP_CYCLES = 300;  // shortest output gap that a stop and a new start can leave
 
-  task automatic frame_cut();
+  // span counts the later line frames that a loss of signal reaches into
+  task automatic frame_cut(input integer span);
     integer g;
     integer s;
     integer m;
@@ -1152,11 +1171,13 @@ module keatite_vcat_tb;
         end
         cut_active[g] = 1'b1;
         cut_first[g] = oldest;
-        cut_last[g] = newest;
+        cut_last[g] = newest + span;
         cut_checked[g] = 0;
         cut_gap[g] = 0;
+        cut_begin[g] = NEVER;
+        cut_begin_early[g] = 1'b0;
         note($sformatf("line frame %0d cut after %0d payload bytes, group %0d frames %03x to %03x left open",
-                       line_frame, payload_bytes, g, oldest & 4095, newest & 4095));
+                       line_frame, payload_bytes, g, oldest & 4095, (newest + span) & 4095));
       end
     end
   endtask
@@ -1176,12 +1197,24 @@ module keatite_vcat_tb;
         cut_restart = frame;
   endfunction
 
+  function automatic reg cut_open(input integer g);
+    cut_open = cut_active[g] && sb_mode[g] == SB_RUN && sb_frame[g] >= cut_first[g] && sb_frame[g] <= cut_last[g];
+  endfunction
+
+  function automatic integer cut_oldest(input integer g);
+    integer s;
+    cut_oldest = NEVER;
+    for (s = 0; s < sb_count[g]; s = s + 1)
+      if (mfi_now[sb_member[g][s]] < cut_oldest)
+        cut_oldest = mfi_now[sb_member[g][s]];
+  endfunction
+
   // taken is 1 when the word was dealt with here
   task automatic cut_word(input integer g, input [31:0] data, output reg taken);
     reg     open;
     integer frame;
     taken = 1'b0;
-    open = sb_mode[g] == SB_RUN && sb_frame[g] >= cut_first[g] && sb_frame[g] <= cut_last[g];
+    open = cut_open(g);
     if (!open && sb_mode[g] == SB_RUN && data === expected_word(g, sb_frame[g], sb_word[g]))
       return;
     frame = cut_restart(g, data);
@@ -1191,6 +1224,10 @@ module keatite_vcat_tb;
       else
         note($sformatf("group %0d began frame %03x after the cut", g, frame & 4095));
       expect_loa[g] = 1'b1;
+      if (cut_begin[g] == NEVER) begin
+        cut_begin[g] = frame;
+        cut_begin_early[g] = frame == cut_oldest(g) && payload_bytes < 8 * depth_words;
+      end
       if (frame <= cut_last[g]) begin
         fail($sformatf("group %0d began frame %03x after the cut, which holds or precedes a short frame of a member, %03x is the first it may take",
                        g, frame & 4095, (cut_last[g] + 1) & 4095));
@@ -1271,7 +1308,10 @@ module keatite_vcat_tb;
       if (lead > region_peak[g])
         region_peak[g] = lead;
     end
-    if (sb_mode[g] == SB_RUN && overrun_allowed && region_lead(g) >= REGION_WORDS - OVERRUN_SLACK_WORDS)
+
+    // A loss of signal over a frame start leaves the line's MFI ahead of what the chip has
+    // written, so no overrun is judged in an open frame.
+    if (sb_mode[g] == SB_RUN && overrun_allowed && !cut_open(g) && region_lead(g) >= REGION_WORDS - OVERRUN_SLACK_WORDS)
       overrun_expected(g);
     if (sb_mode[g] == SB_DRAIN) begin
       sb_drain[g] = sb_drain[g] - 1;
@@ -1568,6 +1608,8 @@ module keatite_vcat_tb;
       cut_last[g] = -NEVER;
       cut_checked[g] = 0;
       cut_gap[g] = 0;
+      cut_begin[g] = NEVER;
+      cut_begin_early[g] = 1'b0;
     end
   endtask
 
@@ -3438,6 +3480,129 @@ module keatite_vcat_tb;
     check_alarms(6);
   endtask
 
+  // A frame cut within its first eight payload columns holds no whole member word, so the chip
+  // can only see that it was short once member word 0 of the next frame is complete, at SPE word
+  // 107. The stop must show within 210 cycles of that LD word, the time that the start point is
+  // given after the word it waits for, and the reads sample later still.
+  localparam integer SHORT_STOP_CYCLES = 210;
+
+  // every group that the short frame reached has stopped with LOA
+  task automatic short_stop(input integer frame);
+    reg [15:0] loa;
+    reg [15:0] value;
+    real       word_time;
+    integer    after;
+    integer    checked;
+    integer    g;
+    while (line_frame < frame || payload_bytes < 8)
+      @(line_tick);
+    word_time = $realtime;
+    wait_ns(LCLK_PERIOD + SHORT_STOP_CYCLES * clk_period);
+    after = $rtoi(($realtime - word_time) / clk_period);
+    spi_read(REG_GROUP_LOA, loa);
+    checked = 0;
+    for (g = 0; g < group_total; g = g + 1) begin
+      if (cut_active[g] && sb_count[g] > 0) begin
+        checked = checked + 1;
+        spi_read(REG_GROUP_STATUS + g[14:0], value);
+        if (!loa[g])
+          fail($sformatf("group %0d has no LOA %0d cycles after member word 0 of the frame after the short one (GROUP_LOA %04x)",
+                         g, after, loa));
+        if (value[15:14] == STATE_RUN) begin
+          fail($sformatf("GROUP_STATUS %0d still reads RUN %0d cycles after member word 0 of the frame after the short one",
+                         g, after));
+        end else if (sb_mode[g] == SB_RUN) begin
+          sb_mode[g] = SB_START;
+          sb_ready[g] = 1.0e18;
+        end
+        expect_loa[g] = 1'b1;
+      end
+    end
+    if (checked == 0)
+      fail($sformatf("bench: no group met the short frame that line frame %0d ends", frame));
+  endtask
+
+  // GROUP_FRAME against the frame of the group's most delayed member, which a running group
+  // reads away from the ends of the frame
+  task automatic check_read_frame(input integer g);
+    integer    s;
+    integer    m;
+    reg [15:0] member;
+    reg [15:0] value;
+    m = sb_member[g][0];
+    for (s = 1; s < sb_count[g]; s = s + 1)
+      if (mfi_offset[sb_member[g][s]] < mfi_offset[m])
+        m = sb_member[g][s];
+    wait_quiet();
+    spi_read(REG_MEMBER_MFI + m[14:0], member);
+    spi_read(REG_GROUP_FRAME + g[14:0], value);
+    if (member[11:0] != (mfi_now[m] & 4095))
+      fail($sformatf("MEMBER_MFI %0d reads %04x, expected MFI %03x", m, member, mfi_now[m] & 4095));
+    if (value[11:0] != (mfi_now[m] & 4095))
+      fail($sformatf("GROUP_FRAME %0d reads %03x while its most delayed member %0d is in frame %03x", g, value[11:0], m, mfi_now[m] & 4095));
+  endtask
+
+  // Groups 0, 4 and 8 of 8 members 0 to 2 frames apart run at START_DEPTH 32 from line frame 4.
+  // Line frame 5 is cut after 66 SPE words, so group frames 3C3 to 3C5 are open. Every group must
+  // stop with LOA and begin again on 3C6 in line frame 8, when its leading members hold two whole
+  // frames after their short one.
+  //
+  // Then LSPE is low from SPE word 5,400 of line frame 9 for 28,091 SPE words (2.99 frames)
+  // while the far end goes on. The chip's frame wraps at 9,396 words in line frame 12, and the
+  // J1 group of line frame 13 ends the frame begun at the wrap after 97 words, so the groups must
+  // stop again. The chip's frame count is then two behind, so the members will lose lock, but
+  // only after the run has ended.
+  task automatic run_cut_block();
+    integer i;
+    integer g;
+    integer members [0:23];
+    members = '{41, 4, 39, 33, 8, 12, 31, 7,
+                2, 45, 17, 26, 10, 36, 21, 43,
+                15, 28, 0, 47, 19, 34, 6, 24};
+    for (g = 0; g < 3; g = g + 1)
+      for (i = 0; i < 8; i = i + 1)
+        plan(members[8 * g + i], 4 * g, i, 12'h3C0, (i + g) % 3);
+    cut_frame = 5;
+    cut_words = 66;
+    loss_frame = 9;
+    loss_from = 5400;
+    loss_to = loss_from + 3 * SPE_WORDS - 97;
+    chip_start();
+    program_plan();
+    host_commit(16'h0111);
+    for (g = 0; g < 12; g = g + 4)
+      wait_start(g, 1, 4);
+    wait_line(4, 0.5);
+    for (g = 0; g < 12; g = g + 4)
+      check_group(g);
+
+    // cut
+    short_stop(6);
+    wait_line(8, 0.5);
+    for (g = 0; g < 12; g = g + 4)
+      check_read_frame(g);
+    wait_line(9, 0.1);
+    for (g = 0; g < 12; g = g + 4) begin
+      cut_verdict(g);
+      check_group(g);
+      if (cut_begin[g] == NEVER)
+        fail($sformatf("group %0d did not begin again after the short frame", g));
+      else if (cut_begin[g] != cut_last[g] + 1)
+        fail($sformatf("group %0d began frame %03x after the short frame, expected %03x", g, cut_begin[g] & 4095, (cut_last[g] + 1) & 4095));
+      else if (cut_begin_early[g])
+        fail($sformatf("group %0d began frame %03x after the short frame before its start point", g, cut_begin[g] & 4095));
+    end
+
+    // loss of signal
+    spi_write(REG_GROUP_LOA, 16'h0111);
+    for (g = 0; g < 12; g = g + 4) begin
+      expect_loa[g] = 1'b0;
+      cut_active[g] = 1'b0;
+    end
+    short_stop(13);
+    check_alarms(12);
+  endtask
+
   // ALIGN RUN
 
   localparam integer APART_FRAMES = 9;      // line frame that ends the watch, after three frame starts
@@ -3689,6 +3854,7 @@ module keatite_vcat_tb;
       "join":     watchdog_frames = 18;
       "cut":      watchdog_frames = 11;
       "cut_lspe": watchdog_frames = 9;
+      "cut_block": watchdog_frames = 15;
       "apart4":   watchdog_frames = APART_FRAMES + 2;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
@@ -3763,6 +3929,14 @@ module keatite_vcat_tb;
     @(run_begin);
     if (test_name == "cut_lspe") begin
       run_cut_lspe();
+      run_end();
+    end
+  end
+
+  initial begin : cut_block
+    @(run_begin);
+    if (test_name == "cut_block") begin
+      run_cut_block();
       run_end();
     end
   end
