@@ -313,10 +313,14 @@ the first payload word of the frame that begins there. A frame too short to carr
 short itself, so the mark is set again at its end and reaches the frame after it.
 
 There is no H4 buffer. Four ``h4_decoder`` lanes decode each H4 word in the cycle after it is
-popped, lane k taking member 4q + k of quad q. At each frame start the same lanes
-sweep the 12 quads in 12 cycles and advance the MFI of every locked member. MEMBER_MFI and the MFI
-that the writer sees therefore lag the J1 by up to 13 cycles, which is long before the frame's
-first member word leaves the corner turn.
+popped, lane k taking member 4q + k of quad q. At each frame start the same lanes sweep the 12
+quads in 12 cycles and advance the MFI of every locked member. A frame start that comes while a
+sweep runs, which needs a frame shorter than 12 words, is held, and its sweep begins when the
+running one ends. One start can be held. A start is lost only when two J1 groups begin less than 12
+words apart, which whole J1 groups cannot do, because LJ1 then stays high and the receiver sees one
+group. MEMBER_MFI and the MFI that the writer sees lag the J1 by up to 13 cycles, or 24 for a held
+start, which is long before the frame's first member word leaves the corner turn. An H4 word never
+meets a sweep, since it comes 5,220 words after the frame start.
 
 Per member the tracker keeps lock, the MFI of the frame arriving, the last MFI1 and nibble, the
 CRC of the packet being received, the raw CTRL and SQ, and the last good packet {valid, tag, CTRL,
@@ -1441,6 +1445,10 @@ a word therefore reaches the head within 1.13 + 3 + 32 = 36.1 cycles. From there
   later, 39.1 cycles in all.
 * The first word of a J1 group starts the sweep, which writes quad 11 on the 14th edge, 50.1
   cycles in all, so the specification says 60.
+* A J1 group held behind a sweep has quad 11 written on the 25th edge. With whole J1 groups it
+  comes at most 11 words after a wrap of the count. Those words are path overhead, and the
+  9,396-word frame before the wrap has emptied the FIFO, so the J1 word reaches the head within
+  1.13 + 3 + 1 = 5.1 cycles, 30.1 cycles in all.
 * The last word of a block leaves the corner turn for member 47 105 cycles later: 2 cycles to the
   swap, 96 reads with round 7 of quad 11 last, 4 to the hold register and 3 words ahead of member
   47. Its bank queue sends it within 16 cycles (a burst of 12 reads to that bank and the round

@@ -81,22 +81,31 @@ module member_tracker (
 
     // FRAME START SWEEP
     // Locked members advance their MFI four a cycle through the H4 decoders.
-    // The 12 cycles end long before the frame's first member word is written.
+    // A frame start that comes during a sweep is held, and its sweep follows the running one.
+    // Restarting at quad 0 would leave the quads not yet reached one frame behind.
     reg  [3:0] sweep_quad;
     reg        sweep_active;
+    reg        sweep_held;              // frame start waiting for the running sweep
     wire       sweep_start;
+    wire       sweep_last;
 
     assign sweep_start = in_pop & frame_start;
+    assign sweep_last  = (sweep_quad == 4'd11);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_active <= 1'b0;
+            sweep_held   <= 1'b0;
             sweep_quad   <= 4'd0;
-        end else if (sweep_start) begin
+        end else if (sweep_active & ~sweep_last) begin
+            sweep_held <= sweep_held | sweep_start;
+            sweep_quad <= sweep_quad + 4'd1;
+        end else if (sweep_start | sweep_held) begin
             sweep_active <= 1'b1;
+            sweep_held   <= sweep_start & sweep_held;
             sweep_quad   <= 4'd0;
         end else if (sweep_active) begin
-            sweep_active <= (sweep_quad != 4'd11);
+            sweep_active <= 1'b0;
             sweep_quad   <= sweep_quad + 4'd1;
         end
     end
