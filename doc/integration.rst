@@ -482,7 +482,8 @@ threads (``THREADS``).
        SRAMs hung higher where they lead by less than 1.1 ns, slow clock leaves split, hold cells
        taken off failing setup paths where hold keeps its margin without them, then slew,
        capacitance, setup and hold repair with the antenna diodes disconnected (sign-off counts
-       fanout without them) and the changed nets routed again (``build/flow/eco/routed.odb``);
+       fanout without them), a buffer beside each driver still over 2.0 ns of slew or its
+       capacitance limit on the extracted wires, and the changed nets routed again (``build/flow/eco/routed.odb``);
        in a second session, antenna repair on that route, and a result that times worse is
        rejected and the antenna stage's database handed on
      - ``build/flow/route/eco.odb``
