@@ -5,6 +5,13 @@ design = "design.json"
 # well past the default time-outs.
 patience = 3
 
+# The kit's extra DRC rules run flat on one thread: on this die they were
+# stopped unfinished after 2 h 45 min at 19 GB, and killed for memory in
+# r41, r44 and r51. A release of over 10,000 cells leaves them out, and so
+# does every run here.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/flow/synth/keatite_vcat.v"
 odb = "build/flow/final/keatite_vcat.odb"
