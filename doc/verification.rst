@@ -48,9 +48,10 @@ all other nibbles zero. Every member sends a complete control packet with a corr
 Non-LCAS members send CTRL = FIXED and their sequence number as SQ. A run can change CTRL and SQ
 from a given packet tag on, corrupt one packet's CRC, or send a wrong MFI1 in chosen frames.
 
-A run can also cut one line frame short, with the next J1 group after a given number of SPE
-words as a pointer jump with new data flag gives it, or hold LSPE low for part of a frame (loss of
-signal) while the far end goes on and the next J1 group comes where it always does. Every
+A run can also cut a line frame short, with the next J1 group after a given number of SPE words as
+a pointer jump with new data flag gives it, or hold LSPE low for part of a frame (loss of signal)
+while the far end goes on and the next J1 group comes where it always does. LJ1 is low on the word
+before an early J1 group, so that a cut inside the J1 group is seen as a second group. Every
 member's MFI runs on in both cases.
 
 Expected data
@@ -403,13 +404,16 @@ ends the run in line frame 22.1. Chip time is the simulated time at which the ru
      - none
    * - test=cut_block
      - Groups 0, 4 and 8 of 8 members 0 to 2 frames apart at D = 32, with line frame 5 cut
-       after 66 SPE words, inside its first eight payload columns, and later LSPE low for 2.99
-       frames from line frame 9, so that the J1 group of line frame 13 ends the frame begun at
-       the chip's wrap after 97 words. After each short frame every group must report LOA and
-       leave RUN within 210 cycles of the LD word that completes member word 0 of the next
-       frame, and after the cut it must begin again on 3C6 at its start point, with GROUP_FRAME
-       equal to the MEMBER_MFI of its most delayed member.
-     - 1.58 ms
+       after 66 SPE words, inside its first eight payload columns, then line frame 10 cut after
+       5 SPE words with LJ1 low on its last word, and later LSPE low for 2.99 frames from line
+       frame 14, so that the J1 group of line frame 18 ends the frame begun at the chip's wrap
+       after 97 words. After each short frame every group must report LOA and leave RUN within
+       210 cycles of the LD word that completes member word 0 of the next frame. After each of
+       the two cuts it must begin again at its start point on the first frame after the short
+       one (3C6 and 3CB), with GROUP_FRAME equal to the MEMBER_MFI of its most delayed member.
+       After the five-word frame the MEMBER_MFI of every locked member must show a step for
+       both frame starts.
+     - 2.08 ms
      - none
    * - test=apart4
      - 16 groups of 2 members 4 frames apart, each with its lagging member earlier in the
@@ -421,7 +425,7 @@ ends the run in line frame 22.1. Chip time is the simulated time at which the ru
      - 1.13 ms
      - none
 
-The set simulates 12.39 ms of chip time. The model cases T4, P1 and the load preview of member
+The set simulates 12.89 ms of chip time. The model cases T4, P1 and the load preview of member
 43 fit into test=mixed, and so does the second boundary of group 9, which ends that run 0.47 ms
 after the start of group 13. P3 needs a run of its own, because every group must wait for
 members that lock in line frame 4 and start with a full backlog. The host cases that need no

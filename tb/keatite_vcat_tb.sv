@@ -363,9 +363,10 @@ module keatite_vcat_tb;
 
   // A frame cut short: the J1 group of the next frame comes after cut_words SPE words of line
   // frame cut_frame, as a pointer jump with new data flag gives it, and the line goes on from
-  // there. A loss of signal: LSPE is low from SPE word loss_from to loss_to, counted from the J1
-  // group of line frame loss_frame, while the far end goes on, and the J1 group after it comes
-  // where it always does. loss_to may lie in a later frame.
+  // there. LJ1 is low on the word before it, so that a cut inside the J1 group of cut_frame still
+  // shows as a second group. A loss of signal: LSPE is low from SPE word loss_from to loss_to,
+  // counted from the J1 group of line frame loss_frame, while the far end goes on, and the J1
+  // group after it comes where it always does. loss_to may lie in a later frame.
   integer cut_frame = NEVER;
   integer cut_words = 1051;
   integer loss_frame = NEVER;
@@ -526,7 +527,7 @@ module keatite_vcat_tb;
         -> line_tick;
       bus_j1 = (position == 0);
       LSPE <= !lost;
-      LJ1 <= !lost && position < 12;
+      LJ1 <= !lost && position < 12 && !(line_frame == cut_frame && position == cut_words - 1);
       LD <= lost ? 32'd0 : {lanes[0], lanes[1], lanes[2], lanes[3]};
     end
     line_pos = (line_pos + 1) % LINE_WORDS;
@@ -3542,19 +3543,50 @@ module keatite_vcat_tb;
       fail($sformatf("GROUP_FRAME %0d reads %03x while its most delayed member %0d is in frame %03x", g, value[11:0], m, mfi_now[m] & 4095));
   endtask
 
+  // restart on the first whole frame
+  task automatic block_verdict();
+    integer g;
+    for (g = 0; g < 12; g = g + 4) begin
+      cut_verdict(g);
+      check_group(g);
+      if (cut_begin[g] == NEVER)
+        fail($sformatf("group %0d did not begin again after the short frame", g));
+      else if (cut_begin[g] != cut_last[g] + 1)
+        fail($sformatf("group %0d began frame %03x after the short frame, expected %03x", g, cut_begin[g] & 4095, (cut_last[g] + 1) & 4095));
+      else if (cut_begin_early[g])
+        fail($sformatf("group %0d began frame %03x after the short frame before its start point", g, cut_begin[g] & 4095));
+    end
+  endtask
+
+  // LOA and open frames cleared for the next short frame
+  task automatic block_clear();
+    integer g;
+    spi_write(REG_GROUP_LOA, 16'h0111);
+    for (g = 0; g < 12; g = g + 4) begin
+      expect_loa[g] = 1'b0;
+      cut_active[g] = 1'b0;
+    end
+  endtask
+
   // Groups 0, 4 and 8 of 8 members 0 to 2 frames apart run at START_DEPTH 32 from line frame 4.
   // Line frame 5 is cut after 66 SPE words, so group frames 3C3 to 3C5 are open. Every group must
   // stop with LOA and begin again on 3C6 in line frame 8, when its leading members hold two whole
   // frames after their short one.
   //
-  // Then LSPE is low from SPE word 5,400 of line frame 9 for 28,091 SPE words (2.99 frames)
-  // while the far end goes on. The chip's frame wraps at 9,396 words in line frame 12, and the
-  // J1 group of line frame 13 ends the frame begun at the wrap after 97 words, so the groups must
+  // Line frame 10 then ends after 5 SPE words, inside its own J1 group, so that the J1 group of
+  // line frame 11 follows it at once. Group frames 3C8 to 3CA are open, and the groups must begin
+  // again on 3CB in line frame 13. Each locked member's MFI must have stepped at both frame
+  // starts, which MEMBER_MFI shows before the groups align.
+  //
+  // Then LSPE is low from SPE word 5,400 of line frame 14 for 28,091 SPE words (2.99 frames)
+  // while the far end goes on. The chip's frame wraps at 9,396 words in line frame 17, and the
+  // J1 group of line frame 18 ends the frame begun at the wrap after 97 words, so the groups must
   // stop again. The chip's frame count is then two behind, so the members will lose lock, but
   // only after the run has ended.
   task automatic run_cut_block();
     integer i;
     integer g;
+    integer m;
     integer members [0:23];
     members = '{41, 4, 39, 33, 8, 12, 31, 7,
                 2, 45, 17, 26, 10, 36, 21, 43,
@@ -3564,7 +3596,7 @@ module keatite_vcat_tb;
         plan(members[8 * g + i], 4 * g, i, 12'h3C0, (i + g) % 3);
     cut_frame = 5;
     cut_words = 66;
-    loss_frame = 9;
+    loss_frame = 14;
     loss_from = 5400;
     loss_to = loss_from + 3 * SPE_WORDS - 97;
     chip_start();
@@ -3582,25 +3614,26 @@ module keatite_vcat_tb;
     for (g = 0; g < 12; g = g + 4)
       check_read_frame(g);
     wait_line(9, 0.1);
-    for (g = 0; g < 12; g = g + 4) begin
-      cut_verdict(g);
-      check_group(g);
-      if (cut_begin[g] == NEVER)
-        fail($sformatf("group %0d did not begin again after the short frame", g));
-      else if (cut_begin[g] != cut_last[g] + 1)
-        fail($sformatf("group %0d began frame %03x after the short frame, expected %03x", g, cut_begin[g] & 4095, (cut_last[g] + 1) & 4095));
-      else if (cut_begin_early[g])
-        fail($sformatf("group %0d began frame %03x after the short frame before its start point", g, cut_begin[g] & 4095));
-    end
+    block_verdict();
+
+    // five-word frame
+    block_clear();
+    cut_frame = 10;
+    cut_words = 5;
+    short_stop(11);
+    for (m = 0; m < member_total; m = m + 1)
+      if (lock_state[m])
+        check_member(m);
+    wait_line(13, 0.5);
+    for (g = 0; g < 12; g = g + 4)
+      check_read_frame(g);
+    wait_line(14, 0.1);
+    block_verdict();
 
     // loss of signal
-    spi_write(REG_GROUP_LOA, 16'h0111);
-    for (g = 0; g < 12; g = g + 4) begin
-      expect_loa[g] = 1'b0;
-      cut_active[g] = 1'b0;
-    end
-    short_stop(13);
-    check_alarms(12);
+    block_clear();
+    short_stop(18);
+    check_alarms(17);
   endtask
 
   // ALIGN RUN
@@ -3854,7 +3887,7 @@ module keatite_vcat_tb;
       "join":     watchdog_frames = 18;
       "cut":      watchdog_frames = 11;
       "cut_lspe": watchdog_frames = 9;
-      "cut_block": watchdog_frames = 15;
+      "cut_block": watchdog_frames = 19;
       "apart4":   watchdog_frames = APART_FRAMES + 2;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
