@@ -600,6 +600,10 @@ them, as rtl_simulation_s:
      - 10.81 ms
      - 29.9 s and 37.1 s
      - about 4 and about 6
+   * - eleven runs, frames that end in their first block (commit 0817c21)
+     - 12.89 ms
+     - 47.8 s
+     - about 12
 
 The rows up to commit 2f0dd46 were measured as the set grew. Every row up to commit 3f05de7 ran
 with a computed CLK half period. The rows from commit 93a5e0f on come from ``signoff run --only
@@ -608,6 +612,8 @@ The ten runs of commit 7c214e3 were over the 40 s that
 sign-off asks of the whole set, and test=mixed (12.0 s) and test=join (8.7 s) took the most. The last
 two rows ran one after the other. The led groups of the cut runs add 0.11 ms of chip time and
 their output words, and test=cut went from 2.8 s to 3.3 s and test=cut_lspe from 2.5 s to 2.7 s.
+The last row ran in a clean clone beside two layout runs, so it is over the 40 s mark mostly
+for the machine's load, and test=cut_block adds 2.08 ms of chip time.
 
 Read cover
 ~~~~~~~~~~
@@ -767,10 +773,11 @@ file.
 Coverage
 ~~~~~~~~
 
-Coverage and mutants were measured over the ten runs of commit f1ea203, with no exclusions
-(``signoff run --only lock,design,bench,coverage,mutants``, 8 min on a machine with a load of
-about 6, in which the bench item reported rtl_simulation_s 37.1 s). The earlier figures came
-from the six runs of commit 62b917b.
+Coverage and mutants were measured over the eleven runs of commit 0817c21, with no exclusions
+(``signoff run --only lock,design,bench,coverage,mutants`` in a clean clone through .ci/run,
+coverage 90 s and mutants 384 s on a machine with a load of about 12, in which the bench item
+reported rtl_simulation_s 47.8 s). The ten runs of commit f1ea203 gave the same mutant results
+and 1,431 of 1,433 lines.
 
 .. list-table::
    :header-rows: 1
@@ -779,7 +786,7 @@ from the six runs of commit 62b917b.
      - Result
      - Bar
    * - Lines
-     - 1,431 of 1,433 (99.86%)
+     - 1,452 of 1,454 (99.86%)
      - 90%
    * - Branches
      - 636 of 644 (98.76%)
@@ -849,14 +856,11 @@ tell them from the design:
        only running commit used to be refused. Now it commits at MFI 118 with a second request
        pending. The mutant stops at MFI 126 word 0, and the run fails on 4,000 silent cycles
        at 2,800 us and on the scenario's own check in line frame 23.
-   * - group_sequencer, whole_now stuck at 1 in ``!whole_now``, in g_member[1].held
-     - Caught by test=cut. Member 1 then counts its older frames on across the short frame, so
-       it claims frames before the cut at 95 words a frame from a start that the short frame
-       moved. On commit c38c9ef member 1 was in no group of the cut runs, and a leading member
-       among several changes nothing, because the others still keep the group waiting. Member 1
-       now leads group 1 alone, 2 frames ahead, and the mutant begins the group again on BF4 in
-       the line frame after the cut, which fails as a restart on an open frame. The same change
-       for members 12, 46, 0 and 47 was built and fails test=cut or test=cut_lspe the same way.
+   * - group_sequencer, the short-frame mark (ev_after_short) in g_member[1].held
+     - Not built. The mark replaced the sequencer's own frame length test at commit 8d3715c. That
+       test's mutant (whole_now stuck at 1 in g_member[1].held) was caught by test=cut on commit
+       f1ea203, because member 1 leads group 1 alone, 2 frames ahead, and then begins the group
+       again on BF4, an open frame, in the line frame after the cut.
    * - host_regs, commit_set never reset
      - Survives. The register is a one-cycle request that is loaded on every CLK edge from the
        decoded write strobe, and the strobe and the captured address are reset. In functional
