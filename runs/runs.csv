@@ -74,6 +74,7 @@ r62_detail_route,2026-12-26,656c1c9,"detailed route of r62's global repair datab
 r62_eco_final,2026-12-26,656c1c9,"ECO of r62's antenna database: before it -0.64 ns (TNS -14.86 ns), hold +0.07 ns on the flow's extraction; after its route and 2 antenna rounds -0.63 ns (TNS -4.31 ns), hold +0.09 ns, 0 routing violations, 0 nets over the antenna ratio, kept; final database and GDS written; sign-off rtl passes on it",-0.63,-4.31,0.09,0,0,
 r64_eco_stopped,2026-12-26,656c1c9,"second ECO session of r64 stopped by the out-of-memory killer (openroad 8.7 GB) beside sign-off runs on r62 and r65; not run again, r65 replaces it",,,,,,
 r62d,2026-12-26,51ac6c9,"sign-off --only drc on r62's GDS, the kit's extra rules left out, 74 min: 3 of 4 items pass; NW.b1 111 markers at the corner-turn SRAMs' edges (tool row); M2Fil.a2 and Pad.fR gone",,,,,111,
-r62l2,2026-12-26,51ac6c9,"sign-off --only lvs,routing,ir,power on r62's final database: routing 5 of 5, ir 0.72% VDD and 0.69% VSS, power 5 of 5 pass; antenna passed in r62l before the out-of-memory killer stopped that run",,,,,,
+r62l2,2026-12-26,51ac6c9,"sign-off --only lvs,routing,ir,power on r62's final database: lvs 22 of 22 (3 h 8 min), routing 5 of 5, ir 0.72% VDD and 0.69% VSS, power 129.4 mW, all pass; antenna passed in r62l before the out-of-memory killer stopped that run",,,,,,
 r62_eco_probe,2026-12-26,c6d403b,"ECO first session on r62's antenna database up to its incremental global route, no detailed route, 3 threads: 53 weak drivers buffered, legalised, 185 nets rerouted globally, 0 overflow; 0.00 ns and hold +0.10 ns on estimated wires for the changed nets",,,0.10,0,,
 r65_global_repair,2026-12-26,e1a8ec2,"the checkout's flow whole from synthesis, RTL of e1a8ec2, 12 threads: 108,083 cells; tree stage -0.94 ns (TNS -13.48 ns), hold -0.06 ns; global route stage -0.35 ns (TNS -1.84 ns), hold +0.10 ns; SRAM lead: least 1.158 ns (bank 4); global repair -0.39 ns (TNS -2.65 ns), hold +0.09 ns, 825 nets over the antenna ratio left",-0.39,-2.65,0.09,0,,
+r65_detail_route,2026-12-26,e1a8ec2,"detailed route of r65's global repair database, 12 threads, 98 min: 108,816 violations after the first iteration, 0 after 23; 826 nets over the antenna ratio",,,,0,0,

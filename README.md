@@ -12,15 +12,17 @@ sequence tables and reads alarms over SPI. The chip is one flat level, `keatite_
 
 ## Targets and results
 
-The RTL changed after most layout figures below: five defects of the group sequencer, each
-seen at the pins with input that the specification allows, are mended at 11fad55 (held count
-in the alignment round), 2d2f45e (frames cut short), c5e081e (a member joining at the group's
-own delay), 5d3fe73 (the output pick, which let a member region overrun when 16 groups
-started together) and 8d3715c (frames that end within their first block). Rows that name r62
-or r64 are of b5f5e02's sequencer, before 8d3715c: r62 is the first layout of it to reach a
-final database and GDS (runs/r62_r64_routed.rst); it has not been through a full sign-off.
-Every other layout, timing and sign-off figure in this table is of the RTL of 8363b0b, before
-the mends; the bench, coverage and mutant rows are of f1ea203, before 8d3715c.
+The RTL changed after most layout figures below: six defects, each seen at the pins with
+input that the specification allows, are mended at 11fad55 (held count in the alignment round),
+2d2f45e (frames cut short), c5e081e (a member joining at the group's own delay), 5d3fe73 (the
+output pick, which let a member region overrun when 16 groups started together), 8d3715c
+(frames that end within their first block, now marked by the tracker) and e1a8ec2 (frame
+starts that come during the tracker's MFI sweep). r65 is the layout of the present RTL
+(e1a8ec2); it had reached its antenna stage at this commit (runs/r65_short_frames.rst). Rows
+that name r62 or r64 are of b5f5e02's sequencer, before 8d3715c: r62 is the first layout of the
+first four mends to reach a final database and GDS (runs/r62_r64_routed.rst). Every other
+layout, timing and sign-off figure in this table is of the RTL of 8363b0b, before the mends;
+the bench, coverage and mutant rows are of 0817c21, the present RTL and bench.
 
 Each row names the run and commit its figure comes from. The picture (flow/layout_png.py) is the
 final database of r62 (RTL of b5f5e02; r61's tree; global route stage of 6475509; the later
@@ -37,19 +39,19 @@ and r64 used the RTL of 8363b0b.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Full sign-off, both modes | SIGNOFF PASS | not yet run on r62's final database, the first of the present RTL; on it sign-off's rtl check passes (`--only rtl`, 6 of 7 items, the seventh asking to remove the pending rtl row). Earlier: no verdict: r51, the full run on r45's final database, was killed by the out-of-memory killer after 2 h 20 min (at -j 3 the run needs more than the machine's 47 GB; `make signoff` now runs it at -j 1). Its 18 reported checks: 16 pass (grid, equiv, crossings, antenna, gatesim, corners among them), slack and electrical open; drc, lvs, routing, clocks and rtl not reached. Last complete run: r41 (SIGNOFF FAIL, 21 checks pass) | run r62, signoff rtl; run r51, `signoff run`; run r41 |
-| Core clock CLK, setup | 87.5 MHz (11.428 ns) | r62 (present RTL, final database with ECO; sign-off `--only slack,electrical,clocks`): -0.445 ns at slow in func mode on 8 of 47,158 endpoints, 1.404 ns in all (sequencer pipe_valid[0] through bank 4's select to the deskew writer's ev_addr[3], whose last a22oi_1 takes 1.64 ns); the flow's extraction read -0.63 ns. Earlier, RTL of 8363b0b: r55p (r55's antenna stage database taken as final, no ECO; sign-off `--only slack,electrical,clocks`): -0.466 ns at slow on 62 of 47,086 endpoints, 6.157 ns in all (host_addr[1] to spi_rdata[8]). Sign-off on r45's final database: -0.405 ns at slow, 16 of 47,086 endpoints, 2.175 ns in all (group sequencer scan_member[5] to walk_record_start[8]); typ +2.59 ns, fast +3.35 ns. Sign-off of r52 (the ECO of 9b6fc31 on that database, `--only slack,electrical,clocks`): -0.237 ns on 2 endpoints (host registers host_addr[0] to spi_rdata[1]), TNS -0.259 ns; hold +0.072 ns at fast, +0.165 ns at typ. r41 (r39's route): -2.68 ns, 2,141 endpoints; r26: -7.93 ns | run r62, signoff slack; run r55p, commit c78fc9f; run r51, signoff slack; run r52, commit 9b6fc31; run r41 |
+| Full sign-off, both modes | SIGNOFF PASS | not yet run on a final database of the present RTL (r65 had reached its antenna stage at this commit). On r62's final database (RTL of b5f5e02) these checks have run, each with `--only`: rtl, slack, electrical, clocks, grid, drc (only NW.b1 open, a tool row), antenna, power, routing, ir and lvs; they pass or are open as the rows below give. Earlier: no verdict: r51, the full run on r45's final database, was killed by the out-of-memory killer after 2 h 20 min (at -j 3 the run needs more than the machine's 47 GB; `make signoff` now runs it at -j 1). Its 18 reported checks: 16 pass (grid, equiv, crossings, antenna, gatesim, corners among them), slack and electrical open; drc, lvs, routing, clocks and rtl not reached. Last complete run: r41 (SIGNOFF FAIL, 21 checks pass) | run r62, signoff rtl; run r51, `signoff run`; run r41 |
+| Core clock CLK, setup | 87.5 MHz (11.428 ns) | r65 (present RTL, 12 threads): -0.35 ns, TNS -1.84 ns after the global route stage, -0.39 ns, TNS -2.65 ns after the global repair stage (reassembly buffer byte_pointer to the crossbar's block_bytes[43]; host_addr to spi_rdata -0.34 ns), hold +0.09 ns; detailed route at 0 violations, no extraction yet. r62 (RTL of b5f5e02, final database with ECO; sign-off `--only slack,electrical,clocks`): -0.445 ns at slow in func mode on 8 of 47,158 endpoints, 1.404 ns in all (sequencer pipe_valid[0] through bank 4's select to the deskew writer's ev_addr[3], whose last a22oi_1 takes 1.64 ns); the flow's extraction read -0.63 ns. Earlier, RTL of 8363b0b: r55p (r55's antenna stage database taken as final, no ECO; sign-off `--only slack,electrical,clocks`): -0.466 ns at slow on 62 of 47,086 endpoints, 6.157 ns in all (host_addr[1] to spi_rdata[8]). Sign-off on r45's final database: -0.405 ns at slow, 16 of 47,086 endpoints, 2.175 ns in all (group sequencer scan_member[5] to walk_record_start[8]); typ +2.59 ns, fast +3.35 ns. Sign-off of r52 (the ECO of 9b6fc31 on that database, `--only slack,electrical,clocks`): -0.237 ns on 2 endpoints (host registers host_addr[0] to spi_rdata[1]), TNS -0.259 ns; hold +0.072 ns at fast, +0.165 ns at typ. r41 (r39's route): -2.68 ns, 2,141 endpoints; r26: -7.93 ns | run r62, signoff slack; run r55p, commit c78fc9f; run r51, signoff slack; run r52, commit 9b6fc31; run r41 |
 | Hold | no miss at any corner | r62 (sign-off, `--only`): +0.113 ns, both modes. r55p (sign-off, `--only`): +0.067 ns, both modes. Sign-off on r45's final database: +0.043 ns at fast, +0.212 ns at typ, +0.283 ns at slow, both modes (r41: -0.136 ns at fast on 6 endpoints; r26: -0.64 ns on 1,909); r52 (sign-off, `--only`): +0.072 ns at fast, +0.165 ns at typ, +0.328 ns at slow | run r62, signoff slack; run r55p, signoff slack; run r51, signoff slack; run r52 |
 | Slew and capacitance | Liberty limits, none left at sign-off | r62 (sign-off, `--only`): 31 pins over slew at slow in each mode (worst 2.642 ns at the reassembly buffer's c11615/Y and wire20590/A, limit 2.507 ns); 3 over capacitance at slow (corner-turn SRAM 0's A_DOUT[12] 80.18 fF against 64 fF, 72.29 fF at typ; the member tracker's decode_data[25] 309.4 fF against 300 fF); fanout passes. Earlier: r55p (sign-off, `--only`): 6 pins over slew at slow (worst fanout14051/A, 2.547 ns, limit 2.507 ns), capacitance and fanout pass. Sign-off on r45's final database: 11 pins over slew at slow (worst 2.93 ns at the deskew writer, limit 2.507 ns), capacitance and fanout pass (antenna diodes aside, as sign-off counts them). r52 (sign-off, `--only`): 3 slew misses (worst 3.074 ns at ANTENNA_3242/A and bank 4's address[10]) and 1 capacitance miss (bank 4's c38/Y, 326.5 fF, limit 300 fF); r41: 242 slew and 121 capacitance misses; r26: 592 and 196 | run r62, run r55p, run r51, run r52, signoff electrical |
 | Core clock CLK, global route (estimate) | sign-off | r55 (the tree stage of 541c5b1, whose leaf split now takes the channel leaves too) after its global repair stage: -0.242 ns, TNS -3.13 ns, hold +0.100 ns (r50: -0.252 ns, TNS -2.33 ns); with the antenna diodes disconnected during that repair it read -0.883 ns, TNS -96.29 ns, and that change was taken out (runs/r55_r56_tree_eco.rst). r45's global repair stage, a new session that routes the global route's database again and repairs: -0.187 ns, TNS -0.29 ns, hold +0.099 ns, 703 nets over the antenna ratio left to the antenna stage. The global route stage itself ends at -1.83 ns, TNS -44.57 ns (r44), since its antenna diodes come after its repairs (-0.43 ns before them); r42: -1.81 ns, TNS -249.94 ns | run r55, commit 2b598a3; run r45, commit 21744b9; run r44, commit d0240e2 |
-| Global route | no overflow | r62 and r64 (present RTL, Metal2 adjusted 0.3 since dc57f06): 0 overflow in the SRAM lead and global repair stages' routes; r64's global route stage (34 min) ends at -0.88 ns, where r62's of 6475509 at Metal2 0.5 ended at -5.864 ns. Earlier: Metal2 / Metal3 / Metal4 / Metal5 used 34.2% / 28.4% / 25.9% / 9.7% with Metal2 adjusted 0.5; 0 again in the global repair stage's new route | run r62, r64, commit 656c1c9; run r44, commit d0240e2; run r45 |
-| Detailed route | no violation | r62: 1 router violation after 26 iterations (110 min; a Metal3 short to VSS), 0 after each antenna round and after the ECO's route; r64: 0 after 23 iterations (117 min). Earlier: r44: 0 router violations after 22 iterations (71,425 and 26,134 in the first two; 68 min, 8 threads beside other runs); its antenna stage then leaves 0 nets over the ratio after 3 rounds (346, 19 and 3 nets), each round's route at 0 violations. Sign-off's routing check passes on r52's final database (5 of 5 items, run r52b) and on r39's route (r41) | run r62, r64, commit 656c1c9; run r44, commit d0240e2; run r52b; run r41 |
-| DRC | no marker | r52's final GDS (sign-off `--only drc`, the kit's extra rules left out, run r52b): 3 of 11 items pass; M2Fil.a2 30,715 (Metal2 gap fill pieces over 5 um, cut to at most 4.98 um since this run, own count 0, not yet through sign-off), Pad.fR 1,063 at the bond pads (3 um of exit metal; since 18cdecb each bond pad stands 4 um off its pad with a bridge on every pad metal layer, and the kit's main deck finds no Pad.fR marker on a test layout and on clips of r52 so streamed, not yet through sign-off), NW.b1 111 (a tool row); M2Fil.h and the global density limits pass. The extra rules have not finished on this die (19 GB and 2 h 45 min unfinished). r26: 14,047 markers | run r52b, signoff drc; runs/r53_eco_trims.rst; runs/r55_r56_tree_eco.rst |
-| LVS | clean | clean (r26: 5,261 shorts) | run r41, signoff lvs |
-| Antennas | ratio at most 200 | r62 (the flow's check_antennas): 1 net over after the antenna stage's 3 rounds, 0 after the ECO's 2 rounds; not yet through sign-off. r41: no net over (sign-off; r26: 195, worst 763.78) | run r62, commit 656c1c9; run r41, signoff antenna |
-| IR drop | at most 3% | 0.66% on VDD, 0.67% on VSS | run r41, signoff ir |
+| Global route | no overflow | r65 (present RTL): 0 overflow in the SRAM lead and global repair stages' routes; global route stage 34 min, SRAM lead 9 min, global repair 23 min. r62 and r64 (RTL of b5f5e02, Metal2 adjusted 0.3 since dc57f06): 0 overflow in the SRAM lead and global repair stages' routes; r64's global route stage (34 min) ends at -0.88 ns, where r62's of 6475509 at Metal2 0.5 ended at -5.864 ns. Earlier: Metal2 / Metal3 / Metal4 / Metal5 used 34.2% / 28.4% / 25.9% / 9.7% with Metal2 adjusted 0.5; 0 again in the global repair stage's new route | run r62, r64, commit 656c1c9; run r44, commit d0240e2; run r45 |
+| Detailed route | no violation | r65 (present RTL, 12 threads): 0 after 23 iterations (98 min; 108,816, 57,247 and 53,402 after the first three), 826 nets over the antenna ratio for the antenna stage. r62: 1 router violation after 26 iterations (110 min; a Metal3 short to VSS), 0 after each antenna round and after the ECO's route; r64: 0 after 23 iterations (117 min). Earlier: r44: 0 router violations after 22 iterations (71,425 and 26,134 in the first two; 68 min, 8 threads beside other runs); its antenna stage then leaves 0 nets over the ratio after 3 rounds (346, 19 and 3 nets), each round's route at 0 violations. Sign-off's routing check passes on r62's final database (5 of 5 items, run r62l), on r52's (run r52b) and on r39's route (r41) | run r62, r64, commit 656c1c9; run r44, commit d0240e2; run r52b; run r41 |
+| DRC | no marker | r62's final GDS (sign-off `--only drc`, run r62d, 74 min, the kit's extra rules left out by the configuration since 51ac6c9, as at a release): 3 of 4 items pass; the GDS holds every shape and cell of the database, the main deck and density give no marker (M2Fil.a2 and Pad.fR, which failed on r52's GDS, are gone), and NW.b1 has 111 markers at the corner-turn SRAMs' edges (a tool row). Earlier: r52b, M2Fil.a2 30,715 and Pad.fR 1,063 markers; r26: 14,047 | run r62d, signoff drc; run r52b |
+| LVS | clean | r62: clean, 22 of 22 items (508,333 instances, 171,834 nets and 82 ports compared, 0 opens, 0 shorts; 3 h 8 min, Magic's extraction most of it; run r62l2). r41: clean (r26: 5,261 shorts) | run r62l2, run r41, signoff lvs |
+| Antennas | ratio at most 200 | r62: sign-off's antenna check passes (run r62l, 182 s). r62 (the flow's check_antennas): 1 net over after the antenna stage's 3 rounds, 0 after the ECO's 2 rounds. r41: no net over (sign-off; r26: 195, worst 763.78) | run r62, commit 656c1c9; run r41, signoff antenna |
+| IR drop | at most 3% | r62: 0.72% on VDD, 0.69% on VSS, passes (run r62l2). r41: 0.66% on VDD, 0.67% on VSS | run r62l2, run r41, signoff ir |
 | Electromigration | DCCURRENTDENSITY of the technology LEF | every wire and via passes on sign-off's currents of r39's route; worst 0.018 of its limit (a VSS via array); the check's crash on a shape with no current fixed in this run | run r41, scripts/check_em.py |
-| Power | (none) | 126.0 mW (100% of pins annotated), of which clock 42.7 mW and pads 32.6 mW | run r41, signoff power |
+| Power | (none) | r62: 129.4 mW at typ on test=workload (100% of pins annotated), of which clock 45.6 mW and pads 32.5 mW (run r62l2). r41: 126.0 mW, clock 42.7 mW, pads 32.6 mW | run r62l2, run r41, signoff power |
 | CLK insertion delay | at most 3.5 ns | r62 on sign-off's slow SPEF: 3.456 ns max, 3.027 ns mean, passes (branch means 2.989 to 3.098 ns; the west gated branch's latest register the maximum); fast 1.640 ns. Earlier, RTL of 8363b0b: r55p on sign-off's slow SPEF: 4.318 ns max, 3.208 ns mean, in the west gated branch (mean 3.917 ns, estimated 3.273 ns by the tree stage; every other branch at most 3.437 ns). r52: 3.728 ns max, 3.121 ns mean at slow on the flow's extraction of r52 (r45: 3.775 ns), at the member tracker's decode_data[5]: the west strip's free branch is the latest (mean 3.412 ns), although the tree stage put four delay buffers (about 0.43 ns) before its tap on the placement estimate. r41 on sign-off's parasitics: 4.033 ns. A balance of the branches on global routes was probed and not kept (runs/r46_clock_balance_probe.rst) | run r62 and r55p, scripts/insertion_delay.tcl on sign-off's SPEF; run r52, scripts/insertion_delay.tcl on the view SPEF; run r41 |
 | CLK port registers | within 0.5 ns (sign-off) | r62 (sign-off, `--only clocks`): every clocks item passes (22 of 22). Earlier: r55p (sign-off, `--only clocks`): every clocks item passes, clock pin slew at typ 74.8 ps (limit 150 ps) with the tree of 541c5b1, port registers 0.167 ns at slow. r52: port registers pass; clock pin slew at typ failed: 236.19 ps at the sequencer's g_bank_select[2].select[2], 31 of 22,922 pins over 150 ps (r41: 195 ps on 19). r41: port registers 0.373 ns at slow | run r62, signoff clocks; run r55p, signoff clocks; run r52, signoff clocks; run r41 |
 | SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast (plan, R8) | r62 on sign-off's SPEF: every SRAM leads by 1.162 ns or more at slow (bank 3) and 0.487 ns or more at fast (bank 5); passes. Earlier: r55p on sign-off's SPEF: every SRAM leads by 0.456 ns or more at fast (bank 1) and 1.109 ns or more at slow. Earlier: fails at fast on r52: bank 5 leads capture[42] by 0.318 ns (0.849 ns at slow; r45 before its ECO: 0.388 ns, passes). The SRAM lead stage asks 1.3 ns at slow on global routes since 9cff2aa (r50, not yet to a final database). r41 on sign-off's parasitics: bank 5 0.258 ns | run r62 and r55p, scripts/insertion_delay.tcl; run r52, scripts/insertion_delay.tcl; run r41 |
@@ -64,22 +66,37 @@ and r64 used the RTL of 8363b0b.
 | Throughput | 6N - 5M >= 0 over 10,000 cycles (48 members, D = 32) | N = 9,952, M = 10,000, margin 9,712 | bench test=workload, commit b23ad5a; r26 |
 | Deskew read request to reassembly buffer | at most 5 cycles | 5 cycles (RTL assertion in every run) | commit 9f4d5a2 |
 | Crossbar select to output register | at most 4 cycles | 4 cycles (RTL assertion in every run) | commit 1231249 |
-| Bench | at most 12 runs, under 40 s | 10 runs, all pass; 30 s of simulation at a machine load of about 4, 37 s at about 6 and 43 s at about 8 (sign-off notes a total over 40 s) | commit f1ea203, `signoff run --only lock,design,bench,coverage,mutants` |
-| Coverage | 90% of lines and branches | 99.86% of lines, 98.76% of branches | commit f1ea203, signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (2 survivors, each argued in doc/verification.rst; one set aside by rule) | commit f1ea203, signoff mutants |
+| Bench | at most 12 runs, under 40 s | 11 runs, all pass; 47.8 s of simulation at a machine load of about 12 (sign-off notes a total over 40 s); the ten runs of f1ea203 took 30 s at a load of about 4 and 43 s at about 8 | commit 0817c21, .ci/run in a clean clone |
+| Coverage | 90% of lines and branches | 99.86% of lines (1,452 of 1,454), 98.76% of branches | commit 0817c21, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (2 survivors, each argued in doc/verification.rst; one set aside by rule) | commit 0817c21, signoff mutants |
 | Gate-level bench | passes on the routed netlist | passes | run r41, signoff gatesim |
-| Size | about 32,000 cells; ceiling 64,000 (sign-off's bar 96,000) | missed: 107,551 cells, buffers and ties aside; 22,957 registers (r41, before the sequencer mends: 107,765) | run r61, signoff size; run r41 |
+| Size | about 32,000 cells; ceiling 64,000 (sign-off's bar 96,000) | missed: r65 (present RTL) 1.0772e+05 cells as sign-off prints it, buffers and ties aside (108,083 in all, 22,996 registers); r61 107,551 (r41, before the sequencer mends: 107,765) | run r65, run r61, signoff size; run r41 |
 | Die | fixed at RTL freeze: 4,130 x 4,162 um (at most 17,189,060 um2) | 4,130 x 4,162 um, core 3,419.52 x 3,451.14 um; 57.6% with cells and macros | run r26 |
 
 ## Status
 
-Figures of the present RTL come from r62 (runs/r62_r64_routed.rst, records of 213341b, b3f87a7
-and cb39fbb): its final database and GDS, the first of the mended RTL, read on sign-off's
+The present RTL (e1a8ec2) adds two mends to the four of r62: the member tracker marks the first
+member words of a frame that follows a short one, so that a frame which ends within its first
+block (and writes no member word) still stops every waiting or running group with LOA
+(8d3715c), and a frame start that comes during the tracker's MFI sweep is held until the sweep
+ends, so that every locked member's MFI steps once for a frame of any length (e1a8ec2).
+test=cut_block shows both: it fails on the RTL before each mend and passes on e1a8ec2. Its
+layout, r65 (runs/r65_short_frames.rst), runs the checkout's flow whole at 12 threads; it had
+passed its global repair stage (-0.39 ns, TNS -2.65 ns, hold +0.09 ns, no overflow) and its
+detailed route (0 violations after 23 iterations, 98 min), and was in its antenna stage at this
+commit. The ECO now buffers every driver still over 2.0 ns of slew or
+over its capacitance limit on the extracted wires (c6d403b), for the slew and capacitance
+misses that sign-off found on r62; on r62's antenna database it picked 53 drivers and
+legalised them, not yet through a route.
+
+Figures of b5f5e02's RTL come from r62 (runs/r62_r64_routed.rst, records of 213341b, b3f87a7
+and cb39fbb, and runs/r65_short_frames.rst): its final database and GDS read on sign-off's
 timing (`--only slack,electrical,clocks`) setup -0.445 ns on 8 endpoints, hold +0.113 ns, 31
-slew and 3 capacitance misses, every clocks item passing; sign-off's rtl check passes, and the
-own insertion delay check passes (3.456 ns against 3.5 ns), as do the utilization, feed point,
-scan chain, scan flush, netlist reset and I/O budget checks. It has not been through a full
-sign-off. The paragraphs below are of the RTL of 8363b0b.
+slew and 3 capacitance misses, every clocks item passing; sign-off's rtl, antenna, routing, ir,
+power and lvs checks pass, and its drc fails only NW.b1 at the corner-turn SRAMs' edges (a tool
+row). The own insertion delay check passes (3.456 ns against 3.5 ns), as do the utilization,
+feed point, scan chain, scan flush, netlist reset and I/O budget checks. The paragraphs below
+are of the RTL of 8363b0b.
 
 Run r51 (runs/r51_full_signoff.rst), the first full sign-off since r41, took r45's final
 database (converged route, 0 antenna nets, no ECO). Before the out-of-memory killer stopped it
@@ -119,16 +136,17 @@ The chip is not signed off. signoff/pending lists every miss with its figure.
 change needs a reason from a report, a review or a failing test, written in its commit. The
 changes so far are 0061506 (the sequencer paths of r25 and r26), those of r32 (the paths of
 r30's global route), 8363b0b (the clock gate enables of r38), each commit naming its path, and
-11fad55, 2d2f45e, c5e081e and 5d3fe73, each naming the defect it mends and the bench run that
-shows it (test=apart4, test=cut and test=cut_lspe, test=join, test=overrun). The die is fixed at
+11fad55, 2d2f45e, c5e081e, 5d3fe73, 8d3715c and e1a8ec2, each naming the defect it mends and
+the bench run that shows it (test=apart4, test=cut and test=cut_lspe, test=join, test=overrun,
+test=cut_block). The die is fixed at
 4,130 x 4,162 um.
 
 Closed:
 - Specification (doc/plan.rst, doc/interface.rst) and the design review table (doc/design_review.rst).
 - Full RTL at full size: 48 members, 16 groups, eight 2048x64 banks, two 256x32 corner-turn macros,
   the 96-pad ring.
-- The self-checking testbench: ten runs, all passing through sign-off with coverage and mutants
-  above their bars (commit f1ea203). The Murphi
+- The self-checking testbench: eleven runs, all passing through sign-off with coverage and
+  mutants above their bars (commit 0817c21). The Murphi
   counterexamples T1 to T8, P1, P2 and P3 are bench cases, every run prints a cover count of
   reads at the writer (S5), and test=spi compares the output rule with the reference model's
   vectors.
@@ -138,49 +156,51 @@ Closed:
   `make signoff` around it. The detailed route is its own stage, which runs the router until its
   count stops falling.
 - Scan: 32 chains by clock domain, flushed on the routed netlist at 20 MHz.
-- Route: sign-off's routing check passes on r52's final database (r52b); its lvs and antenna checks
-  passed on r39's route (r41).
-- Supplies: grid and ir pass (r41: 0.67% drop), and the pad strap arrays carry at most 0.041 of
+- Route: sign-off's routing, antenna and lvs checks pass on r62's final database and GDS (r62l,
+  r62l2); routing passed on r52's (r52b) and lvs on r39's route (r41).
+- Supplies: grid and ir pass (r62: 0.72% drop on VDD; r41: 0.67%), and the pad strap arrays carry at most 0.041 of
   their current limit (r29).
 - The project's own checks with their negative targets (doc/verification.rst, Own checks).
 - `make model`: both Murphi models pass (doc/models.rst).
 
 Open (figures in signoff/pending):
-- Layout of the present RTL (the four sequencer mends): r62 reached a final database and GDS
-  (runs/r62_r64_routed.rst): r61's tree, the global route stage of 6475509 (Metal2 kept off by
-  half), the SRAM lead and global repair stages of dc57f06 (Metal2 at 0.3), and the detailed
-  route, antenna stage and ECO of 656c1c9. The flow's extraction after the ECO reads -0.63 ns,
-  TNS -4.31 ns, hold +0.09 ns (worst: the deskew writer's ev_addr[3], group 13's position gate
-  enable, the sequencer's walk_record_start), SMISO +0.27 ns. A rebuild from the checkout
-  differs from r62 in the global route stage; r64 runs the checkout's flow whole from r61's
-  tree and had reached its ECO at this commit (its detailed route: 0 violations). Run on r62:
-  sign-off's rtl (passes), slack, electrical and clocks (below), and the own checks except
-  electromigration and nwell (all pass). Not yet run on r62: the full sign-off, sign-off's
-  drc, lvs, routing, antenna, grid and ir, and those two own checks. The west strip's upper half had run short of vertical tracks while
-  the global routes kept half of Metal2 off (runs/r62_r63_west_strip.rst).
-- Size: 107,551 synthesized cells (r61) against sign-off's bar of 96,000, 1.5 times the ceiling
+- Layout of the present RTL (e1a8ec2): r65 runs the checkout's flow whole at 12 threads
+  (runs/r65_short_frames.rst): its detailed route ended at 0 violations, and it was in its
+  antenna stage at this commit; its ECO, final database, GDS and views are still to run, then
+  the full sign-off.
+- Layout of b5f5e02's RTL: r62 reached a final database and GDS (runs/r62_r64_routed.rst): r61's
+  tree, the global route stage of 6475509 (Metal2 kept off by half), the SRAM lead and global
+  repair stages of dc57f06 (Metal2 at 0.3), and the detailed route, antenna stage and ECO of
+  656c1c9. r64, the same RTL through the checkout's flow whole, was stopped by the
+  out-of-memory killer in the second session of its ECO, beside sign-off runs, and was not run
+  again, since r65 replaces it. Run on r62: sign-off's rtl, slack, electrical, clocks, grid,
+  drc, antenna, routing, ir, power and lvs, and the own checks except electromigration and nwell.
+  The west strip's upper half had run short of vertical tracks while the global routes kept
+  half of Metal2 off (runs/r62_r63_west_strip.rst).
+- Size: 1.0772e+05 synthesized cells (r65; r61: 107,551) against sign-off's bar of 96,000, 1.5 times the ceiling
   of 64,000, which is twice the requirements' estimate of about 32,000 cells.
 - Timing on r62 (sign-off `--only`): setup -0.445 ns at slow on 8 endpoints (the worst ends in
   the deskew writer's ev_addr[3], through an a22oi_1 that takes 1.64 ns), hold +0.113 ns;
   31 slew misses (worst 2.642 ns at the reassembly buffer's c11615, limit 2.507 ns) and 3
   capacitance misses, one of them a corner-turn SRAM's data output (80.18 fF against 64 fF).
-  Every clocks item passes. No ECO on sign-off's parasitics has run on r62.
+  Every clocks item passes. No ECO on sign-off's parasitics has run on r62. The ECO's
+  weak-driver step (c6d403b) takes the drivers of those misses and of that a22oi_1 on r62's
+  antenna database; it meets its first route in r65.
 - Full sign-off: r51 was killed for memory at -j 3; `make signoff` now runs it at -j 1, which
-  has not yet been tried on this design and must run alone.
-- DRC: sign-off's drc on r52's GDS with the kit's extra rules left out (run r52b,
-  runs/r53_eco_trims.rst) fails M2Fil.a2 on 30,715 Metal2 gap fill pieces wider than 5 um (the
-  fill now cuts them; not yet through sign-off), Pad.fR on 1,063 bond pad exits (3 um of exit
-  metal; bridged to 7 um since 18cdecb, not yet through sign-off), and NW.b1 on 111 markers
-  at the corner-turn SRAMs' edges (a tool row). The kit's extra rules have never finished on this
-  die: flat and on one thread they took 19 GB and were unfinished after 2 h 45 min beside
-  sign-off's own 23 GB.
+  has not yet been tried on this design and must run alone. The kit's extra DRC rules are left
+  out by the configuration, as a release of over 10,000 cells leaves them out: on this die they
+  never finished (19 GB and 2 h 45 min unfinished), and five of their decks side by side took
+  24 GB in ten minutes on r62's GDS.
+- DRC: on r62's GDS (run r62d) only NW.b1 fails, with 111 markers at the corner-turn SRAMs'
+  edges (a tool row); the Metal2 fill cut and the 7 um bond pad exits cleared M2Fil.a2 and
+  Pad.fR. Not yet run on r65.
 - Pad straps: the TopVia2 arrays of the four VDD pad straps fell among the VDD pads' own
   TopVia2 cuts (119 TV2.b markers at each of two VDD pads in the kit's main deck on clips of r52's
   stream; sign-off reads the pads as black boxes and does not report them). Since 1e4c0b5 those
   straps join the pad's TopMetal2 pin without cuts; not yet through a placement and route, and
   the strap current check (scripts/check_em.py) not yet run on it.
-- LVS: not run to its end since r41 (r52b: Magic's extraction killed for memory after 2 h,
-  beside diagnostic scripts).
+- LVS: sign-off's lvs passes on r62's GDS (run r62l2, 22 of 22 items, 3 h 8 min); not yet run on
+  r65.
 - rtl: sign-off's rtl check, which failed on r39's final netlist (r41), passes on r62's final
   database with its ECO (`--only rtl`, 290 s), and its pending row is removed; it has not yet
   run inside a full sign-off of the present RTL.
@@ -200,8 +220,14 @@ Open (figures in signoff/pending):
   The mutant of the held count's restart after a short frame is caught only in the members that
   lead a group of the cut runs on their own (11 of 48).
 - The read request to reassembly buffer latency is at its 5-cycle limit (R10).
-- Bench time: the ten runs take 30 to 43 s of simulation with the machine's load, around
-  sign-off's 40 s mark, above which its gate-level and mutant runs slow down.
+- Bench time: the eleven runs took 47.8 s of simulation at a machine load of about 12 (the ten
+  runs of f1ea203 took 30 to 43 s), over sign-off's 40 s mark, above which its gate-level and
+  mutant runs slow down.
+- Short frames in the bench: test=cut_block drives frames of 66 and 5 words and a loss of
+  signal whose frame at the chip's wrap ends after 97 words. Frames of 3, 10, 11 and 12 words,
+  two short frames back to back, a frame of a few words begun at the wrap, and a group in WAIT
+  at a short frame are not driven; the 210-cycle bound on the stop is the bench's own reading.
+  The mutant of the short-frame mark in the held count has not been built.
 
 ## Layout of the repository
 
