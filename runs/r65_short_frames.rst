@@ -1,5 +1,5 @@
 r65: the short-frame mends laid out, and sign-off's layout checks on r62
-=======================================================================
+========================================================================
 
 Runs of 2026-12-26. r65 is the layout of the present RTL (e1a8ec2): the six sequencer and
 tracker mends, with the short-frame mark of 8d3715c and the held sweep start of e1a8ec2. It runs
@@ -7,8 +7,8 @@ the checkout's flow of e1a8ec2 whole, from synthesis, at 12 threads, from a work
 that commit, so that later edits of the checkout do not reach it. r62 (RTL of b5f5e02,
 runs/r62_r64_routed.rst) is the layout that sign-off's layout and deck checks read meanwhile.
 
-r65 to its antenna stage
-------------------------
+r65 to its ECO
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -41,12 +41,17 @@ r65 to its antenna stage
      - 5,895 s (98 min), 23 iterations: 108,816, 57,247 and 53,402 violations after the first
        three, 2,757 after the fourth, 0 after the 23rd; 826 nets over the antenna ratio
      - 117 min at 8 threads, 23 iterations: 107,621, 57,981, 54,281, then 3,200; 0
+   * - antenna stage
+     - 60 min, 3 rounds (1,613, 67 and 6 diodes added; 488, 9 and 0 taken out again, one kept
+       for each gate); each round's route at 0 violations; 3 nets over the ratio and 3 over
+       the fanout limit (diodes aside) left to the ECO
+     - r64: 66 min, 3 rounds
 
 The worst paths after the global repair are the reassembly buffer's byte_pointer of member 12
 to the crossbar's block_bytes[43] (-0.39 ns) and the host registers' host_addr[2] to
 spi_rdata[4] (-0.34 ns). As in r62 and r64, the first three iterations of the detailed route
-(rip-up of every net) took most of its time: 23 min for the first alone. The antenna stage
-started at 18:34 and had not ended at this record.
+(rip-up of every net) took most of its time: 23 min for the first alone. The ECO started at
+19:34 and was running at this record.
 
 ECO weak-driver step
 --------------------
@@ -120,7 +125,7 @@ ECO session's database stays in its build folder.
 Not run or not checked
 ----------------------
 
-- r65's antenna stage, ECO, final database, GDS, views and the full sign-off.
+- r65's ECO, final database, GDS, views and the full sign-off.
 - The ECO's weak-driver step through a detailed route.
 - On r62: gatesim, equiv and the own electromigration and nwell checks, and a full sign-off.
   Its lvs took 3 h 8 min beside r65, so a full sign-off at one job needs its time on top of

@@ -78,3 +78,4 @@ r62l2,2026-12-26,51ac6c9,"sign-off --only lvs,routing,ir,power on r62's final da
 r62_eco_probe,2026-12-26,c6d403b,"ECO first session on r62's antenna database up to its incremental global route, no detailed route, 3 threads: 53 weak drivers buffered, legalised, 185 nets rerouted globally, 0 overflow; 0.00 ns and hold +0.10 ns on estimated wires for the changed nets",,,0.10,0,,
 r65_global_repair,2026-12-26,e1a8ec2,"the checkout's flow whole from synthesis, RTL of e1a8ec2, 12 threads: 108,083 cells; tree stage -0.94 ns (TNS -13.48 ns), hold -0.06 ns; global route stage -0.35 ns (TNS -1.84 ns), hold +0.10 ns; SRAM lead: least 1.158 ns (bank 4); global repair -0.39 ns (TNS -2.65 ns), hold +0.09 ns, 825 nets over the antenna ratio left",-0.39,-2.65,0.09,0,,
 r65_detail_route,2026-12-26,e1a8ec2,"detailed route of r65's global repair database, 12 threads, 98 min: 108,816 violations after the first iteration, 0 after 23; 826 nets over the antenna ratio",,,,0,0,
+r65_antennas,2026-12-26,e1a8ec2,"antenna stage of r65's routed database, 12 threads, 60 min: 3 rounds (1,613, 67 and 6 diodes added; 488, 9 and 0 taken out), each route at 0 violations; 3 nets over the ratio left; ECO started",,,,0,0,

@@ -18,7 +18,7 @@ input that the specification allows, are mended at 11fad55 (held count in the al
 output pick, which let a member region overrun when 16 groups started together), 8d3715c
 (frames that end within their first block, now marked by the tracker) and e1a8ec2 (frame
 starts that come during the tracker's MFI sweep). r65 is the layout of the present RTL
-(e1a8ec2); it had reached its antenna stage at this commit (runs/r65_short_frames.rst). Rows
+(e1a8ec2); it had reached its ECO at this commit (runs/r65_short_frames.rst). Rows
 that name r62 or r64 are of b5f5e02's sequencer, before 8d3715c: r62 is the first layout of the
 first four mends to reach a final database and GDS (runs/r62_r64_routed.rst). Every other
 layout, timing and sign-off figure in this table is of the RTL of 8363b0b, before the mends;
@@ -39,7 +39,7 @@ and r64 used the RTL of 8363b0b.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Full sign-off, both modes | SIGNOFF PASS | not yet run on a final database of the present RTL (r65 had reached its antenna stage at this commit). On r62's final database (RTL of b5f5e02) these checks have run, each with `--only`: rtl, slack, electrical, clocks, grid, drc (only NW.b1 open, a tool row), antenna, power, routing, ir and lvs; they pass or are open as the rows below give. Earlier: no verdict: r51, the full run on r45's final database, was killed by the out-of-memory killer after 2 h 20 min (at -j 3 the run needs more than the machine's 47 GB; `make signoff` now runs it at -j 1). Its 18 reported checks: 16 pass (grid, equiv, crossings, antenna, gatesim, corners among them), slack and electrical open; drc, lvs, routing, clocks and rtl not reached. Last complete run: r41 (SIGNOFF FAIL, 21 checks pass) | run r62, signoff rtl; run r51, `signoff run`; run r41 |
+| Full sign-off, both modes | SIGNOFF PASS | not yet run on a final database of the present RTL (r65 had reached its ECO at this commit). On r62's final database (RTL of b5f5e02) these checks have run, each with `--only`: rtl, slack, electrical, clocks, grid, drc (only NW.b1 open, a tool row), antenna, power, routing, ir and lvs; they pass or are open as the rows below give. Earlier: no verdict: r51, the full run on r45's final database, was killed by the out-of-memory killer after 2 h 20 min (at -j 3 the run needs more than the machine's 47 GB; `make signoff` now runs it at -j 1). Its 18 reported checks: 16 pass (grid, equiv, crossings, antenna, gatesim, corners among them), slack and electrical open; drc, lvs, routing, clocks and rtl not reached. Last complete run: r41 (SIGNOFF FAIL, 21 checks pass) | run r62, signoff rtl; run r51, `signoff run`; run r41 |
 | Core clock CLK, setup | 87.5 MHz (11.428 ns) | r65 (present RTL, 12 threads): -0.35 ns, TNS -1.84 ns after the global route stage, -0.39 ns, TNS -2.65 ns after the global repair stage (reassembly buffer byte_pointer to the crossbar's block_bytes[43]; host_addr to spi_rdata -0.34 ns), hold +0.09 ns; detailed route at 0 violations, no extraction yet. r62 (RTL of b5f5e02, final database with ECO; sign-off `--only slack,electrical,clocks`): -0.445 ns at slow in func mode on 8 of 47,158 endpoints, 1.404 ns in all (sequencer pipe_valid[0] through bank 4's select to the deskew writer's ev_addr[3], whose last a22oi_1 takes 1.64 ns); the flow's extraction read -0.63 ns. Earlier, RTL of 8363b0b: r55p (r55's antenna stage database taken as final, no ECO; sign-off `--only slack,electrical,clocks`): -0.466 ns at slow on 62 of 47,086 endpoints, 6.157 ns in all (host_addr[1] to spi_rdata[8]). Sign-off on r45's final database: -0.405 ns at slow, 16 of 47,086 endpoints, 2.175 ns in all (group sequencer scan_member[5] to walk_record_start[8]); typ +2.59 ns, fast +3.35 ns. Sign-off of r52 (the ECO of 9b6fc31 on that database, `--only slack,electrical,clocks`): -0.237 ns on 2 endpoints (host registers host_addr[0] to spi_rdata[1]), TNS -0.259 ns; hold +0.072 ns at fast, +0.165 ns at typ. r41 (r39's route): -2.68 ns, 2,141 endpoints; r26: -7.93 ns | run r62, signoff slack; run r55p, commit c78fc9f; run r51, signoff slack; run r52, commit 9b6fc31; run r41 |
 | Hold | no miss at any corner | r62 (sign-off, `--only`): +0.113 ns, both modes. r55p (sign-off, `--only`): +0.067 ns, both modes. Sign-off on r45's final database: +0.043 ns at fast, +0.212 ns at typ, +0.283 ns at slow, both modes (r41: -0.136 ns at fast on 6 endpoints; r26: -0.64 ns on 1,909); r52 (sign-off, `--only`): +0.072 ns at fast, +0.165 ns at typ, +0.328 ns at slow | run r62, signoff slack; run r55p, signoff slack; run r51, signoff slack; run r52 |
 | Slew and capacitance | Liberty limits, none left at sign-off | r62 (sign-off, `--only`): 31 pins over slew at slow in each mode (worst 2.642 ns at the reassembly buffer's c11615/Y and wire20590/A, limit 2.507 ns); 3 over capacitance at slow (corner-turn SRAM 0's A_DOUT[12] 80.18 fF against 64 fF, 72.29 fF at typ; the member tracker's decode_data[25] 309.4 fF against 300 fF); fanout passes. Earlier: r55p (sign-off, `--only`): 6 pins over slew at slow (worst fanout14051/A, 2.547 ns, limit 2.507 ns), capacitance and fanout pass. Sign-off on r45's final database: 11 pins over slew at slow (worst 2.93 ns at the deskew writer, limit 2.507 ns), capacitance and fanout pass (antenna diodes aside, as sign-off counts them). r52 (sign-off, `--only`): 3 slew misses (worst 3.074 ns at ANTENNA_3242/A and bank 4's address[10]) and 1 capacitance miss (bank 4's c38/Y, 326.5 fF, limit 300 fF); r41: 242 slew and 121 capacitance misses; r26: 592 and 196 | run r62, run r55p, run r51, run r52, signoff electrical |
@@ -83,8 +83,8 @@ ends, so that every locked member's MFI steps once for a frame of any length (e1
 test=cut_block shows both: it fails on the RTL before each mend and passes on e1a8ec2. Its
 layout, r65 (runs/r65_short_frames.rst), runs the checkout's flow whole at 12 threads; it had
 passed its global repair stage (-0.39 ns, TNS -2.65 ns, hold +0.09 ns, no overflow) and its
-detailed route (0 violations after 23 iterations, 98 min), and was in its antenna stage at this
-commit. The ECO now buffers every driver still over 2.0 ns of slew or
+detailed route (0 violations after 23 iterations, 98 min) and antenna stage (3 rounds, 3 nets
+over the ratio left to the ECO), and was in its ECO at this commit. The ECO now buffers every driver still over 2.0 ns of slew or
 over its capacitance limit on the extracted wires (c6d403b), for the slew and capacitance
 misses that sign-off found on r62; on r62's antenna database it picked 53 drivers and
 legalised them, not yet through a route.
@@ -165,8 +165,8 @@ Closed:
 
 Open (figures in signoff/pending):
 - Layout of the present RTL (e1a8ec2): r65 runs the checkout's flow whole at 12 threads
-  (runs/r65_short_frames.rst): its detailed route ended at 0 violations, and it was in its
-  antenna stage at this commit; its ECO, final database, GDS and views are still to run, then
+  (runs/r65_short_frames.rst): its detailed route ended at 0 violations and its antenna stage
+  with 3 nets over the ratio, and it was in its ECO at this commit; the ECO, final database, GDS and views are still to run, then
   the full sign-off.
 - Layout of b5f5e02's RTL: r62 reached a final database and GDS (runs/r62_r64_routed.rst): r61's
   tree, the global route stage of 6475509 (Metal2 kept off by half), the SRAM lead and global
