@@ -51,7 +51,10 @@ The worst paths after the global repair are the reassembly buffer's byte_pointer
 to the crossbar's block_bytes[43] (-0.39 ns) and the host registers' host_addr[2] to
 spi_rdata[4] (-0.34 ns). As in r62 and r64, the first three iterations of the detailed route
 (rip-up of every net) took most of its time: 23 min for the first alone. The ECO started at
-19:34 and was running at this record.
+19:34. On its own extraction of the antenna database it read -0.90 ns, TNS -56.70 ns, hold
++0.04 ns, 62 slew and 44 capacitance misses (the 40 pads among them); its first session
+buffered 66 weak drivers, moved 24 resized cells over 10 um (the farthest 109.8 um), and was
+routing 321 nets at this record.
 
 ECO weak-driver step
 --------------------
