@@ -39,10 +39,10 @@ Supplies
 * Two of the three IOVDD and IOVSS pairs sit on the east row, beside the 38 output drivers of the
   system bus and SCLKO.
 * Every supply pad must be bonded and decoupled on the board. The static IR drop of sign-off
-  (0.75% on VDD and 1.67% on VSS against 3%, run r26) is computed with VDD and VSS fed only at
+  (0.72% on VDD and 0.69% on VSS against 3%, run r62l2 on the final database of r62) is computed with VDD and VSS fed only at
   these eight pads.
-* Sign-off estimates 129.3 mW for the chip, of which 32.6 mW is in the pads and 49.0 mW in the
-  clock network (run r26).
+* Sign-off estimates 129.4 mW for the chip at typ on test=workload, of which 32.5 mW is in the
+  pads and 45.6 mW in the clock network (run r62l2 on the final database of r62).
 * Nothing in the design depends on the order in which VDD and IOVDD come up, since RSTN is held
   low until both are stable. Whether the kit's pad cells need an order has not been analysed in
   this project.
@@ -141,7 +141,7 @@ pins are tied off, so the memories are tested only through the functional path.
 
 There are 32 chains of ``sg13g2_sdfrbpq`` flops, each in one clock domain. Chain n enters on LD[n]
 and leaves on SD[n], through a multiplexer behind the output delay, so shift data is not delayed.
-The chains as stitched in run r26:
+The chains as stitched in run r66 (the present RTL):
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +152,8 @@ The chains as stitched in run r26:
      - Shift cycles
    * - 0 to 27
      - CLK
-     - 743 or 744
-     - 743 or 744
+     - 778 or 779
+     - 778 or 779
    * - 28, 29
      - LCLK
      - 561, 562
@@ -168,10 +168,10 @@ The chains as stitched in run r26:
      - 15
 
 The tester shifts at 20 MHz with CLK, LCLK and SCK in phase, and its drive and strobe times are
-given in doc/interface.rst (Scan shift timing). A full load takes 744 cycles, or 37.2 us. TEST,
+given in doc/interface.rst (Scan shift timing). A full load takes 779 cycles, or 38.95 us. TEST,
 SCAN_EN and RSTN are held high through the shift, and SGRP, SVAL, SCLKO, SMISO and INTN must be
 masked. ``scripts/scan_flush`` shifts a pattern through every chain of the routed netlist
-(22,006 flops, 928 cycles, run r26).
+(22,957 flops, 962 cycles, on the final netlist of run r62).
 
 Capture cycles, with TEST high and SCAN_EN low, are timed by neither the func nor the shift
 constraints. We expect them to run at the shift rate, but their timing with TEST high has not
@@ -540,56 +540,9 @@ flow checks in ``make ci-flow`` fail on any of these:
 Known limits of this release
 ----------------------------
 
-The chip is not signed off, and signoff/pending lists every open item with its figure. The
-figures below are those of run r26, the last full sign-off run (commit 9b98520).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Limit
-     - Measured
-     - Source
-   * - sign-off verdict
-     - SIGNOFF PASS
-     - SIGNOFF FAIL, 19 checks pass
-     - run r26, ``signoff run``
-   * - setup on CLK at slow
-     - 11.428 ns (87.5 MHz)
-     - WNS -7.93 ns, 2,101 endpoints
-     - run r26, signoff slack
-   * - hold
-     - no miss at any corner
-     - -0.64 ns at fast, 1,909 endpoints
-     - run r26, signoff slack
-   * - CLK insertion delay at slow
-     - 3.5 ns
-     - 4.89 ns
-     - run r26, ``make insertion-delay``
-   * - line bus hold at the LD pins
-     - input delay of 1.0 ns min
-     - -0.144 ns at slow (LD[0])
-     - run r26, ``make io-budget``
-   * - SMOSI hold
-     - input delay of 0 ns min
-     - -0.006 ns at fast
-     - run r26, ``make io-budget``
-   * - slew and capacitance
-     - Liberty limits
-     - 592 pins over slew and 196 over capacitance at slow
-     - run r26, signoff electrical
-   * - DRC
-     - no marker
-     - 14,047 markers
-     - run r26, signoff drc
-   * - LVS
-     - clean
-     - 5,261 shorts
-     - run r26, signoff lvs
-   * - antennas
-     - ratio of 200
-     - 195 nets over, worst 763.78
-     - run r26, signoff antenna
+The chip is not signed off. The README's table of targets and results gives the latest figure
+of each target with the run it comes from, and signoff/pending lists every open item with its
+figure.
 
 Beside these figures:
 

@@ -67,52 +67,8 @@ The release stands only when the ``--release`` run gives SIGNOFF PASS and every 
 Release figures
 ---------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Source
-   * - commit
-     - 9b98520 (RTL of ee692ab)
-     - run r26
-   * - sign-off verdict
-     - SIGNOFF FAIL, 19 checks pass
-     - run r26, ``signoff run``
-   * - release verdict
-     - not run
-     - run r26
-   * - setup WNS on CLK at slow
-     - -7.93 ns (TNS -1,843 ns)
-     - run r26, signoff slack
-   * - hold WNS at fast
-     - -0.64 ns
-     - run r26, signoff slack
-   * - CLK insertion delay at slow
-     - 4.89 ns
-     - run r26, ``make insertion-delay``
-   * - DRC
-     - 14,047 markers
-     - run r26, signoff drc
-   * - LVS
-     - 5,261 shorts
-     - run r26, signoff lvs
-   * - antennas
-     - 195 nets over a ratio of 200
-     - run r26, signoff antenna
-   * - static IR drop
-     - 0.75% on VDD, 1.67% on VSS
-     - run r26, signoff ir
-   * - power
-     - 129.3 mW
-     - run r26, signoff power
-   * - cells
-     - 102,770, buffers and ties aside; 22,006 scan flops
-     - run r26, signoff size
-   * - die
-     - 4,130 x 4,162 um
-     - run r26
-   * - own checks
-     - scan rules, scan flush, reset simulation, utilization and feed points pass; insertion
-       delay, electromigration and I/O budget fail
-     - run r26, ``make own-checks``
+Release 1.0 has not been built: no full sign-off run has completed on a layout of the present
+RTL. Until one has, the figures of the last runs, each with its run and commit, are in the
+README's table of targets and results, and every open item is in signoff/pending. When the
+release run completes, this section gives its commit, its verdict and the figures of that run
+alone.

@@ -1,0 +1,36 @@
+r66: the present RTL laid out from synthesis
+============================================
+
+Run of 2026-12-27. r66 runs the checkout's flow whole, from synthesis, with the RTL and flow of
+e1a8ec2 (a work tree at 4d38769, whose flow, RTL and constraints are those of e1a8ec2), at 12
+threads, with ``make BUILD=... THREADS=12 gds``. Its inputs are r65's
+(runs/r65_short_frames.rst), whose build folder did not survive a change of machine. The flow
+repeats exactly at a fixed thread count, and each timing figure of r66 so far is r65's.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r66
+     - r65 (same inputs)
+   * - synthesis
+     - 108 s; 108,253 cells in Yosys's count of the flat netlist
+     - sign-off's size check: 1.0772e+05 cells, buffers and ties aside (108,083 in all), 22,996
+       registers
+   * - global placement, detailed placement
+     - 721 s, 207 s
+     - 836 s, 222 s
+   * - scan stitching
+     - 32 chains: 28 CLK chains of 778 or 779 flops, LCLK 561 and 562, SCK 51 and 16 (falling edge)
+     - the same
+   * - clock tree stage
+     - 1,134 s: -0.94 ns, TNS -13.48 ns, hold -0.06 ns; largest clock pin slew at slow 118 ps,
+       clock fanout at most 8
+     - 1,235 s: -0.94 ns, TNS -13.48 ns, hold -0.06 ns
+   * - global route stage
+     - 1,955 s: -0.35 ns, TNS -1.84 ns, hold +0.10 ns, 0 overflow (Metal2 31.5%, Metal3 28.0%,
+       Metal4 21.2%, Metal5 9.3% used)
+     - 2,055 s: -0.35 ns, TNS -1.84 ns, hold +0.10 ns
