@@ -34,3 +34,10 @@ Stages
      - 1,955 s: -0.35 ns, TNS -1.84 ns, hold +0.10 ns, 0 overflow (Metal2 31.5%, Metal3 28.0%,
        Metal4 21.2%, Metal5 9.3% used)
      - 2,055 s: -0.35 ns, TNS -1.84 ns, hold +0.10 ns
+   * - SRAM lead
+     - 549 s; bank 4 leads by 1.158 ns at slow, every other SRAM by 1.163 ns or more
+     - 548 s; the same
+   * - global repair
+     - 1,185 s: -0.39 ns, TNS -2.65 ns, hold +0.09 ns, 0 overflow; 825 nets over the antenna
+       ratio left to the antenna stage
+     - 1,355 s: the same

@@ -21,7 +21,7 @@ The chip is not signed off. No full `signoff run` has completed on a layout of t
 
 - **Present RTL and bench:** commit e1a8ec2 for the RTL (unchanged since), 0817c21 for the bench.
 - **Layout of the present RTL:** r66 (runs/r66_release.rst) runs the checkout's flow whole, from
-  synthesis, at 12 threads, on the RTL and flow of e1a8ec2 (the work tree at 4d38769). It has r65's inputs, and each of its stages so far has given r65's figures. At this commit it was in its SRAM lead stage, with no final database yet.
+  synthesis, at 12 threads, on the RTL and flow of e1a8ec2 (the work tree at 4d38769). It has r65's inputs, and each of its stages so far has given r65's figures. At this commit it was in its detailed route, with no final database yet.
 - **Last finished layout:** r62, of the RTL of b5f5e02 (runs/r62_r64_routed.rst), with a final
   database and GDS. It lacks two mends of the present RTL: the member tracker's mark on the
   first member words of a frame that follows a short one, which stops every waiting or running
@@ -42,10 +42,10 @@ r41 is the RTL of 8363b0b. Run records are in runs/, one line a run in runs/runs
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Full sign-off, both modes | SIGNOFF PASS | not run on a layout of the present RTL. On r62, run item by item: rtl, antenna, routing, ir, power and lvs pass; slack, electrical and drc are open (rows below); gatesim and equiv not run. r41: SIGNOFF FAIL | r62 (runs r62l, r62l2, r62d), r41 |
-| Core clock CLK, setup | 87.5 MHz (11.428 ns) | r66: -0.35 ns, TNS -1.84 ns after the global route stage (estimated wires). r62 on sign-off: -0.445 ns on 8 of 47,158 endpoints, TNS -1.404 ns | r66; r62, signoff slack |
-| Hold | no miss at any corner | r66: +0.10 ns after the global route stage. r62 on sign-off: +0.113 ns, both modes | r66; r62, signoff slack |
+| Core clock CLK, setup | 87.5 MHz (11.428 ns) | r66: -0.39 ns, TNS -2.65 ns after the global repair stage (global routes). r62 on sign-off: -0.445 ns on 8 of 47,158 endpoints, TNS -1.404 ns | r66; r62, signoff slack |
+| Hold | no miss at any corner | r66: +0.09 ns after the global repair stage. r62 on sign-off: +0.113 ns, both modes | r66; r62, signoff slack |
 | Slew and capacitance | Liberty limits | r62 on sign-off: 31 pins over slew (worst 2.642 ns, limit 2.507 ns), 3 over capacitance (a corner-turn SRAM output, 80.18 fF against 64 fF); fanout passes | r62, signoff electrical |
-| Global route | no overflow | r66: 0 overflow in the global route stage | r66 |
+| Global route | no overflow | r66: 0 overflow in the global route, SRAM lead and global repair stages | r66 |
 | Detailed route | no violation | r66: not reached at this commit. r65 (same inputs): 0 after 23 iterations | r66 |
 | DRC | no marker | r62: 3 of 4 items pass; NW.b1 fails with 111 markers at the corner-turn SRAMs' edges (a 'tool:' row; `make check-nwell` stands in). The kit's extra rules are left out, as at a release of over 10,000 cells | r62d, signoff drc |
 | LVS | clean | r62: 22 of 22 items (508,333 instances, 171,834 nets, 0 opens, 0 shorts; 3 h 8 min) | r62l2, signoff lvs |
@@ -55,7 +55,7 @@ r41 is the RTL of 8363b0b. Run records are in runs/, one line a run in runs/runs
 | Power | (none) | r62: 129.4 mW at typ on test=workload (clock 45.6 mW, pads 32.5 mW) | r62l2, signoff power |
 | CLK insertion delay | at most 3.5 ns | r62: 3.456 ns at slow, mean 3.027 ns; 1.640 ns at fast | r62, `make insertion-delay` on sign-off's SPEF |
 | CLK port registers | within 0.5 ns | r62: every clocks item passes (22 of 22) | r62, signoff clocks |
-| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast | r62: 1.162 ns or more at slow, 0.487 ns or more at fast. SRAM lead stage not reached at this commit | r62, `make insertion-delay`; r66 SRAM lead stage |
+| SRAM clock ahead of its registers | 0.8 ns slow, 0.35 ns fast | r62: 1.162 ns or more at slow, 0.487 ns or more at fast. r62: 1.162 ns or more at slow, 0.487 ns or more at fast. r66 on global routes: 1.158 ns or more at slow (bank 4) | r62, `make insertion-delay`; r66 SRAM lead stage |
 | System bus to SCLKO | 4.6 ns max, -1.0 ns min, 10 pF | r62: setup +0.775 ns (slow), hold +0.107 ns (fast) | r62, `make io-budget` |
 | Line bus to LCLK | 5.8 ns max, 1.0 ns min | r62: setup +4.089 ns, hold +0.423 ns (slow), +0.666 ns (fast) | r62, `make io-budget` |
 | SPI to SCK | 40 ns in and out | r62: SMISO setup +0.268 ns (slow), SMOSI hold +0.225 ns (fast) | r62, `make io-budget` |
