@@ -41,3 +41,7 @@ Stages
      - 1,185 s: -0.39 ns, TNS -2.65 ns, hold +0.09 ns, 0 overflow; 825 nets over the antenna
        ratio left to the antenna stage
      - 1,355 s: the same
+   * - detailed route
+     - 5,019 s (84 min), 23 iterations: 108,816, 57,247 and 53,402 violations after the first
+       three, 0 after the 23rd
+     - 5,895 s, 23 iterations, the same counts

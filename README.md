@@ -21,7 +21,7 @@ The chip is not signed off. No full `signoff run` has completed on a layout of t
 
 - **Present RTL and bench:** commit e1a8ec2 for the RTL (unchanged since), 0817c21 for the bench.
 - **Layout of the present RTL:** r66 (runs/r66_release.rst) runs the checkout's flow whole, from
-  synthesis, at 12 threads, on the RTL and flow of e1a8ec2 (the work tree at 4d38769). It has r65's inputs, and each of its stages so far has given r65's figures. At this commit it was in its detailed route, with no final database yet.
+  synthesis, at 12 threads, on the RTL and flow of e1a8ec2 (the work tree at 4d38769). It has r65's inputs, and each of its stages so far has given r65's figures. At this commit it was in its antenna stage, with no final database yet.
 - **Last finished layout:** r62, of the RTL of b5f5e02 (runs/r62_r64_routed.rst), with a final
   database and GDS. It lacks two mends of the present RTL: the member tracker's mark on the
   first member words of a frame that follows a short one, which stops every waiting or running
@@ -46,7 +46,7 @@ r41 is the RTL of 8363b0b. Run records are in runs/, one line a run in runs/runs
 | Hold | no miss at any corner | r66: +0.09 ns after the global repair stage. r62 on sign-off: +0.113 ns, both modes | r66; r62, signoff slack |
 | Slew and capacitance | Liberty limits | r62 on sign-off: 31 pins over slew (worst 2.642 ns, limit 2.507 ns), 3 over capacitance (a corner-turn SRAM output, 80.18 fF against 64 fF); fanout passes | r62, signoff electrical |
 | Global route | no overflow | r66: 0 overflow in the global route, SRAM lead and global repair stages | r66 |
-| Detailed route | no violation | r66: not reached at this commit. r65 (same inputs): 0 after 23 iterations | r66 |
+| Detailed route | no violation | r66: 0 violations after 23 iterations (84 min) | r66 |
 | DRC | no marker | r62: 3 of 4 items pass; NW.b1 fails with 111 markers at the corner-turn SRAMs' edges (a 'tool:' row; `make check-nwell` stands in). The kit's extra rules are left out, as at a release of over 10,000 cells | r62d, signoff drc |
 | LVS | clean | r62: 22 of 22 items (508,333 instances, 171,834 nets, 0 opens, 0 shorts; 3 h 8 min) | r62l2, signoff lvs |
 | Antennas | ratio at most 200 | r62: passes. r66: not reached at this commit | r62l, signoff antenna; r66 |
