@@ -45,3 +45,8 @@ Stages
      - 5,019 s (84 min), 23 iterations: 108,816, 57,247 and 53,402 violations after the first
        three, 0 after the 23rd
      - 5,895 s, 23 iterations, the same counts
+   * - antenna stage
+     - 3,280 s (55 min), 3 rounds (1,613, 67 and 6 diodes added; 488, 9 and 0 taken out again,
+       one kept for each gate), each round's route at 0 violations; 3 nets over the ratio and 3
+       over the fanout limit (diodes aside) left to the ECO
+     - 60 min, the same counts

@@ -82,3 +82,4 @@ r65_antennas,2026-12-26,e1a8ec2,"antenna stage of r65's routed database, 12 thre
 r66_global_route,2026-12-27,4d38769,"the checkout's flow whole from synthesis, RTL and flow of e1a8ec2, 12 threads (r65's inputs): tree stage -0.94 ns (TNS -13.48 ns), hold -0.06 ns; global route stage -0.35 ns (TNS -1.84 ns), hold +0.10 ns, 0 overflow; each figure r65's",-0.35,-1.84,0.10,0,,
 r66_global_repair,2026-12-27,4d38769,"SRAM lead: least 1.158 ns (bank 4); global repair -0.39 ns (TNS -2.65 ns), hold +0.09 ns, 0 overflow, 825 nets over the antenna ratio left; each figure r65's",-0.39,-2.65,0.09,0,,
 r66_detail_route,2026-12-27,4d38769,"detailed route of r66's global repair database, 12 threads, 84 min: 108,816 violations after the first iteration, 0 after 23 (r65's counts)",,,,0,0,
+r66_antennas,2026-12-27,4d38769,"antenna stage of r66's routed database, 12 threads, 55 min: 3 rounds (1,613, 67 and 6 diodes added; 488, 9 and 0 taken out), each route at 0 violations; 3 nets over the ratio left (r65's counts); ECO started 10:17",,,,0,0,

@@ -21,7 +21,7 @@ The chip is not signed off. No full `signoff run` has completed on a layout of t
 
 - **Present RTL and bench:** commit e1a8ec2 for the RTL (unchanged since), 0817c21 for the bench.
 - **Layout of the present RTL:** r66 (runs/r66_release.rst) runs the checkout's flow whole, from
-  synthesis, at 12 threads, on the RTL and flow of e1a8ec2 (the work tree at 4d38769). It has r65's inputs, and each of its stages so far has given r65's figures. At this commit it was in its antenna stage, with no final database yet.
+  synthesis, at 12 threads, on the RTL and flow of e1a8ec2 (the work tree at 4d38769). It has r65's inputs, and each of its stages so far has given r65's figures. At this commit it was in its ECO, with no final database yet.
 - **Last finished layout:** r62, of the RTL of b5f5e02 (runs/r62_r64_routed.rst), with a final
   database and GDS. It lacks two mends of the present RTL: the member tracker's mark on the
   first member words of a frame that follows a short one, which stops every waiting or running
@@ -49,7 +49,7 @@ r41 is the RTL of 8363b0b. Run records are in runs/, one line a run in runs/runs
 | Detailed route | no violation | r66: 0 violations after 23 iterations (84 min) | r66 |
 | DRC | no marker | r62: 3 of 4 items pass; NW.b1 fails with 111 markers at the corner-turn SRAMs' edges (a 'tool:' row; `make check-nwell` stands in). The kit's extra rules are left out, as at a release of over 10,000 cells | r62d, signoff drc |
 | LVS | clean | r62: 22 of 22 items (508,333 instances, 171,834 nets, 0 opens, 0 shorts; 3 h 8 min) | r62l2, signoff lvs |
-| Antennas | ratio at most 200 | r62: passes. r66: not reached at this commit | r62l, signoff antenna; r66 |
+| Antennas | ratio at most 200 | r62: passes. r66: the flow's check_antennas leaves 3 nets over the ratio after the antenna stage's 3 rounds, for the ECO's rounds | r62l, signoff antenna; r66 |
 | IR drop | at most 3% | r62: 0.72% on VDD, 0.69% on VSS | r62l2, signoff ir |
 | Electromigration | DCCURRENTDENSITY of the technology LEF | r41: every wire and via passes, worst 0.018 of its limit; not run since | r41, scripts/check_em.py |
 | Power | (none) | r62: 129.4 mW at typ on test=workload (clock 45.6 mW, pads 32.5 mW) | r62l2, signoff power |
