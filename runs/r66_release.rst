@@ -50,3 +50,24 @@ Stages
        one kept for each gate), each round's route at 0 violations; 3 nets over the ratio and 3
        over the fanout limit (diodes aside) left to the ECO
      - 60 min, the same counts
+   * - ECO, first session (flow/eco.tcl)
+     - 5,195 s (87 min), started 10:11: on its own extraction of the antenna database -0.90 ns,
+       TNS -56.70 ns, hold +0.04 ns, 62 slew and 44 capacitance misses (the 40 pads among them);
+       6 clock delay buffers trimmed; repair_design 3 resized and 8 buffers; 66 weak drivers
+       buffered; setup repair 60 cells sized up and pins swapped on 22 (229 failing endpoints);
+       17 hold buffers; 24 resized cells moved over 10 um (109.8 um at most); 321 nets routed
+       again, 0 violations after 22 iterations (59,804 after the first)
+     - stopped during its route by the end of its session
+   * - ECO, second session (flow/eco_finish.tcl)
+     - started 11:43; running at this record
+     - not reached
+
+The ECO's weak-driver step (flow/weak_drivers.tcl) went through a detailed route here for the
+first time. The ECO's first session ends without timing its route; the second session's
+extraction and its guard give the slack after the ECO.
+
+Not run at this record
+----------------------
+
+The ECO's second session, the final database, the GDS, the hand-off views, the full sign-off
+and the project's own checks on r66.

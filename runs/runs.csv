@@ -82,4 +82,5 @@ r65_antennas,2026-12-26,e1a8ec2,"antenna stage of r65's routed database, 12 thre
 r66_global_route,2026-12-27,4d38769,"the checkout's flow whole from synthesis, RTL and flow of e1a8ec2, 12 threads (r65's inputs): tree stage -0.94 ns (TNS -13.48 ns), hold -0.06 ns; global route stage -0.35 ns (TNS -1.84 ns), hold +0.10 ns, 0 overflow; each figure r65's",-0.35,-1.84,0.10,0,,
 r66_global_repair,2026-12-27,4d38769,"SRAM lead: least 1.158 ns (bank 4); global repair -0.39 ns (TNS -2.65 ns), hold +0.09 ns, 0 overflow, 825 nets over the antenna ratio left; each figure r65's",-0.39,-2.65,0.09,0,,
 r66_detail_route,2026-12-27,4d38769,"detailed route of r66's global repair database, 12 threads, 84 min: 108,816 violations after the first iteration, 0 after 23 (r65's counts)",,,,0,0,
-r66_antennas,2026-12-27,4d38769,"antenna stage of r66's routed database, 12 threads, 55 min: 3 rounds (1,613, 67 and 6 diodes added; 488, 9 and 0 taken out), each route at 0 violations; 3 nets over the ratio left (r65's counts); ECO started 10:17",,,,0,0,
+r66_antennas,2026-12-27,4d38769,"antenna stage of r66's routed database, 12 threads, 55 min: 3 rounds (1,613, 67 and 6 diodes added; 488, 9 and 0 taken out), each route at 0 violations; 3 nets over the ratio left (r65's counts)",,,,0,0,
+r66_eco_first,2026-12-27,4d38769,"ECO first session on r66's antenna database, 12 threads, 87 min: before it -0.90 ns (TNS -56.70 ns), hold +0.04 ns on its extraction; 66 weak drivers buffered, 60 cells sized up, 17 hold buffers, 6 clock delay buffers trimmed; 321 nets routed again, 0 violations after 22 iterations; second session started",-0.90,-56.70,0.04,0,0,

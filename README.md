@@ -21,7 +21,7 @@ The chip is not signed off. No full `signoff run` has completed on a layout of t
 
 - **Present RTL and bench:** commit e1a8ec2 for the RTL (unchanged since), 0817c21 for the bench.
 - **Layout of the present RTL:** r66 (runs/r66_release.rst) runs the checkout's flow whole, from
-  synthesis, at 12 threads, on the RTL and flow of e1a8ec2 (the work tree at 4d38769). It has r65's inputs, and each of its stages so far has given r65's figures. At this commit it was in its ECO, with no final database yet.
+  synthesis, at 12 threads, on the RTL and flow of e1a8ec2 (the work tree at 4d38769). It has r65's inputs, and each of its stages has given r65's figures as far as r65 went. Its ECO's first session ended with 0 routing violations; at this commit its second session (antenna rounds, fill, guard) was running, with no final database yet.
 - **Last finished layout:** r62, of the RTL of b5f5e02 (runs/r62_r64_routed.rst), with a final
   database and GDS. It lacks two mends of the present RTL: the member tracker's mark on the
   first member words of a frame that follows a short one, which stops every waiting or running
@@ -42,11 +42,11 @@ r41 is the RTL of 8363b0b. Run records are in runs/, one line a run in runs/runs
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Full sign-off, both modes | SIGNOFF PASS | not run on a layout of the present RTL. On r62, run item by item: rtl, antenna, routing, ir, power and lvs pass; slack, electrical and drc are open (rows below); gatesim and equiv not run. r41: SIGNOFF FAIL | r62 (runs r62l, r62l2, r62d), r41 |
-| Core clock CLK, setup | 87.5 MHz (11.428 ns) | r66: -0.39 ns, TNS -2.65 ns after the global repair stage (global routes). r62 on sign-off: -0.445 ns on 8 of 47,158 endpoints, TNS -1.404 ns | r66; r62, signoff slack |
+| Core clock CLK, setup | 87.5 MHz (11.428 ns) | r66: -0.39 ns, TNS -2.65 ns after the global repair stage (global routes); -0.90 ns, TNS -56.70 ns on the ECO's extraction of the antenna stage database, before the ECO; after the ECO not yet timed. r62 on sign-off: -0.445 ns on 8 of 47,158 endpoints, TNS -1.404 ns | r66; r62, signoff slack |
 | Hold | no miss at any corner | r66: +0.09 ns after the global repair stage. r62 on sign-off: +0.113 ns, both modes | r66; r62, signoff slack |
 | Slew and capacitance | Liberty limits | r62 on sign-off: 31 pins over slew (worst 2.642 ns, limit 2.507 ns), 3 over capacitance (a corner-turn SRAM output, 80.18 fF against 64 fF); fanout passes | r62, signoff electrical |
 | Global route | no overflow | r66: 0 overflow in the global route, SRAM lead and global repair stages | r66 |
-| Detailed route | no violation | r66: 0 violations after 23 iterations (84 min) | r66 |
+| Detailed route | no violation | r66: 0 violations after 23 iterations (84 min); the ECO's route of 321 nets, 0 after 22 iterations | r66 |
 | DRC | no marker | r62: 3 of 4 items pass; NW.b1 fails with 111 markers at the corner-turn SRAMs' edges (a 'tool:' row; `make check-nwell` stands in). The kit's extra rules are left out, as at a release of over 10,000 cells | r62d, signoff drc |
 | LVS | clean | r62: 22 of 22 items (508,333 instances, 171,834 nets, 0 opens, 0 shorts; 3 h 8 min) | r62l2, signoff lvs |
 | Antennas | ratio at most 200 | r62: passes. r66: the flow's check_antennas leaves 3 nets over the ratio after the antenna stage's 3 rounds, for the ECO's rounds | r62l, signoff antenna; r66 |
@@ -91,7 +91,7 @@ r41 is the RTL of 8363b0b. Run records are in runs/, one line a run in runs/runs
 
 ## Open (figures in signoff/pending)
 
-- The layout of the present RTL: r66 has no final database yet; its ECO, final database, GDS and hand-off views are still to run. Then the full sign-off, the own checks on it, and
+- The layout of the present RTL: r66 has no final database yet; the ECO's second session, the final database, GDS and hand-off views are still to run. Then the full sign-off, the own checks on it, and
   the release documents (doc/release.rst, doc/integration.rst), whose figures are of r26 until then.
 - Size: missed (row above). At PREFETCH_WORDS = 0 the count is inside the bar, but the
   throughput requirement is then missed; no function is cut for size.
