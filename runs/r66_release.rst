@@ -59,7 +59,8 @@ Stages
        again, 0 violations after 22 iterations (59,804 after the first)
      - stopped during its route by the end of its session
    * - ECO, second session (flow/eco_finish.tcl)
-     - started 11:38; running at this record
+     - started 11:38; its first antenna round added 133 diodes (24 taken out again) and routed
+       to 0 violations; in its second round (4 diodes) at this record
      - not reached
 
 The ECO's weak-driver step (flow/weak_drivers.tcl) went through a detailed route here for the
